@@ -1,0 +1,189 @@
+Japonica-RCP specification
+==========================
+
+Japonica-RCP is the snoop-response coalescing packer of one coherent socket
+link. It is built in ASAP7 at 1.0 GHz as one top level, ``rcp_top``, and
+four instances of one hardened partition, ``rcp_slice`` (``u_slice0`` to
+``u_slice3``). What is seen at the ports and registers is in the
+interface note (Japonica-RCP interface). This document gives the internal
+structure that the RTL, the constraints and the layout follow.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_rst_core``, ``u_rst_apb``
+     - ``reset_sync``
+     - reset synchronizers of the two domains
+   * - ``u_ctrl``
+     - ``rcp_ctrl``
+     - APB registers, configuration and status crossings, BIST controller
+   * - ``u_ingress``
+     - ``rcp_ingress``
+     - eight skid buffers, transaction hash, crossbar with one arbiter for
+       each lane, credited lanes to the slices, request unit
+   * - ``u_slice0`` to ``u_slice3``
+     - ``rcp_slice``
+     - the hardened partition: two banks, the tracker, lane FIFOs, BIST
+       comparators
+   * - ``u_packer``
+     - ``rcp_packer``
+     - eight lane queues, packer, flit buffer (``u_flit_buffer``, four
+       macros), link credit counter, output register
+
+Partial entry
+-------------
+
+Each bank holds its 128 rows in two macros, ``u_ram_lo`` (entry bits
+[63:0]) and ``u_ram_hi`` (entry bits [127:64]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [58:0]
+     - ``payload``, ``state``, ``owner``, ``received``, ``expected``,
+       ``txn_id``, ``err_duplicate`` and ``err_zero_expected``, at the bit
+       positions of the slot
+   * - [63:59]
+     - parity: bit ``59 + k`` is the XOR of bits ``[12k+11:12k]`` for
+       ``k`` of 0 to 3, and bit 63 is the XOR of bits [58:48]
+   * - [127:64]
+     - responder mask: bit ``64 + r`` is set once responder ``r`` has been
+       merged
+
+A closed message is entry bits [58:0] with ``err_parity``, ``cause`` and
+``kind`` added. A parity mismatch on a read sets ``err_parity``.
+
+Slice ports
+-----------
+
+Every signal that crosses the slice boundary, scan aside, is registered on
+both sides. Bank ``b`` uses bit ``b`` of each one-bit pair and bits
+``[64b+63:64b]`` of each data bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, a registered copy of the core reset
+   * - ``rsp_valid``
+     - in
+     - 2
+     - a response or a request marker for the bank
+   * - ``rsp_marker``
+     - in
+     - 2
+     - the beat is a request marker; its ``addr_hash`` is at data bits
+       [31:22] and the other bits are 0
+   * - ``rsp_data``
+     - in
+     - 128
+     - response data
+   * - ``rsp_credit``
+     - out
+     - 2
+     - one entry of the bank's input FIFO was freed
+   * - ``msg_valid``
+     - out
+     - 2
+     - a message or a marker from the bank
+   * - ``msg_marker``
+     - out
+     - 2
+     - the beat is the bank's request marker; its data is 0
+   * - ``msg_data``
+     - out
+     - 128
+     - the message, a slot with ``kind`` 1 or 2
+   * - ``msg_credit``
+     - in
+     - 2
+     - one entry of the bank's lane queue at the top was freed
+   * - ``cfg_timeout``
+     - in
+     - 10
+     - ``TIMEOUT``
+   * - ``cfg_timeout_en``
+     - in
+     - 1
+     - ``CTRL.TIMEOUT_EN``
+   * - ``bist_sel``
+     - in
+     - 1
+     - BIST owns the macros
+   * - ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - write or read all four macros
+   * - ``bist_addr``
+     - in
+     - 7
+     - row
+   * - ``bist_data``
+     - in
+     - 1
+     - pattern polarity
+   * - ``bist_bg``
+     - in
+     - 1
+     - background: 0 solid, 1 checkerboard
+   * - ``bist_clear``
+     - in
+     - 1
+     - clears the fail flags
+   * - ``bist_fail``
+     - out
+     - 4
+     - sticky fail flag of each macro: bit ``2b`` for ``u_bank<b>.u_ram_lo``,
+       bit ``2b + 1`` for ``u_bank<b>.u_ram_hi``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, driven by the stitched chains
+
+Lanes
+-----
+
+Each lane between the top and a bank uses credits. The sender starts with
+``LANE_DEPTH`` credits (8) and spends one for each beat. The receiver
+returns one by a one-cycle pulse on its credit output whenever it frees an
+entry. A credit is usable in the cycle it arrives, and no register is
+placed inside a loop beyond the two boundary registers.
+
+BIST commands
+-------------
+
+The BIST controller in ``u_ctrl`` drives ``bist_sel``, ``bist_wen``,
+``bist_ren``, ``bist_addr``, ``bist_data``, ``bist_bg`` and ``bist_clear``
+through pipeline registers to the slices and to the flit buffer. A write
+puts ``bist_pattern(bist_bg, bist_data, bist_addr)`` into the addressed
+row of every macro. A read compares, one cycle later, each macro's read
+data against the pattern of the read, and a mismatch sets that macro's
+sticky fail flag. The pattern is the solid background (all zeros) or a
+checkerboard of alternating bits that flips on every row, inverted when
+``bist_data`` is 1.
