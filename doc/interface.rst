@@ -165,11 +165,14 @@ low. A sender may raise or drop ``valid`` at any time, and ``ready`` does
 not depend on ``valid`` in the same cycle.
 
 Each input port has a two-entry skid buffer, so ``ing_ready[p]`` falls at
-most one cycle after the buffer fills.
+most one cycle after the buffer fills. Responses of one port to one lane
+keep their order.
 
 ``flit_valid`` is high for exactly one cycle for each flit. There is no
 ready signal: the block sends a flit only while it holds a link credit. A
-cycle with ``credit_valid`` high returns one credit.
+cycle with ``credit_valid`` high returns one credit. ``flit_data`` is all
+zeros in every cycle in which ``flit_valid`` is low, and ``prdata`` and
+``pslverr`` are 0 outside the access phase of a transfer.
 
 Functional mode needs ``mbist_mode``, ``test_mode`` and ``scan_en`` low.
 While ``mbist_mode`` is high, ``ing_ready`` and ``req_ready`` are low and
