@@ -13,12 +13,13 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
   logic        faulty;
+  string       path;
+  string       self;
 
   // FAULT INJECTION
   // +sram_fault=PATH makes the instance whose name ends in PATH read bit 0 of word 0 as 1.
+  // The names are declared at module scope, so that %m names the instance and not the block.
   initial begin
-    string path;
-    string self;
     faulty = 1'b0;
     self = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", path)) begin

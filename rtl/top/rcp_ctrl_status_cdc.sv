@@ -1,0 +1,132 @@
+// Carries the BIST start into the core and the BIST results back to the APB domain.
+module rcp_ctrl_status_cdc (
+  // APB DOMAIN
+  input  logic        pclk,
+  input  logic        apb_rst_n,
+  input  logic        start_write,      // 1 written to BIST_CTRL.START
+  input  logic        mbist_mode,
+  output logic        status_busy,
+  output logic        status_done,
+  output logic        status_failed,
+  output logic [19:0] status_fail_bits,
+  output logic [15:0] status_cycles,
+
+  // CORE DOMAIN
+  input  logic        clk,
+  input  logic        run_busy,
+  input  logic        run_done,
+  input  logic        run_failed,
+  input  logic [19:0] run_fail_bits,
+  input  logic [15:0] run_cycles,
+  output logic        run_start
+);
+
+  // POLLING SIDE
+  logic        mode_sync;
+  logic        poll;             // toggles once per snapshot
+  logic        poll_acknowledge;
+  logic        poll_acknowledge_sync;
+  logic        arrived;
+  logic        primed;
+  logic        start_request;
+  logic        accept;
+  logic [39:0] snapshot;
+  logic        copy_start_seen;
+  logic        copy_busy;
+  logic        copy_done;
+  logic        copy_failed;
+
+  sync_2ff u_sync_mode (
+    .clk   (pclk),
+    .rst_n (apb_rst_n),
+    .d     (mbist_mode),
+    .q     (mode_sync)
+  );
+
+  sync_2ff u_sync_poll_acknowledge (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (poll_acknowledge),
+    .q     (poll_acknowledge_sync)
+  );
+
+  assign arrived = (poll == poll_acknowledge_sync);
+  assign accept  = start_write && mode_sync && !start_request && !copy_start_seen && !copy_busy;
+
+  // The first answer after an APB reset is skipped, because it may predate the reset.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      poll             <= 1'b0;
+      primed           <= 1'b0;
+      start_request    <= 1'b0;
+      copy_start_seen  <= 1'b0;
+      copy_busy        <= 1'b0;
+      copy_done        <= 1'b0;
+      copy_failed      <= 1'b0;
+      status_fail_bits <= 20'd0;
+      status_cycles    <= 16'd0;
+    end else begin
+      if (arrived) begin
+        poll   <= ~poll;
+        primed <= 1'b1;
+      end
+
+      if (arrived && primed) begin
+        copy_start_seen  <= snapshot[39];
+        copy_busy        <= snapshot[38];
+        copy_done        <= snapshot[37];
+        copy_failed      <= snapshot[36];
+        status_fail_bits <= snapshot[35:16];
+        status_cycles    <= snapshot[15:0];
+      end
+
+      if (accept) begin
+        start_request <= 1'b1;
+      end else if (copy_start_seen) begin
+        start_request <= 1'b0;
+      end
+    end
+  end
+
+  // APB VIEW
+  // A start shows as busy at once, so the previous run's DONE is never read after a new START.
+  assign status_busy   = start_request || copy_busy;
+  assign status_done   = copy_done && !start_request;
+  assign status_failed = copy_failed && !start_request;
+
+  // ANSWERING SIDE
+  logic poll_sync;
+  logic start_sync;
+  logic start_seen;
+
+  sync_2ff u_sync_poll (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (poll),
+    .q     (poll_sync)
+  );
+
+  sync_2ff u_sync_start (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (start_request),
+    .q     (start_sync)
+  );
+
+  // Both acknowledges follow their requests in reset too, so the APB side never waits on a core
+  // reset. A start that arrives during a core reset is acknowledged and dropped.
+  always_ff @(posedge clk) begin
+    poll_acknowledge <= poll_sync;
+    start_seen       <= start_sync;
+  end
+
+  assign run_start = start_sync && !start_seen;
+
+  // The snapshot changes only in answer to a poll and then holds until the next one.
+  always_ff @(posedge clk) begin
+    if (poll_sync != poll_acknowledge) begin
+      snapshot <= {start_seen, run_busy, run_done, run_failed, run_fail_bits, run_cycles};
+    end
+  end
+
+endmodule
