@@ -401,6 +401,8 @@ Resets
 two-flop synchronizers. The core domain leaves reset two ``clk`` edges
 after ``rst_n`` rises, and the APB domain two ``pclk`` edges after
 ``presetn`` rises.
+At power-up both resets must be asserted together for at least four
+``pclk`` cycles, with both clocks running.
 
 Core reset alone (``rst_n`` low, ``presetn`` high):
 

@@ -187,3 +187,51 @@ data against the pattern of the read, and a mismatch sets that macro's
 sticky fail flag. The pattern is the solid background (all zeros) or a
 checkerboard of alternating bits that flips on every row, inverted when
 ``bist_data`` is 1.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - 1.0 ns
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Scan shift uses the same clock ports,
+driven at 100 MHz by the tester, so there is no clock mux. Every scan
+chain holds flops of one clock, so no lockup latch is needed. The modes
+are fixed by ``test_mode``, ``scan_en`` and ``mbist_mode`` (0/0/0 for
+``func``, 1/1/0 for ``shift``, 0/0/1 for ``bist``). Uncertainty is 30 ps
+for setup and 8 ps for hold on both clocks in every mode.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``reset_sync``). In ``test_mode`` the synchronizer is
+bypassed, so the tester controls the reset directly. All other flops use
+a synchronous reset, because ASAP7 scan flops have no reset pin. The
+slices get a registered copy of the synchronized core reset, registered
+again inside the slice, so a slice leaves reset two cycles after the top.
+The top sends nothing to a slice before its configuration has landed,
+which takes longer than that.
+
+Every crossing between the domains goes through ``sync_2ff``. Multi-bit
+values (the configuration and the BIST results) cross as data held stable
+under a synchronized handshake. The crossings are described in the control
+note (Japonica-RCP control).
+
+Clock gates (``clock_gate``, one ASAP7 integrated clock gate) sit on the
+register arrays that have a common enable: FIFO and queue storage, the
+tracker's slot fields and the per-ID counts. Their test enable is
+``scan_en``, so every flop is clocked during shift.
