@@ -175,6 +175,7 @@ zeros in every cycle in which ``flit_valid`` is low, and ``prdata`` and
 ``pslverr`` are 0 outside the access phase of a transfer.
 
 Functional mode needs ``mbist_mode``, ``test_mode`` and ``scan_en`` low.
+These are static straps: they change only while ``rst_n`` is low.
 While ``mbist_mode`` is high, ``ing_ready`` and ``req_ready`` are low and
 no flit is sent.
 
