@@ -236,7 +236,8 @@ A flit holds four 64-bit slots. A message fills one slot.
      - merged state: the largest ``state`` of the merged responses
    * - [40:35]
      - ``owner``
-     - ``responder`` of the first merged response that carried the merged state
+     - ``responder`` of the merged response with the largest ``state``,
+       the lowest such ``responder`` where several share it
    * - [43:41]
      - ``received``
      - number of responses merged into this message, 1 to 7
@@ -323,7 +324,10 @@ Merging a response into a message:
 - ``received`` goes up by 1 and the responder's bit is set in the message's
   64-bit responder mask.
 - ``state``, ``owner`` and ``payload`` are replaced by the arriving
-  response's when its ``state`` is larger than the message's.
+  response's when its ``state`` is larger than the message's, or equal
+  with a lower ``responder`` than the owner. The merged fields therefore
+  do not depend on the order in which responses of different ports reach
+  their bank.
 - ``expected`` and ``txn_id`` are the arriving response's.
 - A response of ``expected`` 0 sets ``err_zero_expected`` and is treated as
   expecting 1.

@@ -170,7 +170,7 @@ Lanes
 -----
 
 Each lane between the top and a bank uses credits. The sender starts with
-``LANE_DEPTH`` credits (8) and spends one for each beat. The receiver
+``LANE_DEPTH`` credits (6) and spends one for each beat. The receiver
 returns one by a one-cycle pulse on its credit output whenever it frees an
 entry. A credit is usable in the cycle it arrives, and no register is
 placed inside a loop beyond the two boundary registers.

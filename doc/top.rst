@@ -154,7 +154,7 @@ Credits and queues
 ------------------
 
 Every lane between the top and a slice bank is credited in both
-directions, with ``LANE_DEPTH`` (8) credits. A returned credit can be
+directions, with ``LANE_DEPTH`` (6) credits. A returned credit can be
 spent in the cycle in which it sits in the receiving boundary register.
 
 .. list-table::
@@ -321,10 +321,6 @@ the test enable. Each gate feeds at least 64 flops.
 Size
 ----
 
-A synthesis run of ``rcp_top`` with the slices as black boxes, mapped to
-the ASAP7 LVT cells at the slow corner, gave 24,187 cells, of which about
-7,600 are flops and 4 are macros. ``rcp_ingress`` accounts for about
-8,900 cells and ``rcp_packer`` for about 13,400. The lane queues (4,160
-flops and their read multiplexers) and the crossbar (sixteen inputs of 64
-bits for each of eight lanes) take most of it. The figure is above the
-estimate of 16,000 cells for the top.
+The lane queues and the crossbar (sixteen inputs of 64 bits for each of
+eight lanes) take most of the top's cells. The measured counts are in the
+run records.

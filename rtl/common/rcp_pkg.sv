@@ -41,8 +41,8 @@ package rcp_pkg;
   localparam int TIMEOUT_BITS = 10;
   localparam int CREDIT_BITS = 8;
 
-  // Depth of every credited lane FIFO; see the specification for the loop count
-  localparam int LANE_DEPTH  = 8;
+  // Depth of every credited lane FIFO, one more than the longest loop (5 cycles)
+  localparam int LANE_DEPTH  = 6;
 
   // Home of a transaction: row and lane (lane = {slice, bank})
   function automatic logic [6:0] home_row(input logic [9:0] txn_id);

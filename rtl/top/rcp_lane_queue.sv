@@ -38,9 +38,9 @@ module rcp_lane_queue
       credit_q        <= 1'b0;
     end else begin
       if (in_valid)
-        write_pointer_q <= write_pointer_q + 1'b1;
+        write_pointer_q <= (write_pointer_q == POINTER_BITS'(LANE_DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       if (pop)
-        read_pointer_q <= read_pointer_q + 1'b1;
+        read_pointer_q <= (read_pointer_q == POINTER_BITS'(LANE_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       count_q  <= count_q + (POINTER_BITS+1)'(in_valid) - (POINTER_BITS+1)'(pop);
       credit_q <= pop;
     end

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time once the specification was written. Each reviewer worked
+concrete cases through the plan and reported only faults with a failing
+case. The table keeps each fault, its fix, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``); the
+mapping of each check to its run is in the verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A response lane has a four-cycle credit loop. With four credits, a
+       registered credit counter or one retiming register gives 0.8 or
+       0.67 responses a cycle on each lane and caps input at 6.4 or 5.3.
+     - serious
+     - A credit is usable in the cycle it arrives, each credited FIFO is
+       at least as deep as its loop (6 entries for loops of 4 and 5
+       cycles), and no register sits
+       inside a loop beyond the two boundary registers.
+     - ``workload`` (8 responses and 1 flit a cycle); ``credit`` (longest
+       lane stalled, then every credit accounted for)
+   * - R2
+     - Each port offers only its head, so with random IDs the entry behind
+       a losing head waits although its lane is free. An 8-port
+       input-queued switch saturates near 62%.
+     - serious
+     - Evenly spread IDs are defined as eight lanes in every cycle, which
+       no arbiter refuses, and either skid entry may be granted.
+     - ``workload``; ``random`` reports its rate for information
+   * - R3
+     - With 64 slots and the two responses of each transaction 80 cycles
+       apart, the tracker fills, a first response waits at the head of
+       its lane, and every port stalls until timeouts.
+     - serious
+     - With no free slot, a response that would open a message leaves at
+       once as an untracked message.
+     - ``overflow``; pipeline model (no deadlock)
+   * - R4
+     - A request or timeout closes a transaction after its first
+       response. The last response then opens a partial that never fills
+       and leaves only at the next timeout.
+     - serious
+     - The count of each transaction is kept through an early close, so
+       the rest closes on its last expected response.
+     - ``split``; both models
+   * - R5
+     - The last response of an old partial is in S0 in the snapshot cycle
+       of a request on its hash. It closes by fill while the marker
+       enters the output FIFO, so the request overtakes it.
+     - serious
+     - The marker enters S0 behind every response ahead of it and behind
+       the snapshot's closes.
+     - ``order`` (fill and request on one hash in adjacent cycles);
+       pipeline model
+   * - R6
+     - IDs 0x000 and 0x001 share row 0 of slice 0 in different banks. A
+       tracker keyed on the row alone lets 0x001 hit the slot of 0x000.
+     - serious
+     - Slots hold bank and row, and lookups compare both.
+     - ``duplicate`` (both IDs open at once)
+   * - R7
+     - After TIMEOUT is written and delivered, a core reset alone returns
+       the core's copy to its default while the register still reads the
+       new value.
+     - serious
+     - At the end of a core reset the core requests every configuration
+       register again, and the ready outputs stay low until it lands.
+     - ``reset`` (timeout of 200 measured after a core reset)
+   * - R8
+     - A transaction expects responders 5 and 9. Responder 5 answers
+       twice, S0 counts a fill, and a complete message leaves without the
+       owner.
+     - serious
+     - A duplicate is detected in S1 from the mask, is not counted and
+       cannot fill. ``expected`` of 0 is flagged and taken as 1.
+     - ``duplicate``; pipeline model
+   * - R9
+     - A slice's sign-off feeds its M6 pins everywhere, while at the top
+       current enters only under the M7 straps. At a 40 um strap pitch
+       the drop between joins is 3.1%, outside both shares.
+     - serious
+     - Top M7 straps over the slices at 10 um or less, and the slice's IR
+       analysis fed only at those points.
+     - slice sign-off with those sources; top sign-off (both from the
+       first routed run)
+   * - R10
+     - After a credit stall the buffer's last flit is being read when the
+       packer's next flit sees an empty buffer and a credit, and both
+       reach the output register at one edge.
+     - minor
+     - Bypass only with no stored flit and no read in flight.
+     - ``credit`` (backlog drained, order and count checked)
+   * - R11
+     - The plan named ``u_slice1`` as the far slice, but ``u_slice3`` has
+       the longest lanes.
+     - minor
+     - The plan names ``u_slice3``.
+     - flat timing reports the lanes of ``u_slice3`` (first routed run)
+
+Second review
+-------------
+
+The second review read the plan after the first fixes. Every case below
+held for the plan, and the specification was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ID 5 expects two responses. The first leaves untracked with the
+       tracker full. The second then finds no slot, allocates one at 1 of
+       2 and waits for a timeout, and the stale slot corrupts the next
+       use of ID 5.
+     - serious
+     - A 3-bit count is kept in flops for each ID, with or without a
+       slot. The fill test uses it, so the second response closes at
+       once.
+     - ``overflow``; pipeline model
+   * - S2
+     - With credit withheld, a response accepted at cycle 0 waits in a
+       slice input FIFO. A request on its hash at cycle 1,000 finds no
+       open slot and leaves first.
+     - serious
+     - The request's marker travels down every lane behind each response
+       accepted before it, and each bank takes its snapshot when the
+       marker reaches S0.
+     - ``order`` (request 1,000 cycles after a stalled response);
+       message model
+   * - S3
+     - A flushed slot keeps its hash with its row still holding the
+       first response. A second request on the hash reads the row and
+       sends that response again.
+     - serious
+     - An early close frees the slot (the count stays). A row is read
+       only through a slot that holds data.
+     - ``split`` (second request and second timeout after an early
+       close); pipeline model
+   * - S4
+     - A 64-bit request sent in one slot loses bits [63:62] to the kind.
+     - serious
+     - The request flit carries the kind in slot 0 and the full request
+       in slot 1.
+     - ``order`` (requests that differ only in bits [63:62])
+   * - S5
+     - A core reset reloads link credits while the link layer still holds
+       the flits it received, so new flits overflow it.
+     - serious
+     - ``rst_n`` resets the link layer's receive buffers and credit
+       returns too, and both sides start from ``LINK_CREDITS``.
+     - ``reset`` (core reset with credits outstanding)
+   * - S6
+     - A transaction expects three. R1 is merged, a duplicate of R1 is
+       in S0 at t and R2 at t+1. R2 sees a count of 2, fills, and a
+       complete message leaves without R3.
+     - serious
+     - S0's count, hit and fill for the next response of the same row
+       are computed for both duplicate outcomes and selected by S1's
+       result.
+     - ``duplicate``; pipeline model
