@@ -1,0 +1,71 @@
+include tools/top.mk
+
+TOP_BUILD   ?= $(BUILD_DIR)/rcp_top
+TOP_SOURCES ?= rtl/common/rcp_pkg.sv \
+  $(filter-out rtl/common/rcp_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+TOP_SDC     ?= sdc/rcp_top.sdc
+
+# The slices are hardened: the top reads their abstract and timing views, written from the
+# slice's placed database into the folder that the top's configuration names.
+TOP_SLICE_VIEWS = $(BUILD_DIR)/rcp_slice/views
+
+TOP_SYNTH   = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/rcp_top.v
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/rcp_top/base
+
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/rcp_top/config.mk) WORK_HOME=$(TOP_BUILD) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' $(layout_flow_vars)
+
+TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth-top floorplan-top place-top slice-views clean-top
+
+# SLICE VIEWS
+# Abstract and timing views of the placed slice, each corner in a session of its own.
+TOP_SLICE_STAGE ?= 3_place
+
+slice-views:
+	mkdir -p $(TOP_SLICE_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) > $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/top_slice_views.tcl) \
+	  VIEW_STAGE=$(TOP_SLICE_STAGE) VIEW_SDC=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc) CORNERS=slow \
+	  VIEW_LIB=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib) VIEW_LEF=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice.lef) \
+	  RUN_LOG_NAME_STEM=views_slow
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/top_slice_views.tcl) \
+	  VIEW_STAGE=$(TOP_SLICE_STAGE) VIEW_SDC=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc) CORNERS=fast \
+	  VIEW_LIB=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_fast.lib) RUN_LOG_NAME_STEM=views_fast
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/top_slice_views.tcl) \
+	  VIEW_STAGE=$(TOP_SLICE_STAGE) VIEW_SDC=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc) CORNERS=typ \
+	  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  VIEW_LIB=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_typ.lib) RUN_LOG_NAME_STEM=views_typ
+
+# SYNTHESIS
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib tools/top_synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	$(call synthesize_top,$(abspath $(TOP_SYNTH)),$(abspath $(TOP_SDC)),$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib),$(abspath $(TOP_SOURCES)))
+	$(call synthesis_figures,$(TOP_SYNTH))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
+	$(TOP_FLOW) synth
+
+synth-top: $(TOP_RESULTS)/1_synth.odb
+
+# FLOORPLAN AND PLACEMENT
+floorplan-top: synth-top
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) floorplan
+
+place-top: floorplan-top
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) place
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_export.tcl) \
+	  EXPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_export
+	for sdc in $(abspath $(wildcard sdc/rcp_top_*.sdc)); do \
+	  $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_timing.tcl) \
+	    TIMING_SDC=$$sdc RUN_LOG_NAME_STEM=3_timing_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+clean-top:
+	rm -rf $(TOP_BUILD)
