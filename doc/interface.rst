@@ -171,7 +171,8 @@ keep their order.
 ``flit_valid`` is high for exactly one cycle for each flit. There is no
 ready signal: the block sends a flit only while it holds a link credit. A
 cycle with ``credit_valid`` high returns one credit. ``flit_data`` is all
-zeros in every cycle in which ``flit_valid`` is low, and ``prdata`` and
+zeros in every cycle in which ``flit_valid`` is low, except while ``rst_n``
+is low, and ``prdata`` and
 ``pslverr`` are 0 outside the access phase of a transfer.
 
 Functional mode needs ``mbist_mode``, ``test_mode`` and ``scan_en`` low.

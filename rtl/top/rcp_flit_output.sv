@@ -23,12 +23,20 @@ module rcp_flit_output (
       valid_q <= bypass | read_in_flight;
   end
 
-  always_ff @(posedge clk)
-    data_q <= bypass ? bypass_data : read_data;
+  // The data register clears whenever no flit is sent, so the port reads zero between flits.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      data_q <= '0;
+    else if (bypass)
+      data_q <= bypass_data;
+    else if (read_in_flight)
+      data_q <= read_data;
+    else
+      data_q <= '0;
+  end
 
   // PORT GATING
-  // The data is masked with the valid so that it reads zero also in the cycle the core reset falls.
   assign flit_valid = valid_q & rst_n & ~mbist_mode;
-  assign flit_data = data_q & {256{flit_valid}};
+  assign flit_data = data_q;
 
 endmodule
