@@ -218,9 +218,11 @@ are fixed by ``test_mode``, ``scan_en`` and ``mbist_mode`` (0/0/0 for
 for setup and 8 ps for hold on both clocks in every mode.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (``reset_sync``). In ``test_mode`` the synchronizer is
-bypassed, so the tester controls the reset directly. All other flops use
-a synchronous reset, because ASAP7 scan flops have no reset pin. The
+synchronizer (``reset_sync``). The synchronizer has no test bypass: the
+tester resets the design by holding ``rst_n`` or ``presetn`` low for two
+clock cycles, and ``test_mode`` drives no logic. It only names the test
+modes for the tester and for timing. All other flops use a synchronous
+reset, because ASAP7 scan flops have no reset pin. The
 slices get a registered copy of the synchronized core reset, registered
 again inside the slice, so a slice leaves reset two cycles after the top.
 The top sends nothing to a slice before its configuration has landed,

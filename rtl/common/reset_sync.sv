@@ -2,7 +2,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -19,7 +18,6 @@ module reset_sync (
     end
   end
 
-  // The tester drives the reset directly in scan test.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = stage2;
 
 endmodule

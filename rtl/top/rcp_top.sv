@@ -30,10 +30,11 @@ module rcp_top (
   output logic         mbist_done,
   output logic         mbist_fail,
 
+  // test_mode selects the test modes for the tester and for timing only, and chains 32
+  // to 39 are stitched after placement, so neither has a reader in RTL.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
   input  logic         scan_en,
-  // Chains 32 to 39 are stitched after placement and have no reader in RTL.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [39:0]  scan_out
@@ -87,14 +88,12 @@ module rcp_top (
   reset_sync u_rst_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 
   reset_sync u_rst_apb (
     .clk       (pclk),
     .rst_n_in  (presetn),
-    .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
   );
 
