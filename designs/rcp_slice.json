@@ -1,0 +1,55 @@
+{
+  "top": "rcp_slice",
+  "files": [
+    "rtl/common/rcp_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_1r1w_128x64.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rcp_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/*.sv",
+      "tb/rcp_model.sv",
+      "tb/rcp_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=requests",
+      "+test=splits",
+      "+test=overflow",
+      "+test=credits",
+      "+test=bist",
+      "+test=registers",
+      "+test=resets",
+      "+test=random",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rcp_model.sv",
+  "macros": [
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rcp_slice/config.mk",
+    "sdc": ["sdc/rcp_slice.sdc"]
+  },
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,56 @@
+{
+  "top": "rcp_top",
+  "files": [
+    "rtl/common/rcp_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_1r1w_128x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rcp_tb",
+    "files": ["tb/rcp_model.sv", "tb/rcp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=requests",
+      "+test=splits",
+      "+test=overflow",
+      "+test=credits",
+      "+test=bist",
+      "+test=registers",
+      "+test=resets",
+      "+test=random",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rcp_model.sv",
+  "macros": [
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"},
+    {"name": "rcp_slice", "model": null}
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rcp_top/config.mk",
+    "sdc": ["sdc/rcp_top.sdc"]
+  },
+  "goal": {"figure": "bench_responses_per_cycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

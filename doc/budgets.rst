@@ -1,0 +1,256 @@
+Japonica-RCP timing budgets
+===========================
+
+Japonica-RCP has two clocks, ``core_clk`` on ``clk`` and ``apb_clk`` on
+``pclk``, which are asynchronous. Both levels are timed in three modes,
+and every mode is set by case analysis on the test inputs. The flow reads
+one SDC for each level (``sdc/rcp_top.sdc``, ``sdc/rcp_slice.sdc``) with
+the test inputs free, so that shift paths are repaired along with the
+functional ones. Sign-off reads a mode file (``sdc/rcp_top_func.sdc`` and
+so on), which fixes the test inputs and then reads the same SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``apb_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+   * - func
+     - 1.0 ns
+     - 10 ns
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - 0
+   * - bist
+     - 1.0 ns
+     - 10 ns
+     - 0
+     - 0
+     - 1
+
+The slice has ``scan_en`` only. Its ``bist_*`` inputs are ordinary
+registered inputs, so its BIST mode is timed like its functional mode.
+
+Every clock carries 30 ps of setup and 8 ps of hold uncertainty. Cells and
+nets are derated by 5% early and late. The ``fakeregfile_128x64`` macro
+has a typical view only and is derated by 10%. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 10 fF. The slice's timing
+views are written with ``port_drivers`` set to 0, because ``write_timing_model``
+would otherwise add the clock port's driver to every arc. Port delays count
+from the mean clock arrival at the registers (``at_mean_arrival``), so a
+budget means the same before and after the clock tree is built.
+
+Slice ports
+-----------
+
+Every slice port except the scan ports is registered on both sides of the
+boundary. A path across it starts at a register in one level and ends at a
+register in the other, so one cycle is split between the two levels. The
+longest lanes belong to ``u_slice3``. They run about 240 um between its
+pins and the packer, and between its pins and the west ingress ports.
+
+We estimated the pieces in OpenSTA with the LVT cells at the slow corner
+(SS, 0.63 V, 100 C) and the platform's wire estimate for signal nets
+(32.3 ohm/um, 0.173 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - piece
+     - delay
+   * - ``DFFHQNx1`` clock to output
+     - 50 to 56 ps
+   * - ``DFFHQNx1`` setup
+     - 16 to 23 ps
+   * - 240 um lane, four ``BUFx6f`` at 60 um
+     - 163 ps
+   * - 240 um lane, four ``BUFx4`` at 60 um
+     - 240 ps
+   * - input or output buffer and 40 um inside the slice
+     - about 45 ps
+
+The top's side of an inbound path is the clock-to-output of its boundary
+register and the lane. With the weaker repeaters this is 56 + 240 = 296 ps.
+We allow 25% for detours in the channels and around the bend, which gives
+356 ps, then 5% of late derate (374 ps) and 30 ps for the boundary
+register's distance from the mean clock arrival. The top needs about 400 ps.
+
+The slice's side is the input buffer, a short wire and the setup of its
+boundary register: 45 + 23 = 68 ps, or about 100 ps with derate and the
+same 30 ps of clock offset.
+
+Of the 1000 ps cycle, 30 ps go to uncertainty. We give the top 600 ps and
+the slice the remaining 370 ps. The lane side gets the larger share and a
+margin of about 200 ps, because it crosses the narrow channels where
+repair has little SLVT to spare. The slice keeps more than three times
+what it needs. Outbound paths are split the same way: the slice's
+register, output buffer and wire take about 135 ps of its 370 ps, and the
+lane and the top's register take about 400 ps of the 600 ps.
+
+For hold, the earliest arrival at a slice pin is the top register's
+clock-to-output at the fast corner (25 ps) and one repeater (19 ps),
+less 30 ps of clock offset, which is still above 0. The minimum input
+delay is therefore 0. The minimum output delay is also 0, so the slice
+holds its outputs for the 8 ps of hold uncertainty. Any further hold
+margin toward the top's registers is repaired on the top's lanes, where
+the top is timed against the slice's fast view.
+
+The scan ports are not registered at the top. ``scan_in``, ``scan_out``
+and ``scan_en`` run from the south pins to the slice, up to about 250 um
+for ``u_slice0``. The tester takes 10% of the period at the top pin, and
+the wire about 30% at 1 GHz (with repeaters and derate), so the slice's
+scan budget is 40% of the period. In shift mode the same shares are 1 ns
+and 4 ns of a 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - input (min, max)
+     - output (min, max)
+   * - ``rst_n``, ``rsp_*``, ``msg_*``, ``cfg_*``, ``bist_*``
+     - 0, 600 ps
+     - 0, 600 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 0, 40% of the period
+     - 0, 40% of the period
+
+The slice's 10 fF load stands for about 58 um of lane wire and the input of
+the first repeater. Flat timing across both levels, with the parasitics of
+both layouts, confirms the split.
+
+Top ports
+---------
+
+The budgets of the functional and APB ports are the specification's. A
+ready output takes the budget of its channel. The other ports get budgets
+that we derive here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - clock
+     - input (min, max)
+     - output (min, max)
+   * - ``ing_valid``, ``ing_data``, ``ing_ready``
+     - ``core_clk``
+     - 0, 500 ps
+     - 0, 500 ps
+   * - ``req_valid``, ``req_data``, ``req_ready``
+     - ``core_clk``
+     - 0, 450 ps
+     - 0, 450 ps
+   * - ``flit_valid``, ``flit_data``, ``credit_valid``
+     - ``core_clk``
+     - 0, 400 ps
+     - 0, 400 ps
+   * - ``mbist_done``, ``mbist_fail``
+     - ``core_clk``
+     - 
+     - 0, 500 ps
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - ``core_clk``
+     - 0, 10% of the period
+     - 0, 10% of the period
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - ``apb_clk``
+     - 0, 10% of the period
+     - 0, 10% of the period
+   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+     - ``apb_clk``
+     - 0, 100 ps
+     - 
+   * - APB ports
+     - ``apb_clk``
+     - 0, 4 ns
+     - 0, 4 ns
+   * - ``rst_n``
+     - none
+     - at most one ``core_clk`` period
+     - 
+   * - ``presetn``
+     - none
+     - at most 5 ns
+     - 
+
+``mbist_done`` and ``mbist_fail`` come from registers of the BIST
+controller in the band and reach the south edge over at most 164 um, which
+is the reach of an ingress port, so they take the ingress budget. They
+change once at the end of a run and are then held. The test inputs are
+constant in every sign-off mode, and their budget serves only the flow,
+which leaves them free. They are timed from ``apb_clk``, because
+``test_mode`` reaches ``pready`` through the reset bypass, and from
+``core_clk`` that path would have to fit the 4 ns output budget of
+``pready`` into one core period. Their paths into the core then fall under
+the crossing bounds, which leave 900 ps for the buffer trees of
+``scan_en`` and ``test_mode``. Chain 39 holds the APB flops and shifts on
+``pclk``, so its ports are timed against ``apb_clk``.
+
+Timing exceptions
+-----------------
+
+Each exception below stands in the SDC with its reason beside it.
+
+Case analysis
+~~~~~~~~~~~~~
+
+The mode files hold ``test_mode``, ``scan_en`` and ``mbist_mode`` at the
+values of the mode table. These are the values that the tester or the
+system applies for the whole of each mode. Note that a reset is never held
+by case analysis, so resets are timed in every mode.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+``reset_sync``. Neither has an input delay. Each gets a maximum delay with
+clock latency ignored, and its hold check is removed.
+
+- ``rst_n`` reaches the asynchronous clear of the core's reset
+  synchronizer, and forces ``ing_ready``, ``req_ready`` and ``flit_valid``
+  low as soon as it falls. Release is resynchronized by the two stages of
+  ``reset_sync``, so a hold or removal check against ``clk`` has no
+  meaning there. One ``core_clk`` period bounds the wire to the
+  synchronizer and the gating of the ready outputs. In shift mode
+  ``test_mode`` passes ``rst_n`` past the synchronizer, and the bound is
+  then the 10 ns shift period, which the tester respects by holding the
+  reset steady around shift edges.
+- ``presetn`` reaches the APB reset synchronizer and forces ``pready`` low.
+  The timer counts ``pready``'s output delay of 4 ns inside a maximum
+  delay to that port, so the bound is half an APB period (5 ns), which
+  leaves 1 ns for the path itself.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between ``core_clk`` and ``apb_clk`` ends either on the first
+stage of a ``sync_2ff`` synchronizer, or on a register that takes data
+which a synchronized handshake holds stable. Both directions get a maximum
+delay of one ``core_clk`` period with clock latency ignored, and their
+hold checks are removed. These exceptions are true for three reasons:
+
+- A first synchronizer stage samples a signal that is asynchronous to its
+  clock, so setup and hold against the other clock mean nothing there. Its
+  second stage resolves the metastability.
+- Held data is launched at least one source edge before the handshake
+  flag that qualifies it. The flag needs two destination edges in the
+  synchronizer, so the data is stable for at least two destination
+  periods before it is sampled. A bound of one period, plus the difference
+  of the two trees' latencies, lies well inside that.
+- The bound keeps each crossing path short. Without it the timer would time
+  the crossing against the closest edges of two unrelated clocks, which
+  is either meaningless or too loose.
+
+No clock group or full false path is used, so every crossing keeps a
+bound. The synchronizer structure itself is checked on the netlist by the
+sign-off crossing check.
