@@ -343,7 +343,7 @@ a new response.
 
 A transaction ID must not be reused until its last expected response has
 been accepted, and every transaction's responses carry the same
-``expected``. The block's behaviour when a mesh agent breaks either rule
+``expected`` and the same ``addr_hash``. The block's behaviour when a mesh agent breaks either rule
 is that of the counting rule above.
 
 Requests and order
@@ -354,7 +354,8 @@ request's transfer until its flit has been sent or buffered. Take a
 request accepted at edge ``t``:
 
 - every response accepted at an edge at or before ``t`` whose ``addr_hash``
-  equals the request's leaves in a flit ahead of the request's flit, either
+  equals the request's, duplicates that the block drops aside, leaves in a
+  flit ahead of the request's flit, either
   in a message closed by the request (cause 2) or in one that closed
   earlier;
 - every response accepted after ``t`` leaves in a flit after the request's

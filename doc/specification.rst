@@ -237,3 +237,32 @@ Clock gates (``clock_gate``, one ASAP7 integrated clock gate) sit on the
 register arrays that have a common enable: FIFO and queue storage, the
 tracker's slot fields and the per-ID counts. Their test enable is
 ``scan_en``, so every flop is clocked during shift.
+
+Slice pipeline
+--------------
+
+Each bank runs a two-stage read-modify-write pipeline on its pair of
+macros. The slice note (Japonica-RCP slice) gives it cycle by cycle. The
+rules that the protocol models confirmed are these:
+
+- S0 is the close check. In one cycle it looks up the arrival's bank and
+  row in the tracker, reads the arrival's count, applies the fill test,
+  compares a marker's hash against every open slot, and issues the read.
+- S1 merges. Read data passes the same-row bypass, the duplicate test and
+  the 128-bit merge, and is written back or becomes the closed message.
+- S0 decides the next arrival of the same row for both outcomes of S1's
+  duplicate test and takes the right one late in the cycle.
+- Every age is compared with ``TIMEOUT`` on each cycle. The pick of one
+  expired slot a bank, and of one snapshot slot during a request, is
+  registered twice ahead of S0, which keeps the 64-slot priority pick off
+  the read address. A timeout close therefore enters S0 two cycles after
+  expiry.
+- A close pick skips the slot whose row S1 is filling in that cycle.
+  Otherwise a timeout that falls in the fill's S1 cycle sends the
+  transaction's responses twice.
+- An early close frees its slot and keeps the count. A valid slot
+  therefore always holds data, and a row is read only through a valid
+  slot.
+- Closes may take the read port before or after a waiting arrival. The
+  design gives closes the port first, which bounds the latency of a
+  timeout.
