@@ -8,9 +8,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rcp_tb",
     "files": [
@@ -21,18 +29,21 @@
       "tb/rcp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=requests",
-      "+test=splits",
+      "+test=order",
+      "+test=split",
+      "+test=duplicate",
       "+test=overflow",
-      "+test=credits",
+      "+test=credit",
       "+test=bist",
-      "+test=registers",
-      "+test=resets",
+      "+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro",
+      "+test=reset",
       "+test=random",
       "+test=cases"
     ]
@@ -40,14 +51,22 @@
   "spec": "doc/specification.rst",
   "model": "tb/rcp_model.sv",
   "macros": [
-    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"}
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rcp_slice/config.mk",
-    "sdc": ["sdc/rcp_slice.sdc"]
+    "sdc": [
+      "sdc/rcp_slice.sdc"
+    ]
   },
-  "goal": {"figure": "core_area_um2", "claimed": null},
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

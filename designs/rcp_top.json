@@ -11,28 +11,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rcp_tb",
-    "files": ["tb/rcp_model.sv", "tb/rcp_tb.sv"],
+    "files": [
+      "tb/rcp_model.sv",
+      "tb/rcp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=requests",
-      "+test=splits",
+      "+test=order",
+      "+test=split",
+      "+test=duplicate",
       "+test=overflow",
-      "+test=credits",
+      "+test=credit",
       "+test=bist",
-      "+test=registers",
-      "+test=resets",
+      "+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro",
+      "+test=reset",
       "+test=random",
       "+test=cases"
     ]
@@ -40,15 +62,26 @@
   "spec": "doc/specification.rst",
   "model": "tb/rcp_model.sv",
   "macros": [
-    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"},
-    {"name": "rcp_slice", "model": null}
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "rcp_slice",
+      "model": null
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rcp_top/config.mk",
-    "sdc": ["sdc/rcp_top.sdc"]
+    "sdc": [
+      "sdc/rcp_top.sdc"
+    ]
   },
-  "goal": {"figure": "bench_responses_per_cycle", "claimed": null},
+  "goal": {
+    "figure": "bench_responses_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -31,10 +31,11 @@ core-side output comes from a flop. The block has no clock gate, so
 Register block
 --------------
 
-The slave has no wait states. ``pready`` is ``apb_rst_n`` itself, so it is
-high in every access phase outside reset and low while the APB domain is in
-reset. The read data and the error flag are decoded in the setup phase and
-registered at its closing edge. The access phase therefore drives
+The slave has no wait states. The read data and the error flag are decoded
+in the setup phase and registered at its closing edge, and ``pready`` is
+high in the cycle after such a load. It is low while the APB domain is in
+reset. A transfer whose setup phase fell in reset is loaded again in its
+first access cycle, which then takes one wait state. The access phase therefore drives
 ``prdata`` and ``pslverr`` from flops, and the edge that ends the access
 phase clears them again. A write takes effect at the edge that ends the
 access phase. ``paddr[1:0]`` is ignored.

@@ -436,7 +436,8 @@ Registers
 ---------
 
 The APB slave has no wait states: ``pready`` is high in every access phase
-outside reset. An access to an address not in the table, or a write to a
+outside reset, except that a transfer whose setup phase falls before the
+APB domain leaves reset takes one wait state. An access to an address not in the table, or a write to a
 read-only register, completes with ``pslverr`` high, reads as 0 and
 changes nothing.
 

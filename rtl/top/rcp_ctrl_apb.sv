@@ -94,29 +94,33 @@ module rcp_ctrl_apb (
 
   // ACCESS PHASE OUTPUTS
   // Read data and the error flag are registered in the setup phase and cleared after the access phase,
-  // so both come from flops and are 0 outside the access phase.
-  logic setup;
+  // so both come from flops and are 0 outside the access phase. A transfer whose setup phase fell in
+  // reset is registered again in its first access cycle, which then takes one wait state.
+  logic load;
+  logic loaded;
   logic error;
 
-  assign setup = psel && !penable;
+  assign load  = psel && (!penable || !pready);
   assign error = !mapped || (pwrite && !writable);
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       prdata  <= 32'd0;
       pslverr <= 1'b0;
+      loaded  <= 1'b0;
     end else begin
-      prdata  <= (setup && !pwrite && !error) ? read_data : 32'd0;
-      pslverr <= setup && error;
+      prdata  <= (load && !pwrite && !error) ? read_data : 32'd0;
+      pslverr <= load && error;
+      loaded  <= load;
     end
   end
 
-  assign pready = apb_rst_n;
+  assign pready = apb_rst_n && loaded;
 
   // WRITES
   logic write;
 
-  assign write       = psel && penable && pwrite;
+  assign write       = psel && penable && pready && pwrite;
   assign cfg_write   = write && ((word == ADDR_CTRL[11:2]) || (word == ADDR_TIMEOUT[11:2]) || (word == ADDR_LINK_CREDITS[11:2]));
   assign start_write = write && (word == ADDR_BIST_CTRL[11:2]) && pwdata[0];
 

@@ -1,0 +1,483 @@
+Japonica-RCP verification
+=========================
+
+The top-level testbench ``rcp_tb`` (``tb/rcp_tb.sv``) drives ``rcp_top`` at
+its ports and checks every flit, ready output and APB transfer against a
+transaction-level model, the package ``rcp_model`` (``tb/rcp_model.sv``).
+Both were written from the Japonica-RCP interface note by an engineer who
+did not write the RTL, and neither looks inside the design. The bench
+reads case files from ``tests/cases`` and writes nothing.
+
+Testbench
+---------
+
+The bench drives every input at the falling edge of ``clk`` and samples
+every output at the rising edge, so a transfer is seen exactly at the edge
+where ``valid`` and ``ready`` are both high. ``clk`` takes its period from
+``+period_ns``. ``pclk`` runs at 10.03 ns, so its phase drifts across the
+core clock instead of repeating.
+
+- Each ingress port and the request channel have a queue. The head of a
+  queue is offered until it transfers, and the data lines carry random
+  values while ``valid`` is low.
+- The link model returns one credit four cycles after each flit. It can
+  withhold credits and later return them one a cycle. It forgets every
+  withheld credit when ``rst_n`` falls, as the link layer does.
+- The APB master runs one transfer at a time and flags a wait state
+  later than the third ``pclk`` edge after ``presetn`` rises.
+- A stream generator feeds the queues in three modes. In the evenly spread
+  mode each new head takes a lane that no other head holds, preferring
+  lane ``(p + cycle) mod 8`` for port ``p``, so the eight heads always
+  belong to eight lanes. The other modes pick random lanes, or a fixed
+  lane for each port. IDs are chosen by inverting the home map, and an ID
+  is reused only once its last message has left.
+
+Every run starts from both resets at once, waits for the ports to be
+ready, and polls ``STATUS`` until the configuration has landed. A
+watchdog ends a run after 400 us of simulated time. A run prints
+``BENCH PASS`` as its last line only when no check failed.
+
+Reference model
+---------------
+
+The model keeps, for each transaction ID, the accepted responses that
+have not left yet and the count of the counting rule. A message tells
+the model where the block closed it, so the model walks the oldest
+waiting responses of that ID through the counting rule, up to the
+message's ``received``, and then judges the group. Grouping that depends
+on timing (a timeout, a request, a full tracker) is therefore never
+predicted, but every message must be a group that the rules allow.
+Directed tests add exact expectations (kind, cause and ``received`` of the
+next messages of an ID) where the grouping is fixed by the stimulus.
+
+Two rules cover what the ports cannot show.
+
+- Where the ports stalled, the crossbar may merge a transaction's
+  responses out of arrival order. When the oldest responses cannot form a
+  message but a group around its owner can, the model takes that group,
+  accepts any response of the top state as owner, and skips the lane order
+  checks for that message.
+- An untracked message is legal only if its slice may have been out of
+  trackers. The model counts, for each slice, the transactions that have
+  an accepted response or a nonzero count, and allows an untracked message
+  only if that count reached 64 at or after the response was accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule in the interface note
+   * - every accepted response leaves in exactly one message, except a
+       detected duplicate, and nothing else leaves
+     - Coalescing
+   * - a complete message holds the response that passes the fill test,
+       and a message of kind 2 never does
+     - Coalescing, Slot
+   * - ``received``, ``state``, ``owner``, ``payload``, ``expected``,
+       ``txn_id``, ``err_duplicate`` and ``err_zero_expected`` match the
+       group, and ``err_parity`` is 0
+     - Coalescing, Slot
+   * - a duplicate is not counted and cannot close, and a copy of a
+       response that has left counts again
+     - Coalescing
+   * - cause 1 only with ``CTRL.TIMEOUT_EN`` set and at least ``TIMEOUT``
+       cycles after the opening response (``TIMEOUT`` plus 16 at most in
+       directed tests)
+     - Coalescing, Latency and throughput
+   * - cause 2 only while a request on the group's hash, accepted at or
+       after the opening response, waits
+     - Requests and order
+   * - cause 3 holds one response, and only where the slice may have
+       been out of trackers
+     - Coalescing
+   * - a request flit is ``{2'b11, 62'b0}``, the request unchanged, and
+       two empty slots, and requests leave in their order
+     - Flit, Requests and order
+   * - every response on the request's hash accepted at or before its
+       edge leaves ahead of the request flit, and every response accepted
+       after it leaves behind it
+     - Requests and order
+   * - complete messages closed by one port on one lane leave in order,
+       and in the workload run complete messages of one lane leave in
+       order
+     - Handshakes, Transaction home
+   * - slot 0 always holds a message, slots fill upwards, empty slots are
+       zero, and ``flit_data`` is zero while ``flit_valid`` is low
+     - Flit, Handshakes
+   * - a flit never goes out without a credit, and after a stall with
+       messages waiting every credit has been used
+     - Link credits
+   * - ``ing_ready``, ``req_ready`` and ``flit_valid`` are low from the
+       fall of ``rst_n``, while ``mbist_mode`` is high, and for two edges
+       after ``rst_n`` rises, and the ports are ready within 40 ``clk`` and
+       6 ``pclk`` cycles after that
+     - Resets, Handshakes
+   * - ``pready`` is low while ``presetn`` is low, and ``prdata`` and
+       ``pslverr`` are 0 outside an access phase
+     - Handshakes, Resets
+   * - the latency of a complete message is at most 12 edges where the
+       run is uncontended
+     - Latency and throughput
+   * - no control or APB output is unknown once reset has acted
+     - Resets
+
+Runs
+----
+
+Sign-off runs the bench once for each of the twelve entries below, from
+the repository root, with ``+period_ns`` added last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run does
+     - figures
+   * - ``+test=workload``
+     - evenly spread IDs, two responses a message from two responders
+       2 to 6 cycles apart, default ``LINK_CREDITS`` of 16, credit back
+       after four cycles. A 3,000-cycle window follows 500 cycles of
+       warm-up. This run also gives the power activity.
+     - ``responses_per_cycle``, ``flits_per_cycle``
+   * - ``+test=latency``
+     - for each port and each lane, one transaction of one response and
+       one of two responses (the second six cycles after the first, on
+       another port), each alone in the block
+     - ``latency_cycles``
+   * - ``+test=order``
+     - requests on a matching and on another partial, a response and a
+       request in one cycle, a fill and a request in one cycle, fills
+       and requests from three cycles before to three after on every
+       lane, requests with each value of bits [63:62], and a request
+       1,000 cycles after responses on its hash were stuck behind
+       withheld credit
+     -
+   * - ``+test=split``
+     - ``TIMEOUT`` of 60. Timeouts after one and after two responses, a
+       request after one response, a second request on a flushed
+       transaction, a request after a timeout, a remainder that times
+       out again, timeouts disabled, and ``TIMEOUT`` 0
+     -
+   * - ``+test=duplicate``
+     - a copy of R1 in the next cycle and in the same cycle with
+       ``expected`` 3, a stronger copy, a copy after a timeout,
+       ``expected`` 0 alone and after a partial, and the IDs of one row in
+       both banks of every slice (0x000 and 0x001 among them)
+     -
+   * - ``+test=overflow``
+     - evenly spread IDs, three responses a transaction 46 to 52 cycles
+       apart and 36 open transactions a lane, so about 72 a slice are
+       open. It fails unless 98% of the offered responses are taken and
+       at least one untracked message is seen. The IDs are then reused
+       with the trackers free.
+     - ``overflow_responses_per_cycle``
+   * - ``+test=credit``
+     - credit withheld until every port stalls (exactly 16 flits), drain
+       under traffic, six stalls with 5 credits, four stalls of the two
+       lanes of ``u_slice3`` fed by two ports each, a rate check of those
+       lanes, and a final stall that must use every credit
+     -
+   * - ``+test=bist``
+     - START outside BIST mode is ignored, a run with a second START
+       that is ignored, ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``
+       against the bench's own count, then a core reset clears the results
+       and traffic runs again
+     - ``bist_cycles``
+   * - ``+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro``
+     - the same, and ``BIST_FAIL`` must be exactly bit 11
+     - ``bist_cycles``
+   * - ``+test=reset``
+     - register reset values, writable bits, ignored address bits,
+       ``pslverr`` on read-only and unmapped addresses, ``CFG_DONE``, and a
+       programmed timeout. Then a core reset alone in traffic with
+       ``TIMEOUT`` 200 and ``LINK_CREDITS`` 20, the ports offering from the
+       first cycle, a 200-cycle timeout afterwards, exactly 20 flits on a
+       stall, and an APB reset alone in traffic with a read in its first
+       cycle, defaults read back, a 512-cycle timeout, and credits not
+       reloaded
+     -
+   * - ``+test=random``
+     - uniformly random lanes, one to three responses 1 to 20 cycles
+       apart, for information
+     - ``random_responses_per_cycle``, ``random_flits_per_cycle``
+   * - ``+test=cases``
+     - every file in ``tests/cases/index.txt``, with both resets between
+       files
+     -
+
+Review coverage
+---------------
+
+Each serious row of the design review maps to the checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - check
+     - run
+   * - R1
+     - 8 responses and 1 flit a cycle, no flit without credit, every
+       credit used after each stall of the far lanes, far lanes still
+       take one response a cycle
+     - ``workload``, ``credit``
+   * - R2
+     - 8 responses a cycle with evenly spread IDs, random rate reported
+     - ``workload``, ``random``
+   * - R3
+     - 98% of offered responses taken with about 72 open a slice,
+       untracked messages hold one response
+     - ``overflow``
+   * - R4
+     - remainder after a timeout or request closes complete within 12
+       cycles, with the expected kinds and counts
+     - ``split``
+   * - R5
+     - fill and request on one hash from three cycles apart to the same
+       cycle, on every lane
+     - ``order``
+   * - R6
+     - two IDs of one row in both banks, open at once, each message with
+       its own fields
+     - ``duplicate``
+   * - R7
+     - 200-cycle timeout after a core reset, ready low until the
+       configuration lands
+     - ``reset``
+   * - R8
+     - a duplicate cannot complete, ``err_duplicate`` and
+       ``err_zero_expected`` set
+     - ``duplicate``
+   * - R10
+     - backlog drained under traffic, order and count checked
+     - ``credit``
+   * - S1
+     - first response untracked, second closes complete at once,
+       the ID reused
+     - ``overflow``
+   * - S2
+     - request 1,000 cycles after responses on its hash stalled behind
+       withheld credit
+     - ``order``
+   * - S3
+     - second request and second timeout on a flushed transaction send
+       nothing
+     - ``split``
+   * - S4
+     - request flit with each value of bits [63:62]
+     - ``order``
+   * - S5
+     - link model resets with ``rst_n``, exactly ``LINK_CREDITS`` flits
+       after a core reset
+     - ``reset``
+   * - S6
+     - R1, a copy of R1 and R2 on consecutive cycles do not complete three
+       expected
+     - ``duplicate``
+
+Results
+-------
+
+We ran every entry on the RTL in Verilator 5.046 with ``+period_ns=1.0``,
+and the same entries in the four-state simulator, with the same outcome.
+The first column is the working tree before the slice commit ``3618a26``,
+the second is the tree with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - earlier RTL
+     - RTL with ``3618a26``
+     - figures
+     - run time
+   * - ``workload``
+     - pass
+     - fail (owner)
+     - 8.0000 responses and 1.0000 flits a cycle
+     - 0.5 s
+   * - ``latency``
+     - pass
+     - pass
+     - 9 cycles
+     - 0.3 s
+   * - ``order``
+     - pass
+     - fail (owner)
+     -
+     - 0.2 s
+   * - ``split``
+     - pass
+     - pass
+     -
+     - 0.1 s
+   * - ``duplicate``
+     - pass
+     - pass
+     -
+     - 0.1 s
+   * - ``overflow``
+     - pass
+     - fail (owner)
+     - 7.61 responses a cycle, all offered taken, 371 untracked
+     - 0.2 s
+   * - ``credit``
+     - pass
+     - fail (owner)
+     -
+     - 0.8 s
+   * - ``bist``
+     - pass
+     - fail (owner, in the traffic after BIST)
+     - 2,577 cycles
+     - 0.3 s
+   * - ``bist`` with the fault
+     - pass
+     - pass
+     - 2,577 cycles, ``BIST_FAIL`` 0x800
+     - 0.4 s
+   * - ``reset``
+     - fail (APB read)
+     - fail (APB read, owner)
+     -
+     - 0.6 s
+   * - ``random``
+     - pass
+     - fail (owner)
+     - 5.40 responses and 0.97 flits a cycle
+     - 0.4 s
+   * - ``cases``
+     - pass
+     - pass
+     - 11 cases
+     - 0.2 s
+
+All twelve runs take about 4 s of Verilator time together.
+
+Owner. With ``3618a26`` a later response of the same state replaces the
+owner. The first failure of the ``workload`` run is at edge 149. Txn 13
+took responder 46 (state 0, payload 0x727fe835) on port 5 at edge 136 and
+responder 37 (state 0, payload 0x4a18f2d5) on port 1 at edge 140. The
+complete message carries owner 37 and payload 0x4a18f2d5, where the
+interface note requires owner 46 and payload 0x727fe835, because the owner
+changes only on a larger state.
+
+APB read after reset. The ``reset`` run sets up a read of ``TIMEOUT`` at
+the first ``pclk`` edge after ``presetn`` rises. The access phase takes
+one wait state, and the transfer then completes with ``pready`` high,
+``pslverr`` low and ``prdata`` 0 instead of 0x200. Every later read
+returns the default. Started two ``pclk`` edges later, the same read
+passes.
+
+Fault injection
+---------------
+
+Every check below was seen to fail on a stand-in design, kept outside the
+repository, into which one fault at a time was put.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - check that failed
+   * - a duplicate is merged and counted
+     - ``duplicate``, ``cases``
+     - complete message without its last expected response
+   * - a request leaves without closing the partials on its hash
+     - ``order``, ``split``, ``cases``
+     - request flit ahead of an earlier response on its hash
+   * - bits [63:62] of the request lost in the flit
+     - ``order``
+     - request flit contents
+   * - one link credit too many after reset
+     - ``credit``
+     - flit without a credit
+   * - one link credit too few after reset
+     - ``credit``, ``reset``
+     - credits left unused after a stall
+   * - the link credit count reloaded by an APB reset
+     - ``reset``
+     - flit without a credit
+   * - ``flit_data`` left on the port after a flit
+     - ``workload``, ``latency``
+     - ``flit_data`` while ``flit_valid`` is low
+   * - the core keeps the default configuration
+     - ``reset``
+     - expected timeout close
+   * - timeout at half of ``TIMEOUT``
+     - ``split``
+     - timeout earlier than ``TIMEOUT``
+   * - count cleared by a timeout
+     - ``split``
+     - early close holding the last expected response
+   * - owner replaced on an equal state
+     - ``latency``, ``workload``
+     - owner
+   * - a message in slot 1 behind an empty slot 0
+     - ``latency``
+     - slot 0 and slot order
+   * - messages of one lane swapped in the packer
+     - ``workload``, ``credit``
+     - lane order
+   * - eight trackers a slice
+     - ``workload``
+     - untracked message with the slice not full
+   * - ready not forced low by ``rst_n``
+     - ``reset``
+     - ready during core reset
+   * - ready in BIST mode
+     - ``bist``
+     - ready in BIST mode
+   * - ``pslverr`` missing on unmapped addresses
+     - ``reset``
+     - ``pslverr``
+   * - ``prdata`` driven outside the access phase
+     - ``reset``
+     - ``prdata`` outside access
+   * - wrong ``BIST_FAIL`` bit
+     - ``bist`` with the fault
+     - ``BIST_FAIL``
+   * - four more cycles in each slice
+     - ``latency``, ``split``
+     - latency limit
+
+On the RTL itself the owner check and the register value check failed,
+as described above.
+
+Known misses
+------------
+
+- The bench sees only the ports. A fault that changes no port value in
+  these runs (a parity flag that never sets, a BIST collar that is never
+  used) goes unseen.
+- ``err_parity`` is only checked to stay 0. No run corrupts a macro during
+  traffic.
+- Where the ports stall, or two ports send to one lane in one cycle, the
+  crossbar may merge a transaction's responses out of arrival order. The
+  model then accepts either response as owner, may regroup the
+  responses around the owner, and skips the lane order checks for that
+  message. A fault that reorders responses only under stalls can hide
+  there.
+- The untracked rule counts transactions, not trackers, so a block that
+  runs out of trackers a little early passes.
+- These checks were never seen to fail: unknown outputs, ``pready`` during
+  APB reset, the ready bound after a core reset, a cause 2 message without
+  its request, a response accepted after a request that leaves ahead of
+  it, and the ``BIST_CYCLES`` comparison.
+- A message closed early is matched against the oldest waiting responses
+  of its ID. When a copy of a response arrives just after an early close,
+  the model may place it in the wrong group.
+- The timeout bound of ``TIMEOUT`` plus 16 cycles, counted from the
+  transfer of the opening response, is checked only in the directed runs
+  with nothing else in the bank.
+- The ready bound after a core reset is checked only when ``presetn``
+  stays high. ``CFG_DONE`` is not required to be 0 on the first read after
+  a write, because the note gives no lower bound for the transfer.
+- One BIST fault is injected. The other 19 macro positions in
+  ``BIST_FAIL`` are not exercised.
+- ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and
+  ``scan_out`` is not checked. Scan has its own shift simulation.
+- The lost-credit check of the far lanes can only see a loss that drops a
+  lane below one response a cycle, so a lane that loses fewer credits
+  than its slack passes.

@@ -1,0 +1,1758 @@
+// Self-checking top-level testbench of the snoop-response packer.
+`timescale 1ns/1ps
+
+module rcp_tb;
+
+  import rcp_model::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.0;
+  real  apb_half_ns = 5.015;     // 10.03 ns, so the APB phase drifts against the core clock
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // DUT PORTS
+  logic [7:0]   ing_valid = '0;
+  logic [511:0] ing_data = '0;
+  logic [7:0]   ing_ready;
+  logic         req_valid = 1'b0;
+  logic [63:0]  req_data = '0;
+  logic         req_ready;
+  logic         flit_valid;
+  logic [255:0] flit_data;
+  logic         credit_valid = 1'b0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         mbist_mode = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  rcp_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .ing_valid    (ing_valid),
+    .ing_data     (ing_data),
+    .ing_ready    (ing_ready),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .req_ready    (req_ready),
+    .flit_valid   (flit_valid),
+    .flit_data    (flit_data),
+    .credit_valid (credit_valid),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .mbist_mode   (mbist_mode),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(apb_half_ns) pclk = ~pclk;
+  end
+
+  // REGISTER MAP
+  localparam bit [11:0] ADDR_ID           = 12'h000;
+  localparam bit [11:0] ADDR_CTRL         = 12'h004;
+  localparam bit [11:0] ADDR_TIMEOUT      = 12'h008;
+  localparam bit [11:0] ADDR_LINK_CREDITS = 12'h00C;
+  localparam bit [11:0] ADDR_STATUS       = 12'h010;
+  localparam bit [11:0] ADDR_BIST_CTRL    = 12'h020;
+  localparam bit [11:0] ADDR_BIST_STATUS  = 12'h024;
+  localparam bit [11:0] ADDR_BIST_FAIL    = 12'h028;
+  localparam bit [11:0] ADDR_BIST_CYCLES  = 12'h02C;
+  localparam bit [31:0] ID_VALUE          = 32'h5243_5001;
+
+  localparam int  CREDIT_DELAY   = 4;
+  localparam int  BIST_LIMIT     = 6000;
+  localparam real WATCHDOG_NS    = 400_000.0;
+
+  // BENCH STATE
+  rcp_model::scoreboard model;
+  string   test_name = "";
+  longint  cycle = 0;
+  bit      core_checks = 1'b0;
+  bit      apb_checks = 1'b0;
+  int      apb_edges_out_of_reset = 0;
+  bit      previous_rst_n = 1'b0;
+  longint  release_edge = 0;
+
+  // register values the APB side must hold
+  int      reg_ctrl = 1;
+  int      reg_timeout = 512;
+  int      reg_link_credits = 16;
+
+  // ingress and request queues
+  bit [63:0] port_queue[8][$];
+  bit        port_taken[8];
+  bit [63:0] request_queue[$];
+  bit        request_taken = 1'b0;
+  int        at_ports[1024];
+  longint    last_accept_edge[1024];
+  longint    last_request_edge = -1;
+  longint    apb_done_edge = 0;
+  longint    contention_until = -1;
+  longint    mbist_mode_edge = 0;
+  bit        previous_mbist_mode = 1'b0;
+
+  // link model
+  bit      link_hold = 1'b0;
+  int      link_held = 0;
+  int      link_returning = 0;
+  longint  credit_due[$];
+  longint  flits_total = 0;
+
+  // rate window
+  bit      window_open = 1'b0;
+  longint  window_cycles = 0;
+  longint  window_responses = 0;
+  longint  window_flits = 0;
+  longint  window_offered = 0;
+  longint  window_port_responses[8];
+
+  // STREAM STATE
+  // Modes: 0 off, 1 lane (p + cycle) mod 8 for port p, 2 random lanes, 3 fixed lane per port.
+  int        stream_mode = 0;
+  int        stream_gap_min = 2;
+  int        stream_gap_max = 6;
+  int        stream_expected_min = 2;
+  int        stream_expected_max = 2;
+  int        stream_lane_cap = 128;       // open transactions a lane may hold
+  int        stream_port_lane[8];
+  bit        stream_new_allowed = 1'b1;
+  bit        stream_avoid_hash = 1'b0;
+  bit [9:0]  stream_hash_avoided = '0;
+  bit        stream_busy[1024];
+  int        stream_left[1024];
+  longint    stream_due[1024];
+  bit [63:0] stream_responders[1024];
+  bit [2:0]  stream_expected[1024];
+  bit [9:0]  stream_hash[1024];
+  bit [9:0]  lane_open[8][$];
+  int        lane_pointer[8];
+
+  function automatic void bench_init();
+    model = new();
+    for (int t = 0; t < 1024; t++) begin
+      at_ports[t]          = 0;
+      last_accept_edge[t]  = -1;
+      stream_busy[t]       = 1'b0;
+      stream_left[t]       = 0;
+      stream_due[t]        = 0;
+      stream_responders[t] = '0;
+      stream_expected[t]   = '0;
+      stream_hash[t]       = '0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      port_taken[p]            = 1'b0;
+      window_port_responses[p] = 0;
+      stream_port_lane[p]      = -1;
+      lane_pointer[p]          = 0;
+    end
+  endfunction
+
+  // CORE MONITOR
+  // Everything is sampled at the rising edge, and the bench drives at the falling edge.
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (rst_n && !previous_rst_n)
+      release_edge = cycle;
+    previous_rst_n = rst_n;
+    if (mbist_mode != previous_mbist_mode)
+      mbist_mode_edge = cycle;
+    previous_mbist_mode = mbist_mode;
+    if ((ing_valid & ~ing_ready) != 8'd0)
+      contention_until = cycle + 16;
+
+    if (core_checks) begin
+      if ($isunknown({ing_ready, req_ready, flit_valid, mbist_done, mbist_fail}))
+        model.fail($sformatf("edge %0d: control output unknown: ing_ready %b req_ready %b flit_valid %b mbist %b%b",
+                             cycle, ing_ready, req_ready, flit_valid, mbist_done, mbist_fail));
+      if (!rst_n && (ing_ready != 8'd0 || req_ready || flit_valid))
+        model.fail($sformatf("edge %0d: ready or flit_valid high during core reset", cycle));
+      if (rst_n && cycle <= release_edge + 2 && (ing_ready != 8'd0 || req_ready))
+        model.fail($sformatf("edge %0d: ready high %0d edges after the core reset was released",
+                             cycle, cycle - release_edge));
+      if (mbist_mode && cycle > mbist_mode_edge + 4 && (ing_ready != 8'd0 || req_ready || flit_valid))
+        model.fail($sformatf("edge %0d: ready or flit_valid high in BIST mode", cycle));
+      if (rst_n && flit_valid !== 1'b1 && flit_data !== 256'd0)
+        model.fail($sformatf("edge %0d: flit_data %064h while flit_valid is low", cycle, flit_data));
+    end
+
+    if (core_checks && rst_n) begin
+      // flits first: nothing accepted at this edge can be in them
+      if (flit_valid === 1'b1) begin
+        flits_total++;
+        model.observe_flit(flit_data, cycle);
+        if (window_open)
+          window_flits++;
+        if (link_hold)
+          link_held++;
+        else
+          credit_due.push_back(cycle + longint'(CREDIT_DELAY));
+      end
+      model.observe_link(flit_valid === 1'b1, credit_valid, cycle);
+
+      for (int p = 0; p < 8; p++) begin
+        if (ing_valid[p] && ing_ready[p] === 1'b1) begin
+          bit [63:0] data;
+          data = ing_data[64*p +: 64];
+          model.accept_response(data, p, cycle, cycle <= contention_until || stream_mode == 2);
+          port_taken[p] = 1'b1;
+          at_ports[data[9:0]]--;
+          last_accept_edge[data[9:0]] = cycle;
+          if (window_open) begin
+            window_responses++;
+            window_port_responses[p]++;
+          end
+        end
+      end
+      if (req_valid && req_ready === 1'b1) begin
+        model.accept_request(req_data, cycle);
+        request_taken     = 1'b1;
+        last_request_edge = cycle;
+      end
+      if (window_open) begin
+        window_cycles++;
+        for (int p = 0; p < 8; p++)
+          window_offered += ing_valid[p];
+      end
+    end
+  end
+
+  // The block must drop its ready outputs as soon as the core reset is asserted.
+  always @(negedge rst_n) begin
+    if (core_checks) begin
+      #0.01;
+      if (ing_ready !== 8'd0 || req_ready !== 1'b0 || flit_valid !== 1'b0)
+        model.fail($sformatf("edge %0d: ready or flit_valid still high just after rst_n fell", cycle));
+    end
+  end
+
+  // A core reset empties the block and the link layer with it.
+  always @(negedge rst_n) begin
+    model.reset_state();
+    credit_due.delete();
+    link_held      = 0;
+    link_returning = 0;
+  end
+
+  // CORE DRIVER
+  always @(negedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (port_taken[p]) begin
+        void'(port_queue[p].pop_front());
+        port_taken[p] = 1'b0;
+      end
+    end
+    if (request_taken) begin
+      void'(request_queue.pop_front());
+      request_taken = 1'b0;
+    end
+
+    if (stream_mode != 0)
+      stream_fill();
+
+    for (int p = 0; p < 8; p++) begin
+      if (port_queue[p].size() != 0) begin
+        ing_valid[p]           = 1'b1;
+        ing_data[64*p +: 64]   = port_queue[p][0];
+      end else begin
+        ing_valid[p]           = 1'b0;
+        ing_data[64*p +: 64]   = {$urandom, $urandom};
+      end
+    end
+    if (request_queue.size() != 0) begin
+      req_valid = 1'b1;
+      req_data  = request_queue[0];
+    end else begin
+      req_valid = 1'b0;
+      req_data  = {$urandom, $urandom};
+    end
+
+    // link credits for the next edge
+    credit_valid = 1'b0;
+    if (rst_n) begin
+      if (link_returning > 0) begin
+        credit_valid = 1'b1;
+        link_returning--;
+      end else if (credit_due.size() != 0 && credit_due[0] <= cycle + 1) begin
+        void'(credit_due.pop_front());
+        credit_valid = 1'b1;
+      end
+    end
+  end
+
+  // APB MONITOR
+  always @(posedge pclk) begin
+    if (presetn)
+      apb_edges_out_of_reset++;
+    else
+      apb_edges_out_of_reset = 0;
+
+    if (apb_checks) begin
+      if (!presetn && pready !== 1'b0)
+        model.fail($sformatf("edge %0d: pready high during APB reset", cycle));
+      if ($isunknown({pready, pslverr, prdata}))
+        model.fail($sformatf("edge %0d: APB output unknown: pready %b pslverr %b prdata %h", cycle, pready, pslverr, prdata));
+      if (!(psel && penable) && (prdata !== 32'd0 || pslverr !== 1'b0))
+        model.fail($sformatf("edge %0d: prdata %08h pslverr %b outside an access phase", cycle, prdata, pslverr));
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    model.fail($sformatf("watchdog: test %s still running at edge %0d", test_name, cycle));
+    finish_run();
+  end
+
+  // SEQUENCING HELPERS
+  // The sequence acts a quarter cycle after the rising edge, between the monitor and the driver.
+  task automatic tick(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic send(int port, bit [9:0] txn_id, bit [5:0] responder, bit [2:0] state, bit [2:0] expected,
+                      bit [9:0] addr_hash, bit [31:0] payload);
+    port_queue[port].push_back(make_response(txn_id, responder, state, expected, addr_hash, payload));
+    at_ports[txn_id]++;
+  endtask
+
+  task automatic send_request(bit [9:0] addr_hash, bit [63:0] data);
+    data[31:22] = addr_hash;
+    request_queue.push_back(data);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int p = 0; p < 8; p++)
+      if (port_queue[p].size() != 0)
+        return 0;
+    return request_queue.size() == 0;
+  endfunction
+
+  function automatic bit block_empty();
+    return queues_empty() && model.pending_total() == 0 && model.requests.size() == 0;
+  endfunction
+
+  // Waits until every queued item has been accepted and every accepted one has left.
+  task automatic drain(int limit, string where);
+    int waited;
+    waited = 0;
+    while (!block_empty() && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!block_empty()) begin
+      model.fail($sformatf("%s: not drained after %0d cycles", where, limit));
+      model.report_pending(where);
+      for (int p = 0; p < 8; p++)
+        if (port_queue[p].size() != 0)
+          model.fail($sformatf("%s: port %0d still holds %0d responses", where, p, port_queue[p].size()));
+    end
+  endtask
+
+  task automatic check_expectations(string where);
+    if (model.expectations_total() != 0) begin
+      model.fail($sformatf("%s: %0d expected messages never came", where, model.expectations_total()));
+      model.report_pending(where);
+      model.drop_expectations();
+    end
+  endtask
+
+  task automatic wait_ready(string where);
+    int waited;
+    int limit;
+    limit   = 2 + 40 + int'($ceil(6.0 * 2.0 * apb_half_ns / period_ns)) + 4;
+    waited  = 0;
+    while (!(ing_ready === 8'hFF && req_ready === 1'b1) && waited < 4 * limit) begin
+      tick();
+      waited++;
+    end
+    if (!(ing_ready === 8'hFF && req_ready === 1'b1))
+      model.fail($sformatf("%s: ports not ready %0d cycles after the reset", where, waited));
+    else if (presetn && waited > limit)
+      model.fail($sformatf("%s: ports ready %0d cycles after the reset, limit %0d", where, waited, limit));
+  endtask
+
+  // APB
+  function automatic int register_value(bit [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      ADDR_ID:           return ID_VALUE;
+      ADDR_CTRL:         return reg_ctrl;
+      ADDR_TIMEOUT:      return reg_timeout;
+      ADDR_LINK_CREDITS: return reg_link_credits;
+      default:           return 0;
+    endcase
+  endfunction
+
+  function automatic bit register_exists(bit [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      ADDR_ID, ADDR_CTRL, ADDR_TIMEOUT, ADDR_LINK_CREDITS, ADDR_STATUS,
+      ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_BIST_FAIL, ADDR_BIST_CYCLES:
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  function automatic bit register_writable(bit [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      ADDR_CTRL, ADDR_TIMEOUT, ADDR_LINK_CREDITS, ADDR_BIST_CTRL:
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] data, output bit [31:0] read_data,
+                            output bit error);
+    int waits;
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = addr;
+    pwdata  = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    @(posedge pclk);
+    while (pready !== 1'b1 && waits < 200) begin
+      if (presetn && apb_edges_out_of_reset > 3)
+        model.fail($sformatf("edge %0d: APB wait state at address %03h", cycle, addr));
+      waits++;
+      @(posedge pclk);
+    end
+    if (pready !== 1'b1)
+      model.fail($sformatf("edge %0d: APB access to %03h never completed", cycle, addr));
+    read_data     = prdata;
+    error         = pslverr;
+    apb_done_edge = cycle;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = 12'($urandom);
+    pwdata  = $urandom;
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    apb_access(1'b0, addr, 32'd0, data, error);
+    if (error !== !register_exists(addr))
+      model.fail($sformatf("APB read of %03h: pslverr %b", addr, error));
+    if (!register_exists(addr) && data !== 32'd0)
+      model.fail($sformatf("APB read of unmapped %03h returned %08h", addr, data));
+  endtask
+
+  // Reads a register whose value the bench knows and compares it.
+  task automatic apb_check(bit [11:0] addr, string where);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if (data !== register_value(addr))
+      model.fail($sformatf("%s: register %03h reads %08h, expected %08h", where, addr, data, register_value(addr)));
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] ignored;
+    bit        error;
+    apb_access(1'b1, addr, data, ignored, error);
+    if (error !== !register_writable(addr))
+      model.fail($sformatf("APB write of %08h to %03h: pslverr %b", data, addr, error));
+    if (!error) begin
+      case ({addr[11:2], 2'b00})
+        ADDR_CTRL:         reg_ctrl = int'(data[0]);
+        ADDR_TIMEOUT:      reg_timeout = int'(data[9:0]);
+        ADDR_LINK_CREDITS: reg_link_credits = int'(data[7:0]);
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Polls STATUS until the core holds the current registers.
+  task automatic wait_config(string where);
+    bit [31:0] status;
+    realtime   start;
+    realtime   limit;
+    start = $realtime;
+    limit = 40.0 * period_ns + 6.0 * 2.0 * apb_half_ns + 4.0 * 2.0 * apb_half_ns;
+    apb_read(ADDR_STATUS, status);
+    while (status[1:0] != 2'b11 && $realtime - start < 4.0 * limit)
+      apb_read(ADDR_STATUS, status);
+    if (status[1:0] != 2'b11)
+      model.fail($sformatf("%s: STATUS stays %08h", where, status));
+    else if ($realtime - start > limit)
+      model.fail($sformatf("%s: configuration landed after %0.1f ns, limit %0.1f ns", where, $realtime - start, limit));
+    if (status[31:2] != 30'd0)
+      model.fail($sformatf("%s: STATUS unused bits set: %08h", where, status));
+    tick();
+  endtask
+
+  // Programs the registers that the core uses and waits until they land.
+  task automatic configure(int timeout, bit timeout_enable, int link_credits);
+    apb_write(ADDR_CTRL, {31'd0, timeout_enable});
+    apb_write(ADDR_TIMEOUT, timeout);
+    apb_write(ADDR_LINK_CREDITS, link_credits);
+    wait_config("configure");
+    model.timeout_enabled = timeout_enable;
+    model.timeout_floor   = (timeout == 0) ? 1 : timeout;
+    model.timeout_ceiling = (timeout == 0) ? 1 : timeout;
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles);
+    tick();
+    rst_n = 1'b0;
+    tick(cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    wait_ready("core reset");
+  endtask
+
+  // Both domains from scratch, as at power-up.
+  task automatic full_reset();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    stream_mode = 0;
+    repeat (4) @(posedge clk);
+    core_checks = 1'b1;
+    repeat (3) @(posedge pclk);
+    apb_checks = 1'b1;
+    repeat (2) @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    reg_ctrl         = 1;
+    reg_timeout      = 512;
+    reg_link_credits = 16;
+    tick(4);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    model.timeout_enabled = 1;
+    model.timeout_floor   = 512;
+    model.timeout_ceiling = 512;
+    wait_ready("power-up reset");
+    wait_config("power-up reset");
+  endtask
+
+  // STREAM GENERATOR
+  function automatic bit stream_txn_free(bit [9:0] txn_id);
+    return !stream_busy[txn_id] && at_ports[txn_id] == 0 && model.idle(txn_id);
+  endfunction
+
+  // An idle ID of the lane that neither the stream nor a queue holds.
+  function automatic bit [9:0] free_txn(int lane);
+    for (int row = 0; row < 128; row++) begin
+      bit [9:0] txn_id;
+      txn_id = txn_at(3'(lane), 7'(127 - row));
+      if (stream_txn_free(txn_id))
+        return txn_id;
+    end
+    model.fail($sformatf("no idle ID on lane %0d", lane));
+    return 10'd0;
+  endfunction
+
+  function automatic bit [63:0] stream_response(bit [9:0] txn_id);
+    bit [5:0] responder;
+    responder = 6'($urandom);
+    while (stream_responders[txn_id][responder])
+      responder = responder + 6'd1;
+    stream_responders[txn_id][responder] = 1'b1;
+    return make_response(txn_id, responder, 3'($urandom), stream_expected[txn_id], stream_hash[txn_id], $urandom);
+  endfunction
+
+  // Next response for one lane: a due follow-up first, else a new transaction.
+  function automatic bit stream_next(int lane, output bit [63:0] data);
+    bit [9:0] txn_id;
+    int       expected;
+    if (lane_open[lane].size() != 0 && stream_due[lane_open[lane][0]] <= cycle) begin
+      txn_id = lane_open[lane].pop_front();
+      data   = stream_response(txn_id);
+      stream_left[txn_id]--;
+      if (stream_left[txn_id] > 0) begin
+        stream_due[txn_id] = cycle + longint'(stream_gap_min + int'($urandom % (stream_gap_max - stream_gap_min + 1)));
+        lane_open[lane].push_back(txn_id);
+      end else begin
+        stream_busy[txn_id] = 1'b0;
+      end
+      return 1;
+    end
+    if (!stream_new_allowed || lane_open[lane].size() >= stream_lane_cap)
+      return 0;
+
+    for (int i = 0; i < 128; i++) begin
+      lane_pointer[lane] = (lane_pointer[lane] + 1) % 128;
+      txn_id = txn_at(3'(lane), 7'(lane_pointer[lane]));
+      if (stream_txn_free(txn_id)) begin
+        expected = stream_expected_min + ($urandom % (stream_expected_max - stream_expected_min + 1));
+        stream_busy[txn_id]       = 1'b1;
+        stream_responders[txn_id] = '0;
+        stream_expected[txn_id]   = 3'(expected);
+        stream_hash[txn_id]       = 10'($urandom);
+        if (stream_avoid_hash && stream_hash[txn_id] == stream_hash_avoided)
+          stream_hash[txn_id] = stream_hash[txn_id] + 10'd1;
+        data = stream_response(txn_id);
+        stream_left[txn_id] = expected - 1;
+        if (stream_left[txn_id] > 0) begin
+          stream_due[txn_id] = cycle + longint'(stream_gap_min + int'($urandom % (stream_gap_max - stream_gap_min + 1)));
+          lane_open[lane].push_back(txn_id);
+        end else begin
+          stream_busy[txn_id] = 1'b0;
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // In the evenly spread mode a new head takes a lane that no other head holds,
+  // so a port that was kept waiting does not make two heads collide.
+  function automatic void stream_fill();
+    bit [63:0] data;
+    bit [7:0]  lane_held;
+    int        lane;
+    lane_held = 8'd0;
+    for (int p = 0; p < 8; p++)
+      if (port_queue[p].size() != 0)
+        lane_held[home_lane(port_queue[p][0][9:0])] = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      if (port_queue[p].size() != 0)
+        continue;
+      case (stream_mode)
+        1: begin
+          lane = (p + int'(cycle)) % 8;
+          for (int i = 0; i < 8 && lane_held[lane]; i++)
+            lane = (lane + 1) % 8;
+        end
+        2:       lane = $urandom % 8;
+        default: lane = stream_port_lane[p];
+      endcase
+      if (lane < 0)
+        continue;
+      if (stream_next(lane, data)) begin
+        port_queue[p].push_back(data);
+        at_ports[data[9:0]]++;
+        lane_held[lane] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Stops new transactions and lets the open ones finish.
+  task automatic stream_finish(int limit);
+    int waited;
+    int open;
+    stream_new_allowed = 1'b0;
+    waited = 0;
+    open   = 1;
+    while (waited < limit) begin
+      open = 0;
+      for (int l = 0; l < 8; l++)
+        open += lane_open[l].size();
+      if (open == 0)
+        break;
+      tick();
+      waited++;
+    end
+    stream_mode        = 0;
+    stream_new_allowed = 1'b1;
+    if (open != 0)
+      model.fail($sformatf("stream: %0d transactions still open after %0d cycles", open, limit));
+  endtask
+
+  // A core reset loses the stream's half-sent transactions.
+  function automatic void stream_forget();
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < lane_open[l].size(); i++)
+        stream_busy[lane_open[l][i]] = 1'b0;
+      lane_open[l].delete();
+    end
+  endfunction
+
+  function automatic void window_start();
+    window_open      = 1'b1;
+    window_cycles    = 0;
+    window_responses = 0;
+    window_flits     = 0;
+    window_offered   = 0;
+    for (int p = 0; p < 8; p++)
+      window_port_responses[p] = 0;
+  endfunction
+
+  function automatic real window_rate(longint events);
+    return (window_cycles == 0) ? 0.0 : real'(events) / real'(window_cycles);
+  endfunction
+
+  // Withholds credit until every port has stalled, so the whole block is full.
+  task automatic fill_until_stalled(int limit, string where);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 40 && waited < limit) begin
+      tick();
+      waited++;
+      if (ing_ready === 8'h00)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 40)
+      model.fail($sformatf("%s: ports never stalled in %0d cycles", where, limit));
+  endtask
+
+  // The block must have spent every credit while messages wait.
+  task automatic check_credits_spent(string where);
+    if (model.credits != 0)
+      model.fail($sformatf("%s: the block stopped with %0d link credits unused", where, model.credits));
+  endtask
+
+  task automatic link_release();
+    link_hold      = 1'b0;
+    link_returning = link_returning + link_held;
+    link_held      = 0;
+  endtask
+
+  // TESTS
+  task automatic run_workload();
+    model.strict_lane_order = 1'b1;
+    stream_mode         = 1;
+    stream_gap_min      = 2;
+    stream_gap_max      = 6;
+    stream_expected_min = 2;
+    stream_expected_max = 2;
+    tick(500);
+    window_start();
+    tick(3000);
+    window_open = 1'b0;
+    $display("FIGURE responses_per_cycle %0.4f", window_rate(window_responses));
+    $display("FIGURE flits_per_cycle %0.4f", window_rate(window_flits));
+    stream_finish(200);
+    drain(400, "workload");
+  endtask
+
+  task automatic run_latency();
+    int other;
+    model.check_latency = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      for (int l = 0; l < 8; l++) begin
+        bit [9:0] txn_id;
+        bit [9:0] hash;
+        txn_id = txn_at(3'(l), 7'($urandom));
+        hash   = 10'($urandom);
+        model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+        send(p, txn_id, 6'($urandom), 3'($urandom), 3'd1, hash, $urandom);
+        drain(40, "latency, one response");
+        tick(3);
+
+        txn_id = txn_at(3'(l), 7'($urandom));
+        other  = (p + 1 + ($urandom % 7)) % 8;
+        model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+        send(other, txn_id, 6'd3, 3'($urandom), 3'd2, hash, $urandom);
+        tick(6);
+        send(p, txn_id, 6'd40, 3'($urandom), 3'd2, hash, $urandom);
+        drain(40, "latency, two responses");
+        tick(3);
+      end
+    end
+    check_expectations("latency");
+    $display("FIGURE latency_cycles %0d", model.worst_latency);
+  endtask
+
+  // Requests on matching and other hashes, in and around the cycle of a fill.
+  task automatic run_order();
+    bit [9:0] txn_id;
+    bit [9:0] hash;
+    bit [9:0] stalled_txn[8];
+    int       entered;
+
+    model.check_latency = 1'b0;
+
+    // matching partial
+    txn_id = txn_at(3'd2, 7'd10);
+    hash   = 10'd100;
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(0, txn_id, 6'd1, 3'd2, 3'd2, hash, 32'h1111_0001);
+    tick(20);
+    send_request(hash, 64'h0000_0000_0000_0000);
+    tick(40);
+    send(5, txn_id, 6'd2, 3'd3, 3'd2, hash, 32'h1111_0002);
+    drain(100, "matching partial");
+
+    // partial on another hash
+    txn_id = txn_at(3'd5, 7'd11);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(1, txn_id, 6'd1, 3'd2, 3'd2, 10'd101, 32'h2222_0001);
+    tick(20);
+    send_request(10'd102, 64'h4000_0000_0000_0001);
+    tick(60);
+    send(2, txn_id, 6'd2, 3'd2, 3'd2, 10'd101, 32'h2222_0002);
+    drain(100, "partial on another hash");
+
+    // response and request in one cycle, response first
+    txn_id = txn_at(3'd7, 7'd12);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(3, txn_id, 6'd7, 3'd1, 3'd2, 10'd103, 32'h3333_0001);
+    send_request(10'd103, 64'h8000_0000_0000_0002);
+    tick(30);
+    if (last_accept_edge[txn_id] != last_request_edge)
+      model.fail($sformatf("same-cycle case: response at edge %0d, request at edge %0d",
+                           last_accept_edge[txn_id], last_request_edge));
+    send(4, txn_id, 6'd8, 3'd1, 3'd2, 10'd103, 32'h3333_0002);
+    drain(100, "same cycle, partial");
+
+    // a fill and a request in one cycle
+    txn_id = txn_at(3'd1, 7'd13);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(6, txn_id, 6'd9, 3'd4, 3'd2, 10'd104, 32'h4444_0001);
+    tick(20);
+    send(7, txn_id, 6'd10, 3'd5, 3'd2, 10'd104, 32'h4444_0002);
+    send_request(10'd104, 64'hC000_0000_0000_0003);
+    drain(100, "same cycle, fill");
+    if (last_accept_edge[txn_id] != last_request_edge)
+      model.fail($sformatf("same-cycle fill: response at edge %0d, request at edge %0d",
+                           last_accept_edge[txn_id], last_request_edge));
+
+    // fill and request in adjacent cycles, both ways, on every lane
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int l = 0; l < 8; l++) begin
+        txn_id = txn_at(3'(l), 7'(20 + offset + 3));
+        hash   = 10'(200 + l);
+        send(l, txn_id, 6'd11, 3'($urandom), 3'd2, hash, $urandom);
+      end
+      tick(20);
+      if (offset < 0) begin
+        send_request(10'd200 + 10'(offset + 3), {$urandom, $urandom});
+        tick(-offset);
+      end
+      for (int l = 0; l < 8; l++) begin
+        txn_id = txn_at(3'(l), 7'(20 + offset + 3));
+        send((l + 3) % 8, txn_id, 6'd12, 3'($urandom), 3'd2, 10'(200 + l), $urandom);
+      end
+      if (offset >= 0) begin
+        tick(offset);
+        send_request(10'd200 + 10'(offset + 3), {$urandom, $urandom});
+      end
+      drain(200, $sformatf("fill and request %0d cycles apart", offset));
+    end
+
+    // request flit carries the request unchanged
+    for (int k = 0; k < 4; k++) begin
+      send_request(10'($urandom), {2'(k), 62'({$urandom, $urandom})});
+      tick(3);
+    end
+    for (int k = 0; k < 4; k++)
+      send_request(10'($urandom), {$urandom, $urandom});
+    drain(200, "request flits");
+
+    // A request must stay behind a response that entered long before it while
+    // the block was stalled on link credit.
+    hash = 10'd321;
+    stream_avoid_hash   = 1'b1;
+    stream_hash_avoided = hash;
+    stream_mode         = 1;
+    stream_expected_min = 1;
+    stream_expected_max = 2;
+    stream_gap_min      = 2;
+    stream_gap_max      = 4;
+    link_hold = 1'b1;
+    while (ing_ready === 8'hFF)
+      tick();
+    for (int p = 0; p < 8; p++) begin
+      stalled_txn[p] = txn_at(3'(p), 7'(100 + p));
+      if (stream_busy[stalled_txn[p]] || !model.idle(stalled_txn[p]) || at_ports[stalled_txn[p]] != 0)
+        stalled_txn[p] = txn_at(3'(p), 7'(120 + p));
+      send(p, stalled_txn[p], 6'd13, 3'd6, (p % 2 == 0) ? 3'd1 : 3'd2, hash, 32'h5555_0000 + p);
+    end
+    fill_until_stalled(3000, "stall before request");
+    entered = 0;
+    for (int p = 0; p < 8; p++)
+      if (at_ports[stalled_txn[p]] == 0)
+        entered++;
+    $display("NOTE %0d responses on hash %0d entered before the stall", entered, hash);
+    if (entered == 0)
+      model.fail("stall before request: no response on the hash entered before the stall");
+    tick(1000);
+    send_request(hash, 64'h3FFF_0000_DEAD_BEEF);
+    tick(200);
+    check_credits_spent("stall before request");
+    link_release();
+    stream_finish(3000);
+    tick(200);
+    for (int p = 1; p < 8; p += 2)
+      if (model.count[stalled_txn[p]] != 0 && at_ports[stalled_txn[p]] == 0)
+        send(p, stalled_txn[p], 6'd14, 3'd1, 3'd2, hash, 32'h5555_1000 + p);
+    stream_avoid_hash = 1'b0;
+    drain(2000, "stall before request");
+    check_expectations("order");
+  endtask
+
+  // Early closes by timeout and request, and what is left of the transaction.
+  task automatic run_split();
+    bit [9:0] txn_id;
+
+    configure(60, 1'b1, 16);
+    model.check_latency       = 1'b1;
+    model.check_timeout_bound = 1'b1;
+
+    // timeout after one response
+    txn_id = txn_at(3'd0, 7'd30);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(0, txn_id, 6'd1, 3'd1, 3'd3, 10'd10, 32'hA000_0001);
+    tick(100);
+    send(1, txn_id, 6'd2, 3'd2, 3'd3, 10'd10, 32'hA000_0002);
+    tick(5);
+    send(2, txn_id, 6'd3, 3'd1, 3'd3, 10'd10, 32'hA000_0003);
+    drain(100, "timeout split");
+
+    // timeout after two responses
+    txn_id = txn_at(3'd3, 7'd31);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 2);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(3, txn_id, 6'd4, 3'd3, 3'd3, 10'd11, 32'hA100_0001);
+    tick(5);
+    send(4, txn_id, 6'd5, 3'd7, 3'd3, 10'd11, 32'hA100_0002);
+    tick(100);
+    send(5, txn_id, 6'd6, 3'd1, 3'd3, 10'd11, 32'hA100_0003);
+    drain(100, "timeout split of two");
+
+    // a request after one response
+    txn_id = txn_at(3'd6, 7'd32);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(6, txn_id, 6'd7, 3'd2, 3'd3, 10'd12, 32'hA200_0001);
+    tick(10);
+    send_request(10'd12, 64'h0123_4567_89AB_CDEF);
+    tick(30);
+    send(7, txn_id, 6'd8, 3'd2, 3'd3, 10'd12, 32'hA200_0002);
+    tick(5);
+    send(0, txn_id, 6'd9, 3'd2, 3'd3, 10'd12, 32'hA200_0003);
+    drain(100, "request split");
+
+    // a second request on a flushed transaction sends nothing twice
+    txn_id = txn_at(3'd4, 7'd33);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(1, txn_id, 6'd10, 3'd2, 3'd2, 10'd13, 32'hA300_0001);
+    tick(10);
+    send_request(10'd13, 64'h1000_0000_0000_0013);
+    tick(30);
+    send_request(10'd13, 64'h2000_0000_0000_0013);
+    tick(150);
+    send(2, txn_id, 6'd11, 3'd2, 3'd2, 10'd13, 32'hA300_0002);
+    drain(100, "second request on a flushed transaction");
+
+    // a request on a transaction flushed by timeout
+    txn_id = txn_at(3'd5, 7'd34);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(3, txn_id, 6'd12, 3'd2, 3'd2, 10'd14, 32'hA400_0001);
+    tick(90);
+    send_request(10'd14, 64'h3000_0000_0000_0014);
+    tick(150);
+    send(4, txn_id, 6'd13, 3'd2, 3'd2, 10'd14, 32'hA400_0002);
+    drain(100, "request after a timeout");
+
+    // the remainder times out on its own age
+    txn_id = txn_at(3'd1, 7'd35);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(5, txn_id, 6'd14, 3'd2, 3'd3, 10'd15, 32'hA500_0001);
+    tick(100);
+    send(6, txn_id, 6'd15, 3'd2, 3'd3, 10'd15, 32'hA500_0002);
+    tick(100);
+    send(7, txn_id, 6'd16, 3'd2, 3'd3, 10'd15, 32'hA500_0003);
+    drain(100, "two timeouts");
+
+    // timeouts disabled
+    configure(60, 1'b0, 16);
+    txn_id = txn_at(3'd2, 7'd36);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(0, txn_id, 6'd17, 3'd2, 3'd2, 10'd16, 32'hA600_0001);
+    tick(250);
+    send(1, txn_id, 6'd18, 3'd2, 3'd2, 10'd16, 32'hA600_0002);
+    drain(100, "timeouts disabled");
+
+    // TIMEOUT 0 acts as 1
+    configure(0, 1'b1, 16);
+    txn_id = txn_at(3'd7, 7'd37);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(2, txn_id, 6'd19, 3'd2, 3'd2, 10'd17, 32'hA700_0001);
+    tick(40);
+    send(3, txn_id, 6'd20, 3'd2, 3'd2, 10'd17, 32'hA700_0002);
+    drain(100, "timeout 0");
+    check_expectations("split");
+  endtask
+
+  // Duplicates, expected 0, and two IDs on one row.
+  task automatic run_duplicate();
+    bit [9:0] txn_id;
+
+    configure(60, 1'b1, 16);
+    model.check_latency       = 1'b1;
+    model.check_timeout_bound = 1'b1;
+
+    // R1, its copy, then R2 must not complete three expected
+    txn_id = txn_at(3'd3, 7'd40);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 3);
+    send(0, txn_id, 6'd5, 3'd2, 3'd3, 10'd20, 32'hB000_0001);
+    tick();
+    send(1, txn_id, 6'd5, 3'd2, 3'd3, 10'd20, 32'hB000_0001);
+    tick();
+    send(2, txn_id, 6'd9, 3'd1, 3'd3, 10'd20, 32'hB000_0002);
+    tick(20);
+    send(3, txn_id, 6'd11, 3'd1, 3'd3, 10'd20, 32'hB000_0003);
+    drain(100, "duplicate in the next cycle");
+
+    // the copy in the same cycle on another port
+    txn_id = txn_at(3'd4, 7'd41);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 3);
+    send(4, txn_id, 6'd21, 3'd4, 3'd3, 10'd21, 32'hB100_0001);
+    send(5, txn_id, 6'd21, 3'd4, 3'd3, 10'd21, 32'hB100_0001);
+    tick();
+    send(6, txn_id, 6'd22, 3'd1, 3'd3, 10'd21, 32'hB100_0002);
+    tick(20);
+    send(7, txn_id, 6'd23, 3'd1, 3'd3, 10'd21, 32'hB100_0003);
+    drain(100, "duplicate in the same cycle");
+
+    // a stronger copy is dropped all the same
+    txn_id = txn_at(3'd5, 7'd42);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(0, txn_id, 6'd24, 3'd2, 3'd2, 10'd22, 32'hB200_0001);
+    tick();
+    send(0, txn_id, 6'd24, 3'd7, 3'd2, 10'd22, 32'hB200_00FF);
+    tick(20);
+    send(1, txn_id, 6'd25, 3'd1, 3'd2, 10'd22, 32'hB200_0002);
+    drain(100, "stronger duplicate");
+
+    // a copy of a response that has left counts again
+    txn_id = txn_at(3'd6, 7'd43);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(2, txn_id, 6'd26, 3'd2, 3'd2, 10'd23, 32'hB300_0001);
+    tick(100);
+    send(3, txn_id, 6'd26, 3'd2, 3'd2, 10'd23, 32'hB300_0001);
+    drain(100, "copy after a timeout");
+
+    // expected 0 is flagged and taken as 1
+    txn_id = txn_at(3'd0, 7'd44);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(4, txn_id, 6'd27, 3'd3, 3'd0, 10'd24, 32'hB400_0001);
+    drain(100, "expected 0");
+    txn_id = txn_at(3'd1, 7'd45);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(5, txn_id, 6'd28, 3'd3, 3'd2, 10'd25, 32'hB500_0001);
+    tick(10);
+    send(6, txn_id, 6'd29, 3'd2, 3'd0, 10'd25, 32'hB500_0002);
+    drain(100, "expected 0 after a partial");
+
+    // two IDs on one row, one in each bank, in every slice
+    for (int s = 0; s < 4; s++) begin
+      for (int row = 0; row < 2; row++) begin
+        bit [9:0] first;
+        bit [9:0] second;
+        first  = txn_at(3'(2 * s), 7'(row));
+        second = txn_at(3'(2 * s + 1), 7'(row));
+        model.expect_message(first, KIND_COMPLETE, 2'd0, 2);
+        model.expect_message(second, KIND_COMPLETE, 2'd0, 2);
+        send(0, first, 6'd30, 3'd5, 3'd2, 10'd30, 32'hC000_0001);
+        send(1, second, 6'd31, 3'd2, 3'd2, 10'd31, 32'hC000_0002);
+        tick(4);
+        send(2, second, 6'd32, 3'd6, 3'd2, 10'd31, 32'hC000_0003);
+        tick(1);
+        send(3, first, 6'd33, 3'd1, 3'd2, 10'd30, 32'hC000_0004);
+        drain(100, "one row in both banks");
+      end
+    end
+    if (txn_at(3'd0, 7'd0) != 10'h000 || txn_at(3'd1, 7'd0) != 10'h001)
+      model.fail("home map inverse is wrong for row 0");
+
+    check_expectations("duplicate");
+  endtask
+
+  // More open transactions than trackers, with the input rate kept.
+  task automatic run_overflow();
+    stream_gap_min      = 46;
+    stream_gap_max      = 52;
+    stream_expected_min = 3;
+    stream_expected_max = 3;
+    stream_mode         = 1;
+    for (int k = 1; k <= 36; k++) begin
+      stream_lane_cap = k;
+      tick(4);
+    end
+    tick(150);
+    window_start();
+    tick(700);
+    window_open = 1'b0;
+    $display("FIGURE overflow_responses_per_cycle %0.4f", window_rate(window_responses));
+    $display("NOTE %0d of %0d offered responses taken", window_responses, window_offered);
+    if (window_responses < window_offered * 98 / 100)
+      model.fail($sformatf("overflow: only %0d of %0d offered responses taken", window_responses, window_offered));
+    stream_finish(400);
+    stream_lane_cap = 128;
+    drain(1000, "overflow");
+    $display("NOTE %0d untracked messages", model.untracked_seen);
+    if (model.untracked_seen == 0)
+      model.fail("overflow: no untracked message, the trackers never filled");
+
+    // the IDs are reused with the trackers free again
+    stream_mode         = 1;
+    stream_gap_min      = 2;
+    stream_gap_max      = 5;
+    stream_expected_min = 1;
+    stream_expected_max = 3;
+    tick(400);
+    stream_finish(200);
+    drain(500, "reuse after overflow");
+  endtask
+
+  // Link stalls: exact credit use, ordered drain, and no lost lane credit.
+  task automatic run_credit();
+    // stall the link until the whole block is full
+    stream_mode         = 1;
+    stream_gap_min      = 2;
+    stream_gap_max      = 4;
+    stream_expected_min = 1;
+    stream_expected_max = 2;
+    link_hold = 1'b1;
+    fill_until_stalled(3000, "first stall");
+    check_credits_spent("first stall");
+    if (flits_total != 16)
+      model.fail($sformatf("first stall: %0d flits sent on 16 credits", flits_total));
+    $display("NOTE %0d responses wait in the block", model.pending_total());
+
+    // drain while traffic goes on
+    link_release();
+    tick(300);
+    stream_finish(300);
+    drain(2000, "first drain");
+
+    // five credits, stalls of varying length
+    apb_write(ADDR_LINK_CREDITS, 5);
+    wait_config("five credits");
+    core_reset(8);
+    stream_forget();
+    stream_mode = 1;
+    for (int k = 0; k < 6; k++) begin
+      link_hold = 1'b1;
+      tick(20 + 60 * k);
+      check_credits_spent("short stalls");
+      link_release();
+      tick(15 + 7 * k);
+    end
+    stream_finish(300);
+    drain(2000, "short stalls");
+    apb_write(ADDR_LINK_CREDITS, 16);
+    wait_config("sixteen credits");
+    core_reset(8);
+
+    // the far lanes, two ports each, stalled and drained several times
+    for (int p = 0; p < 8; p++)
+      stream_port_lane[p] = (p < 2) ? 6 : (p < 4) ? 7 : -1;
+    stream_mode         = 3;
+    stream_expected_min = 1;
+    stream_expected_max = 1;
+    for (int k = 0; k < 4; k++) begin
+      link_hold = 1'b1;
+      tick(400);
+      check_credits_spent("far lanes stalled");
+      link_release();
+      tick(100);
+    end
+    stream_finish(200);
+    drain(2000, "far lanes");
+
+    // each far lane still takes one response a cycle
+    for (int p = 0; p < 8; p++)
+      stream_port_lane[p] = (p == 0) ? 6 : (p == 2) ? 7 : -1;
+    stream_expected_min = 2;
+    stream_expected_max = 2;
+    stream_mode = 3;
+    tick(50);
+    window_start();
+    tick(400);
+    window_open = 1'b0;
+    if (window_port_responses[0] < window_cycles - 2 || window_port_responses[2] < window_cycles - 2)
+      model.fail($sformatf("far lanes: %0d and %0d responses in %0d cycles", window_port_responses[0],
+                           window_port_responses[2], window_cycles));
+    stream_finish(200);
+    drain(500, "far lanes after stalls");
+    for (int p = 0; p < 8; p++)
+      stream_port_lane[p] = -1;
+
+    // every credit is back
+    link_hold   = 1'b1;
+    stream_mode = 1;
+    tick(400);
+    check_credits_spent("final stall");
+    link_release();
+    stream_finish(300);
+    drain(2000, "final drain");
+  endtask
+
+  // Macro instance to BIST_FAIL bit
+  function automatic int fault_bit(string path);
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 2; b++) begin
+        if (path == $sformatf("u_slice%0d.u_bank%0d.u_ram_lo.u_macro", s, b))
+          return 4 * s + 2 * b;
+        if (path == $sformatf("u_slice%0d.u_bank%0d.u_ram_hi.u_macro", s, b))
+          return 4 * s + 2 * b + 1;
+      end
+    for (int k = 0; k < 4; k++)
+      if (path == $sformatf("u_packer.u_flit_buffer.u_ram%0d.u_macro", k))
+        return 16 + k;
+    return -1;
+  endfunction
+
+  task automatic run_bist();
+    string     fault;
+    int        expected_bit;
+    bit [31:0] data;
+    bit [31:0] expected_fail;
+    longint    started;
+    longint    finished;
+    int        waited;
+
+    expected_fail = 32'd0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      expected_bit = fault_bit(fault);
+      if (expected_bit < 0)
+        model.fail($sformatf("bist: no macro is named %s", fault));
+      else
+        expected_fail[expected_bit] = 1'b1;
+    end
+
+    // START is ignored outside BIST mode
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    tick(100);
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data != 32'd0 || mbist_done !== 1'b0)
+      model.fail($sformatf("bist: START acted outside BIST mode, BIST_STATUS %08h", data));
+    apb_read(ADDR_BIST_CTRL, data);
+    if (data != 32'd0)
+      model.fail($sformatf("bist: BIST_CTRL reads %08h", data));
+
+    mbist_mode = 1'b1;
+    tick(10);
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    started = apb_done_edge;
+    data    = 32'd0;
+    waited  = 0;
+    while (data[0] !== 1'b1 && waited < 5) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      waited++;
+    end
+    if (data !== 32'd1)
+      model.fail($sformatf("bist: BIST_STATUS %08h while running", data));
+
+    // a second start while running is ignored
+    tick(1000);
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 2 * BIST_LIMIT) begin
+      tick();
+      waited++;
+    end
+    finished = cycle;
+    if (mbist_done !== 1'b1)
+      model.fail("bist: mbist_done never rose");
+    if (mbist_fail !== (expected_fail != 0))
+      model.fail($sformatf("bist: mbist_fail %b", mbist_fail));
+
+    data = 32'd0;
+    waited = 0;
+    while (data[1] !== 1'b1 && waited < 20) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      waited++;
+    end
+    if (data !== {29'd0, (expected_fail != 0), 2'b10})
+      model.fail($sformatf("bist: BIST_STATUS %08h at the end", data));
+    apb_read(ADDR_BIST_FAIL, data);
+    if (data !== expected_fail)
+      model.fail($sformatf("bist: BIST_FAIL %08h, expected %08h", data, expected_fail));
+    apb_read(ADDR_BIST_CYCLES, data);
+    $display("FIGURE bist_cycles %0d", data);
+    if (data == 32'd0 || data > BIST_LIMIT || data[31:16] != 16'd0)
+      model.fail($sformatf("bist: BIST_CYCLES %0d", data));
+    if (longint'(data) > finished - started + 2 || longint'(data) + 40 < finished - started)
+      model.fail($sformatf("bist: BIST_CYCLES %0d, but done came %0d cycles after the first start",
+                           data, finished - started));
+
+    // BIST mode off, a core reset clears the results and the block works again
+    mbist_mode = 1'b0;
+    tick(10);
+    core_reset(8);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      model.fail("bist: results not cleared by a core reset");
+    wait_config("after BIST");
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("bist: BIST_STATUS %08h after a core reset", data));
+    apb_read(ADDR_BIST_FAIL, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("bist: BIST_FAIL %08h after a core reset", data));
+    if (expected_fail == 0) begin
+      stream_mode = 1;
+      tick(300);
+      stream_finish(200);
+      drain(500, "after BIST");
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] ignored;
+    bit        error;
+    bit [11:0] unmapped[8];
+
+    // reset values
+    apb_check(ADDR_ID, "reset value");
+    apb_check(ADDR_CTRL, "reset value");
+    apb_check(ADDR_TIMEOUT, "reset value");
+    apb_check(ADDR_LINK_CREDITS, "reset value");
+    apb_read(ADDR_STATUS, data);
+    if (data !== 32'd3)
+      model.fail($sformatf("STATUS %08h after reset", data));
+    apb_read(ADDR_BIST_CTRL, data);
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_STATUS %08h after reset", data));
+    apb_read(ADDR_BIST_FAIL, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_FAIL %08h after reset", data));
+    apb_read(ADDR_BIST_CYCLES, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_CYCLES %08h after reset", data));
+
+    // address bits [1:0] are ignored
+    apb_check(ADDR_ID | 12'd3, "low address bits");
+    apb_check(ADDR_TIMEOUT | 12'd2, "low address bits");
+
+    // writable bits
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_check(ADDR_CTRL, "CTRL bits");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    apb_check(ADDR_CTRL, "CTRL bits");
+    apb_write(ADDR_TIMEOUT, 32'hFFFF_FFFF);
+    apb_check(ADDR_TIMEOUT, "TIMEOUT bits");
+    apb_write(ADDR_TIMEOUT, 32'h0000_0155);
+    apb_check(ADDR_TIMEOUT, "TIMEOUT bits");
+    apb_write(ADDR_TIMEOUT | 12'd1, 32'hAAAA_A2AA);
+    apb_check(ADDR_TIMEOUT, "TIMEOUT bits");
+    apb_write(ADDR_LINK_CREDITS, 32'h1234_56A5);
+    apb_check(ADDR_LINK_CREDITS, "LINK_CREDITS bits");
+    apb_write(ADDR_LINK_CREDITS, 32'h0000_005A);
+    apb_check(ADDR_LINK_CREDITS, "LINK_CREDITS bits");
+
+    // CFG_DONE falls after a write and rises once the core has the values
+    apb_access(1'b1, ADDR_TIMEOUT, 32'd300, ignored, error);
+    reg_timeout = 300;
+    apb_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b1)
+      model.fail($sformatf("STATUS %08h: CORE_READY fell on a register write", data));
+    if (data[0] !== 1'b0)
+      $display("NOTE CFG_DONE already set on the read after a write");
+    wait_config("CFG_DONE");
+
+    // read-only registers refuse writes
+    apb_write(ADDR_ID, 32'h0);
+    apb_check(ADDR_ID, "write to ID");
+    apb_write(ADDR_STATUS, 32'h0);
+    apb_write(ADDR_BIST_STATUS, 32'h7);
+    apb_write(ADDR_BIST_FAIL, 32'hFFFFF);
+    apb_write(ADDR_BIST_CYCLES, 32'hFFFF);
+    apb_read(ADDR_STATUS, data);
+    if (data !== 32'd3)
+      model.fail($sformatf("STATUS %08h after a write to it", data));
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_STATUS %08h after a write to it", data));
+    apb_read(ADDR_BIST_FAIL, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_FAIL %08h after a write to it", data));
+    apb_read(ADDR_BIST_CYCLES, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("BIST_CYCLES %08h after a write to it", data));
+
+    // addresses outside the map
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h040, 12'h100, 12'h804, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF);
+      apb_read(unmapped[i], data);
+    end
+    apb_check(ADDR_CTRL, "after unmapped writes");
+    apb_check(ADDR_TIMEOUT, "after unmapped writes");
+    apb_check(ADDR_LINK_CREDITS, "after unmapped writes");
+
+    // the programmed values act in the core
+    configure(40, 1'b1, 16);
+    model.check_timeout_bound = 1'b1;
+    model.expect_message(txn_at(3'd4, 7'd50), KIND_EARLY, CAUSE_TIMEOUT, 1);
+    send(0, txn_at(3'd4, 7'd50), 6'd1, 3'd1, 3'd2, 10'd77, 32'hD000_0001);
+    tick(80);
+    model.expect_message(txn_at(3'd4, 7'd50), KIND_COMPLETE, 2'd0, 1);
+    send(0, txn_at(3'd4, 7'd50), 6'd2, 3'd1, 3'd2, 10'd77, 32'hD000_0002);
+    drain(100, "programmed timeout");
+    check_expectations("registers");
+  endtask
+
+  // Core reset and APB reset, each alone and in mid-traffic.
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [9:0]  txn_id;
+    bit [9:0]  first_txn[8];
+    longint    accepted;
+    int        waited;
+
+    // program and load, then traffic
+    configure(200, 1'b1, 20);
+    core_reset(8);
+    stream_mode         = 1;
+    stream_gap_min      = 2;
+    stream_gap_max      = 8;
+    stream_expected_min = 1;
+    stream_expected_max = 3;
+    tick(300);
+
+    // core reset alone in mid-traffic, the ports still offering
+    rst_n = 1'b0;
+    stream_forget();
+    stream_mode = 0;
+    tick(3);
+    for (int p = 0; p < 8; p++) begin
+      first_txn[p] = free_txn(p);
+      model.expect_message(first_txn[p], KIND_EARLY, CAUSE_TIMEOUT, 1);
+      send(p, first_txn[p], 6'd1, 3'd1, 3'd2, 10'd5, 32'hE000_0000 + p);
+    end
+    data   = 32'd2;
+    waited = 0;
+    while (data[1] !== 1'b0 && waited < 8) begin
+      apb_read(ADDR_STATUS, data);
+      waited++;
+    end
+    if (data[1] !== 1'b0)
+      model.fail($sformatf("STATUS %08h after %0d reads during a core reset", data, waited));
+    apb_check(ADDR_TIMEOUT, "during a core reset");
+    tick(5);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    model.timeout_floor       = 200;
+    model.timeout_ceiling     = 200;
+    model.check_timeout_bound = 1'b1;
+    wait_ready("core reset in traffic");
+
+    // responses offered since the reset time out at 200, not at the default
+    tick(20);
+    drain(1000, "after core reset");
+    check_expectations("core reset in traffic");
+    for (int p = 0; p < 8; p++)
+      send(p, first_txn[p], 6'd2, 3'd1, 3'd2, 10'd5, 32'hE000_1000 + p);
+    drain(100, "after core reset");
+
+    // the programmed timeout acts after the core reset
+    model.check_timeout_bound = 1'b1;
+    model.timeout_ceiling     = 200;
+    txn_id = txn_at(3'd2, 7'd60);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    send(3, txn_id, 6'd1, 3'd1, 3'd2, 10'd60, 32'hE100_0001);
+    tick(240);
+    send(3, txn_id, 6'd2, 3'd1, 3'd2, 10'd60, 32'hE100_0002);
+    drain(100, "timeout after core reset");
+    check_expectations("core reset");
+
+    // the link restarts with the programmed 20 credits
+    link_hold   = 1'b1;
+    stream_mode = 1;
+    flits_total = 0;
+    tick(300);
+    check_credits_spent("credits after core reset");
+    if (flits_total != 20)
+      model.fail($sformatf("after core reset: %0d flits sent on 20 credits", flits_total));
+    link_release();
+    stream_finish(300);
+    drain(1000, "credits after core reset");
+
+    // APB reset alone in mid-traffic
+    model.check_timeout_bound = 1'b0;
+    stream_mode = 1;
+    tick(100);
+    accepted = model.responses_accepted;
+    @(negedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    reg_ctrl         = 1;
+    reg_timeout      = 512;
+    reg_link_credits = 16;
+    repeat (6) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    if (model.responses_accepted - accepted < 100)
+      model.fail($sformatf("APB reset: only %0d responses taken", model.responses_accepted - accepted));
+
+    // a read in the first cycle after the release
+    apb_check(ADDR_TIMEOUT, "first access after APB reset");
+    apb_check(ADDR_ID, "after APB reset");
+    apb_check(ADDR_CTRL, "after APB reset");
+    apb_check(ADDR_LINK_CREDITS, "after APB reset");
+    wait_config("APB reset");
+    stream_finish(300);
+    drain(1000, "APB reset");
+
+    // the defaults reach the core
+    model.timeout_floor       = 512;
+    model.timeout_ceiling     = 512;
+    model.check_timeout_bound = 1'b1;
+    txn_id = txn_at(3'd6, 7'd61);
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    send(5, txn_id, 6'd1, 3'd1, 3'd2, 10'd61, 32'hE200_0001);
+    drain(700, "default timeout after APB reset");
+    check_expectations("APB reset");
+
+    // the credit count was not reloaded to the default
+    link_hold   = 1'b1;
+    stream_mode = 1;
+    tick(300);
+    check_credits_spent("credits after APB reset");
+    link_release();
+    stream_finish(300);
+    drain(1000, "credits after APB reset");
+  endtask
+
+  task automatic run_random();
+    stream_mode         = 2;
+    stream_gap_min      = 1;
+    stream_gap_max      = 20;
+    stream_expected_min = 1;
+    stream_expected_max = 3;
+    tick(300);
+    window_start();
+    tick(2000);
+    window_open = 1'b0;
+    $display("FIGURE random_responses_per_cycle %0.4f", window_rate(window_responses));
+    $display("FIGURE random_flits_per_cycle %0.4f", window_rate(window_flits));
+    stream_finish(400);
+    drain(1000, "random");
+  endtask
+
+  // CASE FILES
+  task automatic run_cases();
+    int    index;
+    int    played;
+    string name;
+    index = $fopen("tests/cases/index.txt", "r");
+    if (index == 0) begin
+      model.fail("cases: tests/cases/index.txt cannot be read");
+      return;
+    end
+    played = 0;
+    while (!$feof(index)) begin
+      string line;
+      if ($fgets(line, index) == 0)
+        break;
+      if ($sscanf(line, "%s", name) != 1 || name.len() == 0 || name.substr(0, 0) == "#")
+        continue;
+      if (played != 0) begin
+        full_reset_between_cases();
+      end
+      play_case({"tests/cases/", name});
+      played++;
+    end
+    $fclose(index);
+    $display("NOTE %0d cases played", played);
+    if (played == 0)
+      model.fail("cases: index.txt names no case");
+  endtask
+
+  task automatic full_reset_between_cases();
+    tick(2);
+    presetn = 1'b0;
+    rst_n   = 1'b0;
+    link_hold      = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    reg_ctrl         = 1;
+    reg_timeout      = 512;
+    reg_link_credits = 16;
+    tick(3);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    model.timeout_enabled = 1;
+    model.timeout_floor   = 512;
+    model.timeout_ceiling = 512;
+    wait_ready("case reset");
+    wait_config("case reset");
+  endtask
+
+  task automatic play_case(string path);
+    int    file;
+    int    number;
+    string line;
+    string command;
+    int    offset;
+    int    fields;
+    int    f[6];
+    bit [63:0] wide;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      model.fail($sformatf("case %s cannot be read", path));
+      return;
+    end
+    $display("NOTE case %s", path);
+    number = 0;
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0)
+        break;
+      number++;
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      command = "";
+      if ($sscanf(line, "%d %s", offset, command) != 2)
+        continue;
+      tick(offset);
+      case (command)
+        "rsp": begin
+          fields = $sscanf(line, "%d %s %d %d %d %d %d %d %h", offset, command, f[0], f[1], f[2], f[3], f[4], f[5], wide);
+          if (fields != 9)
+            model.fail($sformatf("%s:%0d: rsp needs seven fields", path, number));
+          else
+            send(f[0] % 8, 10'(f[1]), 6'(f[2]), 3'(f[3]), 3'(f[4]), 10'(f[5]), wide[31:0]);
+        end
+        "req": begin
+          fields = $sscanf(line, "%d %s %d %h", offset, command, f[0], wide);
+          if (fields != 4)
+            model.fail($sformatf("%s:%0d: req needs two fields", path, number));
+          else
+            send_request(10'(f[0]), wide);
+        end
+        "hold":
+          link_hold = 1'b1;
+        "release":
+          link_release();
+        "write": begin
+          bit [31:0] addr;
+          bit [31:0] data;
+          fields = $sscanf(line, "%d %s %h %h", offset, command, addr, data);
+          if (fields != 4) begin
+            model.fail($sformatf("%s:%0d: write needs two fields", path, number));
+          end else begin
+            apb_write(addr[11:0], data);
+            wait_config(path);
+            model.timeout_enabled = reg_ctrl[0];
+            model.timeout_floor   = (reg_timeout == 0) ? 1 : reg_timeout;
+            model.timeout_ceiling = model.timeout_floor;
+          end
+        end
+        "reset": begin
+          fields = $sscanf(line, "%d %s %d", offset, command, f[0]);
+          core_reset((fields == 3 && f[0] > 0) ? f[0] : 8);
+        end
+        "expect": begin
+          fields = $sscanf(line, "%d %s %d %d %d %d", offset, command, f[0], f[1], f[2], f[3]);
+          if (fields != 6)
+            model.fail($sformatf("%s:%0d: expect needs four fields", path, number));
+          else
+            model.expect_message(10'(f[0]), 2'(f[1]), 2'(f[2]), f[3]);
+        end
+        "drain":
+          drain(model.timeout_floor + 2000, path);
+        default:
+          model.fail($sformatf("%s:%0d: unknown command %s", path, number, command));
+      endcase
+    end
+    $fclose(file);
+    link_release();
+    drain(model.timeout_floor + 2000, path);
+    check_expectations(path);
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    $display("NOTE %0d responses, %0d messages, %0d flits, %0d requests, %0d timeouts, %0d request closes, %0d untracked, %0d duplicates",
+             model.responses_accepted, model.messages_seen, model.flits_seen, model.requests_seen,
+             model.timeouts_seen, model.request_closes_seen, model.untracked_seen, model.duplicates_seen);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+      $error("test %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    bench_init();
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    full_reset();
+    case (test_name)
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "order":     run_order();
+      "split":     run_split();
+      "duplicate": run_duplicate();
+      "overflow":  run_overflow();
+      "credit":    run_credit();
+      "bist":      run_bist();
+      "reset": begin
+        run_registers();
+        run_resets();
+      end
+      "random":    run_random();
+      "cases":     run_cases();
+      default:     model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(2000, "end of run");
+    check_expectations("end of run");
+    finish_run();
+  end
+
+endmodule
