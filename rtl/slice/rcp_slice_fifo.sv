@@ -60,6 +60,14 @@ module rcp_slice_fifo #(
     assign entries[i] = entry_q;
   end
 
-  assign head_data = entries[read_ptr];
+  // HEAD
+  // A loop rather than an index, so that pointer values past DEPTH select nothing unknown.
+  always_comb begin
+    head_data = entries[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_ptr == PTR_BITS'(i))
+        head_data = entries[i];
+    end
+  end
 
 endmodule

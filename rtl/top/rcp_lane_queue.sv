@@ -67,7 +67,14 @@ module rcp_lane_queue
 
   // HEAD
   assign stored = count_q != '0;
-  assign oldest = entries[read_pointer_q];
+  // A loop rather than an index, so that pointer values past LANE_DEPTH select nothing unknown.
+  always_comb begin
+    oldest = entries[0];
+    for (int k = 1; k < LANE_DEPTH; k++) begin
+      if (read_pointer_q == POINTER_BITS'(k))
+        oldest = entries[k];
+    end
+  end
   assign head_valid = stored | in_valid;
   assign head_marker = stored ? oldest[64] : in_marker;
   assign head_data = stored ? oldest[63:0] : in_data;
