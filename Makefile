@@ -1,0 +1,25 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+export FLOW_HOME
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include $(wildcard flow/*.mk)
+
+.PHONY: help model ci test clean
+
+help:
+	@echo "targets: synth-slice floorplan-slice place-slice cts-slice ci-slice eqcheck-slice synth-top floorplan-top place-top slice-views model ci clean"
+
+model:
+	bash model/run.sh
+
+# CI
+# The test command of every landing.
+ci:
+	bash scripts/ci.sh
+
+test: ci
+
+clean: clean-slice

@@ -1,0 +1,160 @@
+Japonica-RCP floorplan
+======================
+
+Slice
+-----
+
+The slice (``rcp_slice``) is a rectangle of 80 x 129 um. Its signal pins
+all lie on the north edge, which faces the top's band, and its four
+register-file macros stand along the south edge, away from the pins. Data
+enters at the pins, runs south through the input FIFOs to the close check,
+reads the bank's macros, is merged in the gap between them and returns
+north to the message lane. ``u_slice0`` is mirrored about the x axis at the
+top, so its pins face south and the west to east order of everything below
+is kept.
+
+Outline
+~~~~~~~
+
+The width is fixed by the top: three slices and two 12 um channels span the
+264 um of the die. We sized the height from the placed cell area at the
+target utilization of 54%, counting cells, taps and macros over the core.
+The table is from run slice-08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - count
+     - area (um2)
+   * - macros (``fakeregfile_128x64``, 8.36 x 33.6 um)
+     - 4
+     - 1,123.6
+   * - scan flops (``SDFHx1``, ``SDFHx2``)
+     - 6,029
+     - 2,198.0
+   * - logic, inverters and clock gates
+     - 17,231
+     - 1,802.5
+   * - repair buffers and inverters
+     - 1,477
+     - 129.4
+   * - taps and ties
+     - 2,223
+     - 68.6
+   * - total at placement
+     - 26,964
+     - 5,322.0
+
+Synthesis gave 4,654 um2 with the macros at their Liberty area. Swapping
+the flops for their scan twins adds 0.073 um2 a flop (440 um2), and port
+buffers, repair and taps bring the total to 5,322 um2. At 54% the core needs
+9,856 um2, which is 126.7 um of height over the 77.8 um core width. The core
+sits 1.08 um (four rows) inside the die on every side, which leaves room
+for the pins and the end caps. The placed core is 77.81 x 126.63 um, so
+utilization at placement is 54.0%. The RTL was still changing when this
+was derived, so the height is derived again at RTL freeze. In a first clock
+tree trial on an earlier RTL, hold repair added about two points, mostly
+buffers on the scan chains (run record slice-06).
+
+Macros
+~~~~~~
+
+Each bank holds its two macros side by side with their pin edges facing
+each other. The west macro of a bank is flipped (``MY``), so that both pin
+edges look into a 12 um gap that holds the bank's read-data bypass, merge
+and write registers. The low half (``u_ram_lo``), whose data goes on to the
+message lane, takes the outer place of each bank. The tracker, which both
+banks read in the close check, sits between the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_bank0.u_ram_lo.u_macro``
+     - MY
+     - 1.080
+     - 1.104
+   * - ``u_bank0.u_ram_hi.u_macro``
+     - R0
+     - 21.440
+     - 1.104
+   * - ``u_bank1.u_ram_hi.u_macro``
+     - MY
+     - 50.174
+     - 1.104
+   * - ``u_bank1.u_ram_lo.u_macro``
+     - R0
+     - 70.534
+     - 1.104
+
+The bank gap follows from the macros' pins. Each macro has 80 timed inputs
+on its pin edge, and each may need about five hold buffers, which with the
+64 tie cells of the write masks is some 65 um2 of cells for the gap. A
+12 um gap less two 1 um row halos gives 336 um2 of rows, so the gap stays
+near 54% with part of the merge logic in it. The macros sit flush with the
+core's west, east and south edges, so that no sliver of rows is left beside
+them. The tracker gap between the banks is 20.4 um. The script finds the
+macros by their master and names, so a new RTL that keeps ``u_bank<b>`` and
+``u_ram_<half>`` needs no change.
+
+Pins
+~~~~
+
+All 315 signal pins are on M5 at the north edge, at least four tracks
+(0.192 um) apart. Each bank's two lanes lie above that bank in lane order:
+``rsp_valid``, ``rsp_marker``, ``rsp_data`` from bit 0 up and
+``rsp_credit``, then the same for the message lane. The shared pins sit
+above the tracker, with ``clk`` near the middle of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x range (um)
+   * - bank 0 lanes
+     - 134
+     - 0.7 to 26.3
+   * - clock, reset, configuration, BIST, scan
+     - 47
+     - 29.9 to 50.1
+   * - bank 1 lanes
+     - 134
+     - 53.7 to 79.2
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS run on M1 and M2 rails on every row, M5 straps down to the
+rails and M6 straps that are the block's supply pins. M5 and M6 straps
+repeat every 5.4 um (20 rows), so no cell is more than 2.7 um of rail from
+a strap, and the top's M7 straps, at 10 um or less, cross every M6 strap at
+least seven times. The VDD M6 straps are centred at y = 1.964 + 5.4k um and
+the VSS ones at y = 1.580 + 5.4k um (k = 0 to 23). The macros' supply pins
+are M4 bars across their width. A macro grid puts M5 straps over each
+macro at a 2.7 um pitch, which joins those bars to M6.
+
+The static drop has not been analysed yet. The slice's share of the
+limit is 0.6%, and it is to be fed only where the top's M7 straps cross its
+M6 straps.
+
+Scan chains
+~~~~~~~~~~~
+
+The 6,029 scan flops form eight chains of 753 or 754 flops. After a first
+global placement the flops are cut into eight vertical strips of equal
+count. Each chain runs south along the west half of its strip and back
+north along the east half, so both its ends lie near the scan pins in the
+middle of the north edge. ``SDFHx`` has only an inverted output, so every
+stage inverts. The chain list is written to
+``build/rcp_slice/results/rcp_slice_chains.txt``.
+
+Routing
+~~~~~~~
+
+Signals route on M1 to M6. The pins use M5 and the supply pins M6, so
+nothing of the slice reaches M7, which the top uses over the slices.

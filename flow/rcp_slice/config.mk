@@ -1,0 +1,41 @@
+export DESIGN_NAME = rcp_slice
+export PLATFORM    = asap7
+
+export SDC_FILE ?= $(DESIGN_DIR)/../../sdc/rcp_slice.sdc
+
+# LIBRARIES
+# LVT is the primary flavour, SLVT is there for repair; the macro has one typical view for both corners.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 80 129
+export CORE_AREA = 1.08 1.08 78.92 127.92
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/../scripts/slice_floorplan.tcl
+export IO_CONSTRAINTS      = $(DESIGN_DIR)/../scripts/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/slice_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(DESIGN_DIR)/../scripts/slice_pdn.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/slice_scan.tcl
+# Hold inside a partition reads a few ps worse in flat timing than alone, so repair keeps 6 ps (the unit is ps).
+export HOLD_SLACK_MARGIN = 6
+export TNS_END_PERCENT   = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/slice_cts_pre.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/slice_cts_post.tcl

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/scan_swap.tcl
+swap_scan_flops scan_en
