@@ -295,7 +295,7 @@ Coalescing
 
 Responses of a transaction are merged into one message while the
 transaction is open. A slice tracks up to ``OPEN_PARTIALS`` open
-transactions (64) with a timer each. The decision for each response uses
+transactions (80) with a timer each. The decision for each response uses
 ``count``, the number of responses of its transaction that the block has
 taken since the transaction's last complete message. Duplicates that the
 block detected are not counted. The fill test is

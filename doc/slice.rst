@@ -5,7 +5,7 @@ Japonica-RCP slice
 banks takes one lane of responses from the top, merges the responses of a
 transaction into a 128-bit partial entry held in two 1R1W 128x64 macros,
 and sends closed messages back on its own message lane. The two banks
-share one tracker of ``OPEN_PARTIALS`` open partials (64 by default, 32 to
+share one tracker of ``OPEN_PARTIALS`` open partials (80 by default, 32 to
 96 allowed). The behaviour at the ports is fixed by the interface note
 (Japonica-RCP interface, sections Coalescing, Requests and order, Latency
 and throughput) and by the specification (Japonica-RCP specification,
@@ -69,7 +69,7 @@ cycle.
      - S1 merge
 
 The head register holds the oldest beat of the bank. We give it its own
-register so that the 64-slot compare of S0 starts from a flop and not from
+register so that the slot compare of S0 starts from a flop and not from
 the FIFO read multiplexer. A beat goes straight from the input register to
 the head register when the FIFO is empty and the head is free.
 
@@ -237,7 +237,7 @@ Close scheduler
 ---------------
 
 The close pick of a bank takes two registered steps, so that the read
-address never waits for a 64-slot priority pick.
+address never waits for the priority pick over all slots.
 
 1. The candidate step takes the bank's pending slots, or its expired slots
    when none is pending, and registers them.
@@ -491,7 +491,7 @@ Two paths set the cycle.
   responder bit select and the merge to the write data and the message
   register. The duplicate result leaves S1 for the late select of S0.
 
-The priority picks use a prefix OR, so a 64-slot pick takes six levels.
+The priority picks use a prefix OR, so a pick over 80 slots takes seven levels.
 
 Size and timing estimate
 ------------------------

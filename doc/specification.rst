@@ -254,7 +254,7 @@ rules that the protocol models confirmed are these:
   duplicate test and takes the right one late in the cycle.
 - Every age is compared with ``TIMEOUT`` on each cycle. The pick of one
   expired slot a bank, and of one snapshot slot during a request, is
-  registered twice ahead of S0, which keeps the 64-slot priority pick off
+  registered twice ahead of S0, which keeps the priority pick over all slots off
   the read address. A timeout close therefore enters S0 two cycles after
   expiry.
 - A close pick skips the slot whose row S1 is filling in that cycle.

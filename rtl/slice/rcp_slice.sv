@@ -2,7 +2,7 @@
 module rcp_slice
   import rcp_pkg::*;
 #(
-  parameter int OPEN_PARTIALS = 64
+  parameter int OPEN_PARTIALS = 80
 ) (
   input  logic         clk,
   input  logic         rst_n,

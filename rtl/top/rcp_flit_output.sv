@@ -2,6 +2,7 @@
 module rcp_flit_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ports_rst_n,
   input  logic         mbist_mode,
 
   input  logic         bypass,
@@ -36,7 +37,7 @@ module rcp_flit_output (
   end
 
   // PORT GATING
-  assign flit_valid = valid_q & rst_n & ~mbist_mode;
+  assign flit_valid = valid_q & ports_rst_n & ~mbist_mode;
   assign flit_data = data_q;
 
 endmodule

@@ -4,6 +4,7 @@ module rcp_ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ports_rst_n,   // own synchronizer, for the port gating alone
   input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic         cfg_valid,
@@ -46,8 +47,8 @@ module rcp_ingress
   // Ready is cut at once by the core reset and by BIST mode, ahead of its own register.
   assign open = cfg_valid & ~mbist_mode;
   assign open_next = open & ~barrier_next;
-  assign ing_ready = skid_ready & {8{rst_n & ~mbist_mode}};
-  assign req_ready = request_ready & rst_n & ~mbist_mode;
+  assign ing_ready = skid_ready & {8{ports_rst_n & ~mbist_mode}};
+  assign req_ready = request_ready & ports_rst_n & ~mbist_mode;
   assign request_accept = req_valid & req_ready;
 
   // SKID BUFFERS

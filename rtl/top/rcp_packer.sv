@@ -4,6 +4,7 @@ module rcp_packer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ports_rst_n,   // own synchronizer, for the port gating alone
   input  logic                   scan_en,
   input  logic                   mbist_mode,
 
@@ -137,6 +138,7 @@ module rcp_packer
   rcp_flit_output u_output (
     .clk            (clk),
     .rst_n          (rst_n),
+    .ports_rst_n    (ports_rst_n),
     .mbist_mode     (mbist_mode),
     .bypass         (bypass),
     .bypass_data    (packed_data),

@@ -41,6 +41,7 @@ module rcp_top (
 );
 
   logic         core_rst_n;
+  logic         ports_rst_n;
   logic         apb_rst_n;
 
   logic         cfg_valid;
@@ -91,6 +92,14 @@ module rcp_top (
     .rst_n_out (core_rst_n)
   );
 
+  // A second synchronizer of the core reset gates only the ready and valid outputs, so that
+  // the reset's fan-out to every register stays off those port paths.
+  reset_sync u_rst_ports (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (ports_rst_n)
+  );
+
   reset_sync u_rst_apb (
     .clk       (pclk),
     .rst_n_in  (presetn),
@@ -134,6 +143,7 @@ module rcp_top (
   rcp_ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .ports_rst_n  (ports_rst_n),
     .scan_en      (scan_en),
     .mbist_mode   (mbist_mode),
     .cfg_valid    (cfg_valid),
@@ -399,6 +409,7 @@ module rcp_top (
   rcp_packer u_packer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .ports_rst_n      (ports_rst_n),
     .scan_en          (scan_en),
     .mbist_mode       (mbist_mode),
     .msg_valid        (msg_valid),
