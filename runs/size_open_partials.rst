@@ -37,6 +37,7 @@ one: a lane FIFO head through the slot lookup into a slot's age counter.
 At 96 the worst path moved to a slice output, which says that synthesis
 restructured the lookup differently, not that 96 is faster.
 
-The top, synthesized from the same commit with the slices as hardened
-cells, has 20,476 cells and 6,615 registers. All levels together hold
+The top, synthesized with the slices as hardened cells just before its
+second reset synchronizer was added (two flops), has 20,476 cells and
+6,615 registers. All levels together hold
 4 x 26,055 + 20,476 = 124,696 cells at synthesis.
