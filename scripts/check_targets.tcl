@@ -55,7 +55,7 @@ proc driver_of {net} {
       return "nothing"
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKBUF|CKINV|HB\d)} [[$inst getMaster] getName]]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]

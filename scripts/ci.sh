@@ -39,6 +39,8 @@ step targets-slice env CHECK_STAGE=global CHECK_DEF=build/rcp_slice/results/3_3_
   TARGETS=scripts/targets_rcp_slice.tcl openroad -exit -no_init scripts/check_targets.tcl
 
 # TOP CONSTRAINTS
+# The top's synthesis reads the slice's timing views, written here from its global placement.
+step slice-views make slice-views TOP_SLICE_STAGE=3_3_place_gp
 step synth-top make synth-top
 step early-top signoff run signoff/rcp_top.toml --early build/rcp_top/synth/rcp_top.v --out "$out/signoff-top-early"
 
