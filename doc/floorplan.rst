@@ -4,7 +4,7 @@ Japonica-RCP floorplan
 Slice
 -----
 
-The slice (``rcp_slice``) is a rectangle of 80 x 129 um. Its signal pins
+The slice (``rcp_slice``) is a rectangle of 80 x 135.5 um. Its signal pins
 all lie on the north edge, which faces the top's band, and its four
 register-file macros stand along the south edge, away from the pins. Data
 enters at the pins, runs south through the input FIFOs to the close check,
@@ -18,8 +18,9 @@ Outline
 
 The width is fixed by the top: three slices and two 12 um channels span the
 264 um of the die. We sized the height from the placed cell area at the
-target utilization of 54%, counting cells, taps and macros over the core.
-The table is from run slice-08.
+target utilization of 54%, counting cells, taps and macros over the core,
+as the target check and sign-off count them. The table is from run
+slice-11, with 80 open partials in the tracker.
 
 .. list-table::
    :header-rows: 1
@@ -31,31 +32,34 @@ The table is from run slice-08.
      - 4
      - 1,123.6
    * - scan flops (``SDFHx1``, ``SDFHx2``)
-     - 6,029
-     - 2,198.0
+     - 6,071
+     - 2,213.6
    * - logic, inverters and clock gates
-     - 17,231
-     - 1,802.5
+     - 19,849
+     - 2,047.1
    * - repair buffers and inverters
-     - 1,477
-     - 129.4
+     - 1,825
+     - 151.8
    * - taps and ties
-     - 2,223
-     - 68.6
+     - 2,307
+     - 71.0
    * - total at placement
-     - 26,964
-     - 5,322.0
+     - 30,056
+     - 5,607.1
 
-Synthesis gave 4,654 um2 with the macros at their Liberty area. Swapping
-the flops for their scan twins adds 0.073 um2 a flop (440 um2), and port
-buffers, repair and taps bring the total to 5,322 um2. At 54% the core needs
-9,856 um2, which is 126.7 um of height over the 77.8 um core width. The core
-sits 1.08 um (four rows) inside the die on every side, which leaves room
-for the pins and the end caps. The placed core is 77.81 x 126.63 um, so
-utilization at placement is 54.0%. The RTL was still changing when this
-was derived, so the height is derived again at RTL freeze. In a first clock
-tree trial on an earlier RTL, hold repair added about two points, mostly
-buffers on the scan chains (run record slice-06).
+Synthesis gave 26,055 cells and 4,918 um2 with the macros at their Liberty
+area. The scan twins of the 6,071 flops, port buffers, repair and taps
+bring the total to 5,607 um2. At 54% the core needs 10,383 um2, which is
+133.4 um of height over the 77.84 um core width. The core sits 1.08 um
+(four rows) inside the die on every side, which leaves room for the pins
+and the end caps, so the die is 80 x 135.5 um. Its core holds 493 rows, so
+the placed core is 77.81 x 133.11 um and utilization is 54.1% after global
+and after detailed placement. The same netlist filled 56.9% of the earlier
+80 x 129 um outline (run slice-10). The target allows 2 points either way,
+about 210 um2 of cells, so a netlist that grows by more than that needs a
+new outline. In a first clock tree trial on an earlier RTL, hold repair
+added about two points, mostly buffers on the scan chains (run record
+slice-06).
 
 Macros
 ~~~~~~
@@ -132,20 +136,25 @@ Power grid
 VDD and VSS run on M1 and M2 rails on every row, M5 straps down to the
 rails and M6 straps that are the block's supply pins. M5 and M6 straps
 repeat every 5.4 um (20 rows), so no cell is more than 2.7 um of rail from
-a strap, and the top's M7 straps, at 10 um or less, cross every M6 strap at
-least seven times. The VDD M6 straps are centred at y = 1.964 + 5.4k um and
-the VSS ones at y = 1.580 + 5.4k um (k = 0 to 23). The macros' supply pins
+a strap, and the top's M7 straps, at 7.632 um, cross every M6 strap ten
+times for VDD and eleven for VSS. The VDD M6 straps are centred at y = 1.964 + 5.4k um and
+the VSS ones at y = 1.580 + 5.4k um (k = 0 to 24). The macros' supply pins
 are M4 bars across their width. A macro grid puts M5 straps over each
 macro at a 2.7 um pitch, which joins those bars to M6.
 
-The static drop has not been analysed yet. The slice's share of the
-limit is 0.6%, and it is to be fed only where the top's M7 straps cross its
-M6 straps.
+The slice's share of the static drop limit is 0.6%. Its sign-off analysis
+is fed only where the top's M7 straps cross its M6 straps of the same net,
+because that is where current enters the slice at the top. Each net has
+25 M6 straps, so the 250 VDD and 275 VSS crossings are the ``[power]``
+sources of ``signoff/rcp_slice.toml``. ``flow/scripts/slice_power_sources.tcl``
+writes them from the top's ``slice_feeds.tsv`` and the slice's placed DEF
+(``make slice-power-sources``), and refuses slices whose feeds lie at
+different x. The drop itself has not been analysed yet.
 
 Scan chains
 ~~~~~~~~~~~
 
-The 6,029 scan flops form eight chains of 753 or 754 flops. After a first
+The 6,071 scan flops form eight chains of 758 or 759 flops. After a first
 global placement the flops are cut into eight vertical strips of equal
 count. Each chain runs south along the west half of its strip and back
 north along the east half, so both its ends lie near the scan pins in the

@@ -1,8 +1,8 @@
 Top level
 ---------
 
-The top is an L. Its bounding box is 264 x 332 um, and the link layer takes
-the northeast quarter (x 132 to 264, y 166 to 332). The four slices are hard
+The top is an L. Its bounding box is 264 x 351 um, and the link layer takes
+the northeast quarter (x 132 to 264, y 175.5 to 351). The four slices are hard
 macros of one abstract, mirrored where needed and never rotated. The top's
 own logic fills a band across the full width, the output region next to the
 notch and, where the placer wants it, the strip above ``u_slice0``.
@@ -16,43 +16,45 @@ notch and, where the placer wants it, the strip above ``u_slice0``.
      - orientation
    * - ``u_slice1``
      - 0 to 80
-     - 0 to 126
+     - 0 to 135.5
      - R0
    * - ``u_slice2``
      - 91.584 to 171.584
-     - 0 to 126
+     - 0 to 135.5
      - R0
    * - ``u_slice3``
      - 183.168 to 263.168
-     - 0 to 126
+     - 0 to 135.5
      - R0
    * - band
      - 0 to 264
-     - 126 to 166
+     - 135.5 to 175.5
      -
    * - ``u_slice0``
      - 0 to 80
-     - 166 to 292
+     - 175.5 to 311
      - MX
    * - flit buffer macro ``k``
      - 82.0 to 90.36
-     - from 172.3 + 39.9 k, 33.6 high
+     - from 183.7 + 41.8 k, 33.6 high
      - MY
    * - output region logic
      - 92.4 to 132
-     - 166 to 332
+     - 175.5 to 351
      -
 
 Sizes
 ~~~~~
 
 The die follows from the slice and the band. We take the slice's outline
-from its LEF (80 x 126 um at 54% utilization, see the slice section). Three
+from its LEF (80 x 135.5 um at 54% utilization, see the slice section). Three
 slices and two channels of at most 12 um make the south row, so the width is
 3 x 80 + 2 x 12 = 264 um. The band is 40 um high, and the notch is the
-northeast quarter, so the bend is at y = 126 + 40 = 166 um and the bounding
-box is 2 x 166 = 332 um high. ``u_slice0`` sits on the band's north edge and
-leaves a 40 um strip above it.
+northeast quarter, so the bend is at y = 135.5 + 40 = 175.5 um and the
+bounding box is 2 x 175.5 = 351 um high. ``u_slice0`` sits on the band's
+north edge and leaves a 40 um strip above it. The die's outline is written
+out in ``flow/rcp_top/config.mk``, so a new slice height needs a new
+outline there, and the floorplan script stops if the slices do not fit.
 
 Slices repeat every 91.584 um, which is 53 times 1.728 um, the least common
 multiple of the 0.054 um site and the 0.036, 0.048 and 0.064 um track
@@ -84,27 +86,33 @@ A 40 um band holds 833 M4 tracks and 625 M6 tracks, of which the M6 supply
 straps take about 17%, so about 1,350 horizontal tracks are left above the
 cells' own M2. The cut at the bend uses a third of them, and at 30 um it
 would use 44%. The rest serves the crossbar, which is the denser part of
-the band. A global route of the placed top with the slice's own views used
-30% of M4 and 26% of M6 and overflowed on 6 gcell edges (M6, at the south
-edge under ``u_slice3``). With an earlier stand-in abstract, whose pins were
-bunched in the middle of the slice's edge, 332 edges overflowed in the
-band's west half (x 40 to 80 um), where the crossbar meets the pins of
-``u_slice1`` and ``u_slice0``. The band has little margin there, and a lower
+the band. A global route of the placed top with the slice's own views (run
+top-place-9, on the 80 x 126 um slice) used 30% of M4 and 26% of M6 and
+overflowed on 6 gcell edges (M6, at the south edge under ``u_slice3``).
+With an earlier stand-in abstract, whose pins were bunched in the middle of
+the slice's edge, 332 edges overflowed in the band's west half (x 40 to
+80 um), where the crossbar meets the pins of ``u_slice1`` and ``u_slice0``. The band has little margin there, and a lower
 one would leave it fewer tracks.
 
-The area is ample. The L covers 65,736 um2. The slices take 40,320 um2 and the
-flit buffer 1,124 um2, and the channels are kept free of logic, so about
-21,400 um2 of rows remain for the top. Synthesis gives about 3,800 um2 of
-cells for the top (21,723 cells), and after placement and repair cells and
-taps fill 25% of the rows, far below the slices' 54%. The placer packs the
+The area is ample. The L covers 69,498 um2. The slices take 43,360 um2 and the
+flit buffer 1,124 um2, and the channels are kept free of logic, so
+22,092 um2 of rows remain for the top. Synthesis gives 19,577 cells for the
+top, and after placement and repair its cells and taps take 4,745 um2,
+21.5% of the rows, far below the slices' 54%. The placer packs the
 logic at a density of 0.45 where the data flow puts it:
 
-- the skid buffers and the crossbar in the band's west half (x 30 to 105 um);
-- the lane queues of ``u_slice3`` in the middle of the band (x 160 to 185 um);
+- the skid buffers and the crossbar in the band's west half (x 14 to 114 um);
+- the lane queues of ``u_slice3`` in the middle of the band (x 145 to 181 um);
 - the packer core, the flit buffer's logic and the output registers in the
   output region, the output registers next to the flit pins;
 - the APB block, the configuration crossings and the BIST controller in the
   band's east end, above the APB pins.
+
+.. figure:: images/rcp_top_placed.png
+   :width: 60%
+
+   The top after detailed placement, without its supply grid
+   (``make picture-top``).
 
 Die shape
 ~~~~~~~~~
@@ -143,20 +151,24 @@ The four flit buffer macros (``fakeregfile_128x64``, found by master) stand in
 a column against ``u_slice0``, 2 um from it, and are flipped about the y axis.
 Their pins, on the macro's west edge in the kit, then face east, toward the
 packer, the output registers and the flit pins on the notch edge. Slot 0 is
-nearest the band, and the column is spread evenly over the 166 um of the
-output region (6.3 um between macros). Rows stop 2 um short of every
+nearest the band, and the column is spread evenly over the 175.5 um of the
+output region (8.2 um between macros). Rows stop 2 um short of every
 macro.
 
 The two channels carry a soft placement blockage. The placer keeps logic out
 of them, and repair can still put repeaters there.
 
-The flops of both reset synchronizers (``u_rst_core``, ``u_rst_apb``) are held
-in a region of the band above the first channel (x 70 to 101.6, y 126 to
-136). Most of their loads are in the band, and the core reset also forces the
-ready outputs low. Left free, the synchronizers followed ``rst_n`` down the
-first channel, and the reset climbed back to the band and down again to the
-ready pins of ports 4 to 7. The asynchronous input has a full period to
-reach them, so the long wire belongs on that side.
+The flops of the three reset synchronizers (``u_rst_core``, ``u_rst_ports``,
+``u_rst_apb``) are held in a region of the band above the first channel
+(x 70 to 101.6, y 135.5 to 145.5). Most of the core reset's loads are in the
+band. ``u_rst_ports`` gates only the ready and valid outputs: ``ing_ready``
+of ports 0 to 3 and ``req_ready`` on the west edge, ``ing_ready`` of ports 4
+to 7 at the foot of the first channel, and ``flit_valid`` on the notch's
+west edge next to the bend. The region lies between all three, about 70 to
+140 um of wire from each. Left free, the synchronizers followed ``rst_n``
+down the first channel, and the reset climbed back to the band and down
+again to the ready pins of ports 4 to 7. The asynchronous input has a full
+period to reach them, so the long wire belongs on that side.
 
 Pins
 ~~~~
@@ -175,7 +187,7 @@ order of the table.
      - layer
    * - ingress 0, 1, 2, 3, then the request channel
      - west, at the band
-     - y 126 to 166, 8 um each
+     - y 135.5 to 175.5, 8 um each
      - M4
    * - ingress 4, then ingress 6
      - south, first channel
@@ -216,15 +228,15 @@ order of the table.
      - M4
    * - ``flit_valid``
      - notch west
-     - y 166.5 to 167.5
+     - y 176 to 177
      - M4
    * - ``credit_valid``
-     - notch south (y = 166)
+     - notch south (y = 175.5)
      - x 132.5 to 133.5
      - M5
 
 Nothing of the top can stand over a slice, so a wire from a pin under a
-slice climbs 126 um on M7 before it meets a cell, and repair can only put
+slice climbs 135.5 um on M7 before it meets a cell, and repair can only put
 its repeaters in the channels, off the wire's path. Ingress ports 4 to 7 are
 the busiest of these inputs and have 470 ps to reach their skid buffers, so
 they enter in the first channel and run straight up to the band, just below
@@ -264,7 +276,7 @@ Power grid
      - the top's cells
    * - M7
      - 0.544
-     - 9.158
+     - 7.632
      - the whole L, over the slices too
    * - M8, M9
      - 2.0
@@ -274,11 +286,17 @@ Power grid
 M8 and M9 form a mesh over the whole L, with VDD and VSS 5 um apart, and the
 M9 straps are the supply pins. M7 straps join M6 to M8. Over a slice they are
 the only feed of its M6 supply pins, so their pitch sets the drop along those
-pins between joins. The pitch is the slice pitch over ten (9.158 um), under
-the 10 um that keeps that drop inside the slice's 0.6% share, and every slice
-then has its feeds at the same x. The flow writes them, in the slice's own
-coordinates, to ``slice_feeds.tsv`` in the top's results, and the slice's own
-IR analysis is fed at exactly those points. The flit buffer macros have their
+pins between joins. The pitch must stay under the 10 um that keeps that
+drop inside the slice's 0.6% share, and must divide the slice pitch in whole
+database units, so that every slice has its feeds at the same x. The slice
+pitch over ten (9.158 um) is 9,158.4 units, which the grid generator rounded,
+and the feeds of ``u_slice2`` then lay 4 nm from those of ``u_slice0``. The
+first divisor that gives whole units is twelve, so the pitch is 7.632 um.
+Each slice then has 11 M7 straps of each net over it, and 250 VDD and 275
+VSS joins to its M6 pins (the last VDD strap lies beyond the slice's M6
+straps). The flow writes the straps' x, in the slice's own coordinates, to
+``slice_feeds.tsv`` in the top's results, and the slice's own IR analysis is
+fed at exactly those points (see the slice section). The flit buffer macros have their
 supply pins on M4, joined to the M5 straps that cross them. Vias between M6
 and M7 and between M8 and M9 use a wider cut pitch than the grid generator's
 default, which breaks the cut spacing rules of V6 and V8.
@@ -290,6 +308,6 @@ The top has eight chains (``scan_in/out[39:32]``). Chains 32 to 38 hold the
 core flops and chain 39 the APB flops, so every chain has one clock. Flops are
 swapped to scan flops after the floorplan and stitched by location after
 global placement, by the same scripts as the slice. The reset synchronizers
-keep their asynchronous flops and stay out of the chains. The top has 7,534
-core flops, so its seven core chains hold 1,077 flops each, over the 1,000
-that a chain may hold. The lane queues alone hold 4,248 of them.
+keep their asynchronous flops and stay out of the chains. The top has 6,486
+core flops and 125 APB flops, so its seven core chains hold 926 or 927
+flops each, under the 1,000 that a chain may hold.

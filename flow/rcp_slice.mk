@@ -42,7 +42,15 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST)
 synth-slice: $(SLICE_RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
+# The flow does not follow its configuration or hooks, so a change to either starts the layout again
+# from the floorplan.
+SLICE_LAYOUT_INPUTS = flow/rcp_slice/config.mk $(filter-out %/slice_checks.tcl %/slice_export.tcl %/slice_timing.tcl \
+  %/slice_power_sources.tcl,$(wildcard flow/scripts/slice_*.tcl flow/scripts/scan_*.tcl))
+
 floorplan-slice: synth-slice
+	if [ -n "$$(find $(SLICE_LAYOUT_INPUTS) -newer $(SLICE_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	  $(SLICE_FLOW) clean_floorplan clean_place clean_cts; \
+	fi
 	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) floorplan
 
 # $(call slice_timing,STAGE): time a stage under the flow's SDC and every mode's

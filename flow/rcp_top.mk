@@ -12,17 +12,18 @@ TOP_SLICE_VIEWS = $(BUILD_DIR)/rcp_slice/views
 TOP_SYNTH   = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/rcp_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/rcp_top/base
+TOP_LOGS    = $(TOP_BUILD)/logs/asap7/rcp_top/base
 
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/rcp_top/config.mk) WORK_HOME=$(TOP_BUILD) \
+  DESIGN_CONFIG=$(abspath flow/rcp_top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' $(layout_flow_vars)
 
-TOP_KEEP_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_KEEP_SYNTH = -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth-top floorplan-top place-top slice-views clean-top
+.PHONY: synth-top floorplan-top place-top slice-views slice-power-sources picture-top clean-top
 
 # SLICE VIEWS
 # Abstract and timing views of the placed slice, each corner in a session of its own.
@@ -55,7 +56,14 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
 synth-top: $(TOP_RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
+# As for the slice, a changed configuration, hook or slice abstract starts the layout again from the floorplan.
+TOP_LAYOUT_INPUTS = flow/rcp_top/config.mk $(TOP_SLICE_VIEWS)/rcp_slice.lef \
+  $(filter-out %/top_slice_views.tcl %/top_picture.tcl,$(wildcard flow/scripts/top_*.tcl flow/scripts/scan_*.tcl))
+
 floorplan-top: synth-top
+	if [ -n "$$(find $(TOP_LAYOUT_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	  $(TOP_FLOW) clean_floorplan clean_place; \
+	fi
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) floorplan
 
 place-top: floorplan-top
@@ -64,8 +72,36 @@ place-top: floorplan-top
 	  EXPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_export
 	for sdc in $(abspath $(wildcard sdc/rcp_top_*.sdc)); do \
 	  $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_timing.tcl) \
-	    TIMING_SDC=$$sdc RUN_LOG_NAME_STEM=3_timing_$$(basename $$sdc .sdc) || exit 1; \
+	    TIMING_SDC=$$sdc RUN_LOG_NAME_STEM=3_timing_$$(basename $$sdc .sdc) > /dev/null \
+	    || { tail -20 $(TOP_LOGS)/3_timing_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  echo "3_place $$(basename $$sdc .sdc):"; \
+	  grep -E '^(worst slack|tns|Design area)' $(TOP_LOGS)/3_timing_$$(basename $$sdc .sdc).log; \
 	done
+
+# SLICE POWER SOURCES
+# The slice's IR analysis is fed where the top's M7 straps cross its M6 straps. This rewrites the
+# [power] section, the last of the slice's sign-off configuration, from both placed layouts.
+SLICE_POWER_CONFIG = signoff/rcp_slice.toml
+
+slice-power-sources:
+	tclsh flow/scripts/slice_power_sources.tcl $(TOP_RESULTS)/slice_feeds.tsv $(SLICE_RESULTS)/3_place.def \
+	  > $(TOP_RESULTS)/rcp_slice_power.toml
+	test "$$(grep -E '^\[' $(SLICE_POWER_CONFIG) | tail -1)" = "[power]"
+	sed -i '/^\[power\]/,$$d' $(SLICE_POWER_CONFIG)
+	cat $(TOP_RESULTS)/rcp_slice_power.toml >> $(SLICE_POWER_CONFIG)
+
+# PICTURE
+# OpenROAD draws the placed top wide enough for every cell to show, and KLayout scales it down.
+TOP_PICTURE = doc/images/rcp_top_placed.png
+
+picture-top:
+	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
+	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_RESULTS))/3_place.png \
+	  openroad -exit -no_init flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_RESULTS)/3_place.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
+	  PICTURE_NOTE="rcp_top after detailed placement, drawn by make picture-top" \
+	  klayout -zz -r flow/scripts/picture_shrink.py
 
 clean-top:
 	rm -rf $(TOP_BUILD)

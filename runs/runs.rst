@@ -1,16 +1,25 @@
 Runs
 ====
 
-One row a run of the slice flow. Slack is at the slow corner in the
-functional mode, hold at the fast corner, both with placement parasitics.
-Before the clock tree the clock is ideal, so hold there is only a first
-look. Area counts cells, taps and macros. Figures rest on the macro's
-typical-only Liberty (derated by 10%) and are estimates.
+One row a run, of either level. Slack is at the slow corner and hold at
+the fast corner, both with placement parasitics. Before the clock tree the
+clock is ideal, so hold there is only a first look. For the top, WNS is
+given for the functional and the BIST mode, and TNS for the functional
+mode. No run was routed, so overflow and DRC have no figures yet.
+
+Area and utilization differ by level. A slice's area counts cells, taps and
+macros, over its core. The top's area counts its own cells without taps,
+and its utilization is cells and taps over its rows, which leave out the
+slices, the flit buffer and their halos. SLVT share is of all placed
+instances, taps included. Figures rest on the register-file macro's
+typical-only Liberty (derated by 10%) and, at the top, on the slice's views
+from its placed database, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - level
      - stage reached
      - WNS (ps)
      - TNS (ps)
@@ -18,9 +27,14 @@ typical-only Liberty (derated by 10%) and are estimates.
      - overflow
      - DRC
      - area (um2)
+     - utilization
+     - SLVT
      - record
    * - slice-01
+     - slice
      - synthesis, stopped
+     -
+     -
      -
      -
      -
@@ -29,24 +43,31 @@ typical-only Liberty (derated by 10%) and are estimates.
      -
      - `slice-01 <slice_01_sdc_helpers.rst>`_
    * - slice-02
+     - slice
      - detailed placement, 80 x 124 um
      - +39.6
      - 0
      - -0.2
      - not routed
      - not routed
-     - 5,211 (55.0%)
+     - 5,211
+     - 55.0%
+     -
      - `slice-02 <slice_02_outline.rst>`_
    * - slice-03
+     - slice
      - detailed placement, 80 x 126 um
      - +55.5
      - 0
      - -0.1
      - not routed
      - not routed
-     - 5,202 (54.1%)
+     - 5,202
+     - 54.1%
+     - 1.7%
      - `slice-03 <slice_03_ci_flow.rst>`_
    * - slice-04
+     - slice
      - clock tree, flattened SDC
      - not timed
      -
@@ -54,49 +75,241 @@ typical-only Liberty (derated by 10%) and are estimates.
      - not routed
      - not routed
      -
+     -
+     -
      - `slice-04 <slice_04_clock_tree.rst>`_
    * - slice-05
+     - slice
      - clock tree, project SDC
      - +60.2
      - 0
      - +2.2
      - not routed
      - not routed
-     - 5,332 (55.4%)
+     - 5,332
+     - 55.4%
+     -
      - `slice-04 <slice_04_clock_tree.rst>`_
    * - slice-06
+     - slice
      - clock tree, 6 ps hold margin
      - +45.4
      - 0
      - +6.0
      - not routed
      - not routed
-     - 5,416 (56.3%)
+     - 5,416
+     - 56.3%
+     -
      - `slice-04 <slice_04_clock_tree.rst>`_
    * - slice-07
+     - slice
      - detailed placement, 80 x 126 um, newer RTL
      - +77.7
      - 0
      - -0.1
      - not routed
      - not routed
-     - 5,316 (55.2%)
+     - 5,316
+     - 55.2%
+     - 1.3%
      - `slice-07 <slice_07_rtl_growth.rst>`_
    * - slice-08
+     - slice
      - detailed placement, 80 x 129 um
      - +63.9
      - 0
      - +0.1
      - not routed
      - not routed
-     - 5,322 (54.0%)
+     - 5,322
+     - 54.0%
+     - 0.6%
      - `slice-07 <slice_07_rtl_growth.rst>`_
    * - slice-09
+     - slice
      - detailed placement, 80 x 129 um, newer RTL
      - +6.5
      - 0
      - -0.2
      - not routed
      - not routed
-     - 5,084 (51.6%)
+     - 5,084
+     - 51.6%
+     -
      - `slice-09 <slice_09_close_check.rst>`_
+   * - slice-10
+     - slice
+     - detailed placement, 80 x 129 um, 80 open partials
+     - +62.9
+     - 0
+     - -0.3
+     - not routed
+     - not routed
+     - 5,607
+     - 56.9%
+     - 14.0%
+     - `slice-10 <slice_10_outline.rst>`_
+   * - slice-11
+     - slice
+     - detailed placement, 80 x 135.5 um
+     - +83.5
+     - 0
+     - -0.3
+     - not routed
+     - not routed
+     - 5,607
+     - 54.1%
+     - 8.7%
+     - `slice-10 <slice_10_outline.rst>`_
+   * - top-place-1
+     - top
+     - detailed placement, first floorplan, density 0.55
+     - -97.9 / +2.6
+     - -1,772
+     - -6.3
+     - not routed
+     - not routed
+     - 4,654
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-2
+     - top
+     - detailed placement, soft blockages in the channels
+     - -67.0 / +74.8
+     - -135.7
+     - -4.6
+     - not routed
+     - not routed
+     - 4,637
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-3
+     - top
+     - detailed placement, ingress 4 to 7 in both channels
+     - -31.1 / +52.1
+     - -31.1
+     - +1.2
+     - not routed
+     - not routed
+     - 4,651
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-4
+     - top
+     - detailed placement, new RTL
+     - -213.1 / +32.4
+     - -442.9
+     - +5.3
+     - not routed
+     - not routed
+     -
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-5
+     - top
+     - detailed placement, reset synchronizers held in the band
+     - -68.2 / +66.4
+     - -220.5
+     - +2.8
+     - not routed
+     - not routed
+     - 4,634
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-6
+     - top
+     - detailed placement, density 0.45
+     - -36.6 / +63.8
+     - -127.8
+     - +1.2
+     - not routed
+     - not routed
+     - 4,650
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-7
+     - top
+     - detailed placement, ingress 4 to 7 in the first channel
+     - +29.5 / +72.5
+     - 0
+     - +1.8
+     - not routed
+     - not routed
+     - 4,632
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-8
+     - top
+     - detailed placement, slice of 80 x 126 um
+     - +30.5 / +69.7
+     - 0
+     - -1.7
+     - not routed
+     - not routed
+     - 4,654
+     -
+     -
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-9
+     - top
+     - detailed placement, the slice's own views
+     - -10.5 / +59.4
+     - -72.0
+     - -1.7
+     - not routed
+     - not routed
+     - 5,161
+     - 24.7%
+     - 8.1%
+     - `top-place-1 to 9 <top_01_placement.rst>`_
+   * - top-place-10
+     - top
+     - detailed placement, current RTL, old slice views
+     - +78.3 / +78.3
+     - 0
+     - +2.7
+     - not routed
+     - not routed
+     - 4,382
+     - 21.1%
+     - 5.6%
+     - `top-place-10 <top_10_current_rtl.rst>`_
+   * - top-place-11
+     - top
+     - detailed placement, slice of 80 x 135.5 um, die of 264 x 351 um
+     - -3.9 / -3.9
+     - -7.0
+     - +0.6
+     - not routed
+     - not routed
+     - 4,596
+     - 21.5%
+     - 9.0%
+     - `top-place-10 <top_10_current_rtl.rst>`_
+   * - top-place-12
+     - top
+     - top-place-11 again from the repository's final scripts
+     - -3.9 / -3.9
+     - -7.0
+     - +0.6
+     - not routed
+     - not routed
+     - 4,596
+     - 21.5%
+     - 9.0%
+     - `top-place-10 <top_10_current_rtl.rst>`_
+
+Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
+top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
+the port synchronizer ``u_rst_ports`` (19,577 cells after synthesis, of
+which 6,617 registers). Run times on 8 threads, from a synthesized
+netlist and with the timing sessions of every mode: ``make place-slice``
+1 min 6 s, ``make place-top`` 1 min 31 s to 1 min 49 s.

@@ -18,10 +18,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
-# The slice's timing views must be written without a driver on clk, so the flow sets port_drivers to 0 for them.
-if {![info exists port_drivers] || $port_drivers} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
-}
+# The slice's timing views are written from a copy of this file without the driver line, so that
+# no view counts the driver into its arcs.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

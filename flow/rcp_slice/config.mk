@@ -15,8 +15,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 80 129
-export CORE_AREA = 1.08 1.08 78.92 127.92
+export DIE_AREA  = 0 0 80 135.5
+export CORE_AREA = 1.08 1.08 78.92 134.42
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/../scripts/slice_floorplan.tcl
 export IO_CONSTRAINTS      = $(DESIGN_DIR)/../scripts/slice_pins.tcl

@@ -23,9 +23,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(DESIGN_DIR)/../../build/rcp_slice/views/rcp_slice_fast.lib
 
 # FLOORPLAN
-# The die is an L: the bounding box less its northeast quarter, which the link layer takes.
-export DIE_AREA      = 0 0 264 0 264 166 132 166 132 332 0 332
-export CORE_AREA     = 0 0 264 0 264 166 132 166 132 332 0 332
+# The die is an L: the bounding box less its northeast quarter, which the link layer takes. The bend
+# lies 40 um (the band) above the slices of 135.5 um, as derived in the floorplan note.
+export DIE_AREA      = 0 0 264 0 264 175.5 132 175.5 132 351 0 351
+export CORE_AREA     = 0 0 264 0 264 175.5 132 175.5 132 351 0 351
 
 # The floorplan script places the slices and the flit buffer. With it set, the flow leaves pin
 # placement to the hooks below.

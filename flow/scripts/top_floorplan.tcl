@@ -7,7 +7,7 @@ set die [$block getDieArea]
 # NOTCH
 # Rows, placement and the router keep out of the notch by the die's outline alone.
 lassign [die_bend] bend_x bend_y
-puts "Bend of the L at [expr {$bend_x / $dbu}] [expr {$bend_y / $dbu}] um"
+puts "Bend of the L at [expr {double($bend_x) / $dbu}] [expr {double($bend_y) / $dbu}] um"
 
 # SLICES
 set slices [slice_instances]
@@ -51,9 +51,11 @@ place_macro -macro_name [[dict get $slices 0] getName] \
   -location [list 0 [expr {double($bend_y) / $dbu}]] -orientation MX -exact
 
 # RESET SYNCHRONIZERS
-# Both synchronizers stand in the band above the first channel, in the middle of their loads. Left
-# to the placer they follow rst_n and presetn down the channel, and the core reset then climbs back
-# to the band and down again to the ready outputs that it forces low.
+# The three synchronizers stand in the band above the first channel, in the middle of their loads.
+# Left to the placer they follow rst_n and presetn down the channel, and the reset then climbs back
+# to the band and down again to the ports that it gates. u_rst_ports gates ing_ready on the west
+# edge and at the foot of the first channel, req_ready on the west edge and flit_valid at the bend,
+# which all lie about 70 to 140 um from this region.
 set west_box [[dict get $slices 1] getBBox]
 set east_box [[dict get $slices 2] getBBox]
 set reset_region [odb::dbRegion_create $block reset_sync]
@@ -61,7 +63,7 @@ odb::dbBox_create $reset_region [expr {[$west_box xMax] - 10 * $dbu}] [$west_box
   [expr {[$east_box xMin] + 10 * $dbu}] [expr {[$west_box yMax] + 10 * $dbu}]
 set reset_group [odb::dbGroup_create $reset_region reset_sync]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_rst_(core|apb)\.} [$inst getName]]} {
+  if {[regexp {^u_rst_(core|ports|apb)\.} [$inst getName]]} {
     $reset_group addInst $inst
   }
 }

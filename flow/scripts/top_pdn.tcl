@@ -18,11 +18,19 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 
-# The M7 pitch divides the slice pitch and stays under 10 um, so every slice sees its feeds at the
-# same x. The slices' IR analysis takes these positions from the feed file.
+# The M7 pitch divides the slice pitch in whole database units and stays under 10 um, so every slice
+# sees its feeds at the same x. The slices' IR analysis takes these positions from the feed file.
+# A pitch with a fraction of a unit is rounded by the grid generator, and the feeds then drift
+# from slice to slice.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set slice_xs [lsort -integer -unique [lmap inst [dict values [slice_instances]] {[$inst getBBox] xMin}]]
-set slice_pitch [expr {double([lindex $slice_xs 1] - [lindex $slice_xs 0]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set m7_pitch [expr {$slice_pitch / ceil($slice_pitch / 10.0)}]
+set slice_pitch [expr {[lindex $slice_xs 1] - [lindex $slice_xs 0]}]
+set straps [expr {int(ceil($slice_pitch / (10.0 * $dbu)))}]
+while {$slice_pitch % $straps != 0} {
+  incr straps
+}
+set m7_pitch [expr {double($slice_pitch / $straps) / $dbu}]
+puts "M7 straps every $m7_pitch um, $straps over each slice pitch"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5

@@ -39,5 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "scan stitch: [llength $core_flops] core flops, [llength $apb_flops] APB flops"
 
 # CHAINS
-stitch_scan_chains 7 scan_in scan_out $::env(RESULTS_DIR)/rcp_top_core_chains.txt 32 $core_flops
-stitch_scan_chains 1 scan_in scan_out $::env(RESULTS_DIR)/rcp_top_apb_chain.txt 39 $apb_flops
+# The stitch appends to its lists, so those of an earlier run are deleted first.
+set core_list $::env(RESULTS_DIR)/rcp_top_core_chains.txt
+set apb_list $::env(RESULTS_DIR)/rcp_top_apb_chain.txt
+file delete $core_list $apb_list
+stitch_scan_chains 7 scan_in scan_out $core_list 32 $core_flops
+stitch_scan_chains 1 scan_in scan_out $apb_list 39 $apb_flops

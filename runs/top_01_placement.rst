@@ -1,7 +1,7 @@
-Top level runs
-==============
+top-place-1 to 9: first floorplans of the top
+==============================================
 
-Every run below takes the top's RTL through synthesis, with the slices as
+Each of these runs took the top's RTL through synthesis, with the slices as
 black boxes, and the flow through detailed placement. Runs 1 to 3 used the
 RTL before the datapath commit (21,347 cells after synthesis), and runs 4 to
 9 the RTL of that commit (7,662 registers, 21,637 to 21,737 cells).
@@ -20,89 +20,7 @@ with the two changes that the top needs (the reset synchronizers' flops
 left unswapped, and chains numbered from 32 over a given list of flops),
 and with the chain length limit reported instead of stopping the run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - change
-     - WNS func (ps)
-     - TNS func (ps)
-     - WNS bist (ps)
-     - WNS shift (ps)
-     - hold (ps)
-     - cell area, taps aside (um2)
-   * - top-place-1
-     - first floorplan, density 0.55
-     - -97.9
-     - -1,772
-     - 2.6
-     - 402.5
-     - -6.3
-     - 4,654
-   * - top-place-2
-     - soft blockages in the channels
-     - -67.0
-     - -135.7
-     - 74.8
-     - 469.0
-     - -4.6
-     - 4,637
-   * - top-place-3
-     - ingress 4 to 7 in both channels
-     - -31.1
-     - -31.1
-     - 52.1
-     - 491.5
-     - 1.2
-     - 4,651
-   * - top-place-4
-     - new RTL
-     - -213.1
-     - -442.9
-     - 32.4
-     - 464.0
-     - 5.3
-     -
-   * - top-place-5
-     - reset synchronizers held in the band
-     - -68.2
-     - -220.5
-     - 66.4
-     - 520.2
-     - 2.8
-     - 4,634
-   * - top-place-6
-     - density 0.45 (0.35, 0.40 and 0.65 gave -157.5, -152.7 and -67.4)
-     - -36.6
-     - -127.8
-     - 63.8
-     - 533.0
-     - 1.2
-     - 4,650
-   * - top-place-7
-     - ingress 4 to 7 all in the first channel
-     - 29.5
-     - 0
-     - 72.5
-     - 509.6
-     - 1.8
-     - 4,632
-   * - top-place-8
-     - slice of 80 x 126 um, die of 264 x 332 um
-     - 30.5
-     - 0
-     - 69.7
-     - 515.0
-     - -1.7
-     - 4,654
-   * - top-place-9
-     - the slice's own views
-     - -10.5
-     - -72.0
-     - 59.4
-     - 404.5
-     - -1.7
-     - 5,161
+The figures of every run stand in the table of runs.
 
 No run was routed, so overflow and DRC have no figures. A global route of
 top-place-9, outside the flow, used 21% of the tracks and overflowed on 6
@@ -203,8 +121,8 @@ first channel, 200 um from the flit pins::
 
 That is within the -50 ps allowed after placement.
 
-Open
-~~~~
+Open after these runs
+~~~~~~~~~~~~~~~~~~~~~
 
 - The slice's views come from its placed database with ideal clocks. They
   must be written again from the slice's database after its clock tree.
