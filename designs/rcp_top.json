@@ -54,8 +54,8 @@
       "+test=credit",
       "+test=bist",
       "+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro",
+      "+test=bist +sram_fault=u_macro",
       "+test=reset",
-      "+test=random",
       "+test=cases"
     ]
   },

@@ -38,7 +38,8 @@ First review
      - serious
      - Evenly spread IDs are defined as eight lanes in every cycle, which
        no arbiter refuses, and either skid entry may be granted.
-     - ``workload``; ``random`` reports its rate for information
+     - ``workload``; ``overflow`` reports the rate of uniformly random IDs
+       for information
    * - R3
      - With 64 slots and the two responses of each transaction 80 cycles
        apart, the tracker fills, a first response waits at the head of

@@ -436,8 +436,9 @@ Registers
 ---------
 
 The APB slave has no wait states: ``pready`` is high in every access phase
-outside reset, except that a transfer whose setup phase falls before the
-APB domain leaves reset takes one wait state. An access to an address not in the table, or a write to a
+outside reset. A transfer whose setup phase falls before the APB domain
+leaves reset is held with ``pready`` low until the cycle after the domain
+leaves reset. An access to an address not in the table, or a write to a
 read-only register, completes with ``pslverr`` high, reads as 0 and
 changes nothing.
 

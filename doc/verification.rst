@@ -23,8 +23,9 @@ core clock instead of repeating.
 - The link model returns one credit four cycles after each flit. It can
   withhold credits and later return them one a cycle. It forgets every
   withheld credit when ``rst_n`` falls, as the link layer does.
-- The APB master runs one transfer at a time and flags a wait state
-  later than the third ``pclk`` edge after ``presetn`` rises.
+- The APB master runs one transfer at a time, counts the access cycles
+  with ``pready`` low, and flags a wait state later than the third
+  ``pclk`` edge after ``presetn`` rises.
 - A stream generator feeds the queues in three modes. In the evenly spread
   mode each new head takes a lane that no other head holds, preferring
   lane ``(p + cycle) mod 8`` for port ``p``, so the eight heads always
@@ -60,7 +61,8 @@ Two rules cover what the ports cannot show.
 - An untracked message is legal only if its slice may have been out of
   trackers. The model counts, for each slice, the transactions that have
   an accepted response or a nonzero count, and allows an untracked message
-  only if that count reached 64 at or after the response was accepted.
+  only if that count reached ``OPEN_PARTIALS`` (80) at or after the
+  response was accepted.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +82,10 @@ Two rules cover what the ports cannot show.
    * - a duplicate is not counted and cannot close, and a copy of a
        response that has left counts again
      - Coalescing
-   * - cause 1 only with ``CTRL.TIMEOUT_EN`` set and at least ``TIMEOUT``
-       cycles after the opening response (``TIMEOUT`` plus 16 at most in
-       directed tests)
+   * - cause 1 only with ``CTRL.TIMEOUT_EN`` set, at least ``TIMEOUT``
+       cycles after the opening response, and at most ``TIMEOUT`` plus 16.
+       The upper bound rests from a link stall until the block has
+       drained, because it assumes credit.
      - Coalescing, Latency and throughput
    * - cause 2 only while a request on the group's hash, accepted at or
        after the opening response, waits
@@ -108,13 +111,29 @@ Two rules cover what the ports cannot show.
        messages waiting every credit has been used
      - Link credits
    * - ``ing_ready``, ``req_ready`` and ``flit_valid`` are low from the
-       fall of ``rst_n``, while ``mbist_mode`` is high, and for two edges
-       after ``rst_n`` rises, and the ports are ready within 40 ``clk`` and
-       6 ``pclk`` cycles after that
+       fall of ``rst_n``, from the first edge at which ``mbist_mode`` is
+       high, and for two edges after ``rst_n`` rises, and the ports are
+       ready within 40 ``clk`` and 6 ``pclk`` cycles after that
      - Resets, Handshakes
    * - ``pready`` is low while ``presetn`` is low, and ``prdata`` and
        ``pslverr`` are 0 outside an access phase
      - Handshakes, Resets
+   * - after an APB reset, a transfer whose setup phase ends at the
+       first, second or third ``pclk`` edge after ``presetn`` rises sees
+       ``pready`` low in two, one or no access cycles, and reads the reset
+       value
+     - Resets, Registers
+   * - every register reads its reset or written value, ``BIST_CTRL``
+       reads 0, and ``LINK_CREDITS`` of 0 reads 0 and loads one credit
+     - Registers, Link credits
+   * - ``mbist_fail`` only with ``mbist_done``, both low until a run has
+       started since the last core reset, and ``mbist_done`` high from the
+       end of a run until the next start or core reset
+     - Memory BIST
+   * - ``BIST_STATUS`` is 1 on the first read after a start, and at the
+       end ``BIST_CYCLES`` is 2,577 and ``BIST_FAIL`` has exactly the bits
+       of the macros whose names end in the fault path
+     - Registers, Memory BIST
    * - the latency of a complete message is at most 12 edges where the
        run is uncontended
      - Latency and throughput
@@ -156,7 +175,10 @@ the repository root, with ``+period_ns`` added last.
      - ``TIMEOUT`` of 60. Timeouts after one and after two responses, a
        request after one response, a second request on a flushed
        transaction, a request after a timeout, a remainder that times
-       out again, timeouts disabled, and ``TIMEOUT`` 0
+       out again, timeouts disabled, and ``TIMEOUT`` 0. Then four rounds
+       in which one bank of every slice opens one transaction for each
+       tracker, all of them time out (``TIMEOUT`` of 1000, 555, 682 and
+       341) and the remainders close alone
      -
    * - ``+test=duplicate``
      - a copy of R1 in the next cycle and in the same cycle with
@@ -169,22 +191,34 @@ the repository root, with ``+period_ns`` added last.
        apart and 36 open transactions a lane, so about 72 a slice are
        open. It fails unless 98% of the offered responses are taken and
        at least one untracked message is seen. The IDs are then reused
-       with the trackers free.
-     - ``overflow_responses_per_cycle``
+       with the trackers free. Uniformly random lanes follow, one to
+       three responses 1 to 20 cycles apart, for information
+       (``+test=random`` runs this part alone).
+     - ``overflow_responses_per_cycle``, ``random_responses_per_cycle``,
+       ``random_flits_per_cycle``
    * - ``+test=credit``
      - credit withheld until every port stalls (exactly 16 flits), drain
        under traffic, six stalls with 5 credits, four stalls of the two
        lanes of ``u_slice3`` fed by two ports each, a rate check of those
-       lanes, and a final stall that must use every credit
+       lanes, a final stall that must use every credit, and
+       ``LINK_CREDITS`` of 0, which must send exactly one flit on a stall
      -
    * - ``+test=bist``
-     - START outside BIST mode is ignored, a run with a second START
-       that is ignored, ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES``
-       against the bench's own count, then a core reset clears the results
-       and traffic runs again
+     - START outside BIST mode is ignored. ``mbist_mode`` rises with every
+       port offering a response and a request, none is taken, and a core
+       reset in BIST mode keeps the ports closed. Two runs follow, the
+       first with a second START that is ignored, each checked for
+       ``BIST_STATUS``, ``BIST_FAIL``, ``BIST_CYCLES`` and the pins. A core
+       reset that lowers ``mbist_mode`` clears the results, and traffic
+       runs again.
      - ``bist_cycles``
    * - ``+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro``
-     - the same, and ``BIST_FAIL`` must be exactly bit 11
+     - the same without the traffic, and ``BIST_FAIL`` must be exactly
+       bit 11
+     - ``bist_cycles``
+   * - ``+test=bist +sram_fault=u_macro``
+     - the same with all 20 macros faulty, so ``BIST_FAIL`` must be
+       0xFFFFF
      - ``bist_cycles``
    * - ``+test=reset``
      - register reset values, writable bits, ignored address bits,
@@ -194,12 +228,10 @@ the repository root, with ``+period_ns`` added last.
        first cycle, a 200-cycle timeout afterwards, exactly 20 flits on a
        stall, and an APB reset alone in traffic with a read in its first
        cycle, defaults read back, a 512-cycle timeout, and credits not
-       reloaded
+       reloaded. Three more APB resets alone check the wait states of a
+       transfer whose setup phase ends at the first, second and third
+       ``pclk`` edge after the release.
      -
-   * - ``+test=random``
-     - uniformly random lanes, one to three responses 1 to 20 cycles
-       apart, for information
-     - ``random_responses_per_cycle``, ``random_flits_per_cycle``
    * - ``+test=cases``
      - every file in ``tests/cases/index.txt``, with both resets between
        files
@@ -223,7 +255,7 @@ Each serious row of the design review maps to the checks below.
      - ``workload``, ``credit``
    * - R2
      - 8 responses a cycle with evenly spread IDs, random rate reported
-     - ``workload``, ``random``
+     - ``workload``, ``overflow``
    * - R3
      - 98% of offered responses taken with about 72 open a slice,
        untracked messages hold one response
@@ -278,96 +310,142 @@ Each serious row of the design review maps to the checks below.
 Results
 -------
 
-We ran every entry on the RTL in Verilator 5.046 with ``+period_ns=1.0``,
-and the same entries in the four-state simulator, with the same outcome.
-The first column is the working tree before the slice commit ``3618a26``,
-the second is the tree with it.
+We ran the twelve entries on the RTL in Verilator 5.046 with
+``+period_ns=1.0``, and the same entries in the four-state simulator, with
+the same outcome. The figures are from Verilator. The four-state
+simulator seeds its random numbers differently, so its rates differ in
+the last digits (7.53 responses a cycle in ``overflow``).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - earlier RTL
-     - RTL with ``3618a26``
+     - result
      - figures
-     - run time
+     - Verilator time
    * - ``workload``
      - pass
-     - fail (owner)
      - 8.0000 responses and 1.0000 flits a cycle
-     - 0.5 s
+     - 0.9 s
    * - ``latency``
      - pass
-     - pass
      - 9 cycles
-     - 0.3 s
+     - 0.4 s
    * - ``order``
      - pass
-     - fail (owner)
      -
-     - 0.2 s
+     - 0.4 s
    * - ``split``
      - pass
-     - pass
-     -
-     - 0.1 s
+     - 1,286 timeouts
+     - 1.0 s
    * - ``duplicate``
-     - pass
      - pass
      -
      - 0.1 s
    * - ``overflow``
      - pass
-     - fail (owner)
-     - 7.61 responses a cycle, all offered taken, 371 untracked
-     - 0.2 s
+     - 7.60 responses a cycle, every offered response taken, 322
+       untracked; random lanes 5.43 responses and 0.98 flits a cycle
+     - 0.9 s
    * - ``credit``
      - pass
-     - fail (owner)
      -
-     - 0.8 s
+     - 1.5 s
    * - ``bist``
      - pass
-     - fail (owner, in the traffic after BIST)
      - 2,577 cycles
-     - 0.3 s
-   * - ``bist`` with the fault
+     - 1.1 s
+   * - ``bist`` with the fault in one macro
      - pass
+     - 2,577 cycles, ``BIST_FAIL`` 0x00800
+     - 0.8 s
+   * - ``bist`` with the fault in every macro
      - pass
-     - 2,577 cycles, ``BIST_FAIL`` 0x800
-     - 0.4 s
+     - 2,577 cycles, ``BIST_FAIL`` 0xFFFFF
+     - 1.1 s
    * - ``reset``
-     - fail (APB read)
-     - fail (APB read, owner)
-     -
-     - 0.6 s
-   * - ``random``
      - pass
-     - fail (owner)
-     - 5.40 responses and 0.97 flits a cycle
-     - 0.4 s
+     -
+     - 1.0 s
    * - ``cases``
      - pass
-     - pass
      - 11 cases
-     - 0.2 s
+     - 0.5 s
 
-All twelve runs take about 4 s of Verilator time together.
+All twelve runs take about 10 s of Verilator time together.
 
-Owner. With ``3618a26`` a later response of the same state replaces the
-owner. The first failure of the ``workload`` run is at edge 149. Txn 13
-took responder 46 (state 0, payload 0x727fe835) on port 5 at edge 136 and
-responder 37 (state 0, payload 0x4a18f2d5) on port 1 at edge 140. The
-complete message carries owner 37 and payload 0x4a18f2d5, where the
-interface note requires owner 46 and payload 0x727fe835, because the owner
-changes only on a larger state.
+Mutants and coverage
+--------------------
 
-APB read after reset. The ``reset`` run sets up a read of ``TIMEOUT`` at
-the first ``pclk`` edge after ``presetn`` rises. The access phase takes
-one wait state, and the transfer then completes with ``pready`` high,
-``pslverr`` low and ``prdata`` 0 instead of 0x200. Every later read
-returns the default. Started two ``pclk`` edges later, the same read
-passes.
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and lists the survivors. We answered the survivors of the draw on the
+RTL with 64 trackers with these tests:
+
+- ``ing_ready`` kept high by BIST mode. The bench now requires the ready
+  outputs low from the first edge at which ``mbist_mode`` is high, and
+  offers a response on every port and a request in BIST mode.
+- APB reset released one ``pclk`` edge early. The ``reset`` run counts
+  the wait states of transfers whose setup phase ends at the first three
+  edges after ``presetn`` rises.
+- The tracker's row field of slot 51 and the age counters of slot 42.
+  The ``split`` run opens a transaction on every tracker of every slice,
+  from both banks and with every row bit at both values, and checks each
+  timeout against both bounds.
+- ``row_done`` of the BIST controller, which lengthens the run to 3,089
+  cycles. ``BIST_CYCLES`` must now be exactly 2,577.
+- The BIST compare of ``u_slice1.u_bank0`` never enabled. The run with a
+  fault in every macro sets all 20 bits of ``BIST_FAIL``.
+
+Three survivors change nothing at the ports, so no test can catch them:
+
+- ``bist_bg`` held at 0, so both passes use the solid background. The
+  macro model's only fault (bit 0 of word 0 reads as 1) fails the solid
+  background as well, the run length is the same, and no functional read
+  sees what BIST left in a macro, because a core reset follows BIST and
+  every row is written before it is read.
+- ``open_if_duplicate`` without its fill term. It only matters when S1
+  holds a duplicate of the row at the head while the head misses in the
+  tracker. A duplicate needs a slot hit in S1, and that slot is released
+  only by a fill without a duplicate or by an early close, which takes
+  the read port in place of the head. The head therefore always hits.
+- Bit 1 of the read pointer stuck at 0 in one compare of the lane queue's
+  head select. Only the compares for entries 1, 4 and 5 can survive. A
+  false match with pointer 3 is overridden by the compare for entry 3,
+  and pointers 6 and 7 never occur with six entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - after
+   * - mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control logic
+     - 15 of 20 (75%)
+     - 18 of 20 (90%), 19 of 20 with the run that faults every macro
+   * - lines covered
+     - 100% (669 of 669)
+     - 100% (679 of 679)
+   * - branches covered
+     - 99.6% (250 of 251)
+     - 99.6% (254 of 255)
+
+The before figures are from the draw on the RTL with 64 trackers and the
+earlier bench. The after figures are from a new draw on the RTL with 80
+trackers, which changed the draw, with the bench's new tests and the run
+list that sign-off had then (``+test=random`` in place of the run that
+faults every macro). We ran that run's survivors on the mutated design
+separately. The old survivors that the new draw no longer holds (the
+ready mutant and the row field of slot 51) were caught on the earlier
+mutated design or on a stand-in design (see Fault injection).
+
+The one branch left is the load of one credit when ``LINK_CREDITS`` is 0
+in ``rcp_link_credit``. The configuration crossing already sends 1 in
+place of 0, so the branch cannot be reached from the ports. The ``credit``
+run checks the rule at the ports.
 
 Fault injection
 ---------------
@@ -429,6 +507,28 @@ repository, into which one fault at a time was put.
    * - ready in BIST mode
      - ``bist``
      - ready in BIST mode
+   * - ready cut by BIST mode only through its own register, one edge
+       late
+     - ``bist``
+     - ready in BIST mode
+   * - ``mbist_done`` cleared one cycle after it rises
+     - ``bist``
+     - ``mbist_done`` held until the next start
+   * - ``mbist_fail`` following the fail flags while the run goes on
+     - ``bist`` with a fault
+     - ``mbist_fail`` without ``mbist_done``
+   * - ``mbist_done`` set by the core reset
+     - ``workload``
+     - ``mbist_done`` with no run since the core reset
+   * - ``BUSY`` shown only once the core answers
+     - ``bist``
+     - ``BIST_STATUS`` on the first read after START
+   * - timeouts 20 cycles late
+     - ``split``
+     - timeout later than ``TIMEOUT`` plus 16
+   * - ``LINK_CREDITS`` of 0 sent to the core as 2
+     - ``credit``
+     - flit without a credit
    * - ``pslverr`` missing on unmapped addresses
      - ``reset``
      - ``pslverr``
@@ -442,8 +542,29 @@ repository, into which one fault at a time was put.
      - ``latency``, ``split``
      - latency limit
 
-On the RTL itself the owner check and the register value check failed,
-as described above.
+These mutants of sign-off's draws failed the new checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - check that failed
+   * - APB reset synchronizer with its first stage stuck at 1
+     - ``reset``
+     - wait states after an APB reset
+   * - ``row_done`` of the BIST controller without its ``paired`` term
+     - ``bist``
+     - ``BIST_CYCLES`` of 3,089
+   * - age of slot 42 counting with bit 2 stuck at 1, or bit 5 stuck at 0
+     - ``split``
+     - timeout earlier than ``TIMEOUT``, or no timeout
+   * - row field of slot 51 in ``u_slice2`` with bit 3 stuck at 1 for bank 0
+     - ``split``
+     - message fields and parity
+   * - BIST compare of ``u_slice1.u_bank0`` never enabled
+     - ``bist`` with the fault in every macro
+     - ``BIST_FAIL``
 
 Known misses
 ------------
@@ -452,7 +573,7 @@ Known misses
   these runs (a parity flag that never sets, a BIST collar that is never
   used) goes unseen.
 - ``err_parity`` is only checked to stay 0. No run corrupts a macro during
-  traffic.
+  traffic, and the fault runs send no traffic after BIST.
 - Where the ports stall, or two ports send to one lane in one cycle, the
   crossbar may merge a transaction's responses out of arrival order. The
   model then accepts either response as owner, may regroup the
@@ -463,19 +584,35 @@ Known misses
   runs out of trackers a little early passes.
 - These checks were never seen to fail: unknown outputs, ``pready`` during
   APB reset, the ready bound after a core reset, a cause 2 message without
-  its request, a response accepted after a request that leaves ahead of
-  it, and the ``BIST_CYCLES`` comparison.
+  its request, and a response accepted after a request that leaves ahead
+  of it.
 - A message closed early is matched against the oldest waiting responses
   of its ID. When a copy of a response arrives just after an early close,
   the model may place it in the wrong group.
 - The timeout bound of ``TIMEOUT`` plus 16 cycles, counted from the
-  transfer of the opening response, is checked only in the directed runs
-  with nothing else in the bank.
+  transfer of the opening response, is checked in every run but rests
+  from a link stall until the block has drained. The stream runs see
+  almost no timeouts, so the bound is exercised mainly by the directed
+  runs, where no other close competes in the bank.
 - The ready bound after a core reset is checked only when ``presetn``
   stays high. ``CFG_DONE`` is not required to be 0 on the first read after
   a write, because the note gives no lower bound for the transfer.
-- One BIST fault is injected. The other 19 macro positions in
-  ``BIST_FAIL`` are not exercised.
+- A run can hold one fault path, so faults are injected in one macro or
+  in all 20. The mapping of ``BIST_FAIL`` bits to macros is checked for
+  bit 11 alone.
+- The ``bist`` run raises ``mbist_mode`` outside a core reset, which the
+  interface does not allow of a sender, to check that the ready outputs
+  fall at the next edge. Its BIST runs then start after a core reset in
+  BIST mode.
+- The interface gives one wait state to a transfer whose setup phase
+  falls before the APB domain leaves reset. When the setup phase ends at
+  the first ``pclk`` edge after ``presetn`` rises, the first access cycle
+  is still in reset and ``pready`` is low for two access cycles. We read
+  the note as counting wait states outside reset only, and the bench
+  expects two low cycles there.
+- Three mutants cannot be seen at the ports (see Mutants and coverage),
+  and the branch that loads one credit for ``LINK_CREDITS`` of 0 cannot
+  be reached from them.
 - ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and
   ``scan_out`` is not checked. Scan has its own shift simulation.
 - The lost-credit check of the far lanes can only see a loss that drops a

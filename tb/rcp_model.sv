@@ -35,7 +35,7 @@ package rcp_model;
   localparam bit [1:0] CAUSE_REQUEST   = 2'd2;
   localparam bit [1:0] CAUSE_UNTRACKED = 2'd3;
 
-  localparam int OPEN_PARTIALS = 64;
+  localparam int OPEN_PARTIALS = 80;
   localparam int TIMEOUT_SLACK = 16;
   localparam int LATENCY_LIMIT = 12;
 
@@ -92,6 +92,7 @@ package rcp_model;
     bit           timeout_enabled;
     bit           strict_lane_order;
     bit           check_timeout_bound;
+    bit           timeout_bound_resting;
     bit           check_latency;
 
     // link credits
@@ -117,7 +118,8 @@ package rcp_model;
       timeout_ceiling     = 512;
       timeout_enabled     = 1;
       strict_lane_order   = 0;
-      check_timeout_bound = 0;
+      check_timeout_bound   = 1;
+      timeout_bound_resting = 0;
       check_latency       = 0;
       errors              = 0;
       responses_accepted  = 0;
@@ -460,7 +462,7 @@ package rcp_model;
             if (edge_number - opener.edge_number < longint'(timeout_floor))
               fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d, opened by %s", where,
                              edge_number - opener.edge_number, timeout_floor, response_text(opener)));
-            if (check_timeout_bound && edge_number - opener.edge_number > longint'(timeout_ceiling) + longint'(TIMEOUT_SLACK))
+            if (check_timeout_bound && !timeout_bound_resting && edge_number - opener.edge_number > longint'(timeout_ceiling) + longint'(TIMEOUT_SLACK))
               fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d allows %0d", where,
                              edge_number - opener.edge_number, timeout_ceiling, timeout_ceiling + TIMEOUT_SLACK));
           end

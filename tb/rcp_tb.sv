@@ -93,9 +93,10 @@ module rcp_tb;
   localparam bit [11:0] ADDR_BIST_CYCLES  = 12'h02C;
   localparam bit [31:0] ID_VALUE          = 32'h5243_5001;
 
-  localparam int  CREDIT_DELAY   = 4;
-  localparam int  BIST_LIMIT     = 6000;
-  localparam real WATCHDOG_NS    = 400_000.0;
+  localparam int  CREDIT_DELAY    = 4;
+  localparam int  BIST_LIMIT      = 6000;
+  localparam int  BIST_RUN_CYCLES = 2577;
+  localparam real WATCHDOG_NS     = 400_000.0;
 
   // BENCH STATE
   rcp_model::scoreboard model;
@@ -122,8 +123,12 @@ module rcp_tb;
   longint    last_request_edge = -1;
   longint    apb_done_edge = 0;
   longint    contention_until = -1;
-  longint    mbist_mode_edge = 0;
-  bit        previous_mbist_mode = 1'b0;
+  int        apb_waits = 0;
+
+  // BIST results the block may show
+  bit        bist_started = 1'b0;    // since the last core reset
+  bit        bist_done_held = 1'b0;  // mbist_done must stay high until the next start
+  bit        bist_restarting = 1'b0; // a start was written, mbist_done may fall
 
   // link model
   bit      link_hold = 1'b0;
@@ -189,9 +194,6 @@ module rcp_tb;
     if (rst_n && !previous_rst_n)
       release_edge = cycle;
     previous_rst_n = rst_n;
-    if (mbist_mode != previous_mbist_mode)
-      mbist_mode_edge = cycle;
-    previous_mbist_mode = mbist_mode;
     if ((ing_valid & ~ing_ready) != 8'd0)
       contention_until = cycle + 16;
 
@@ -204,8 +206,22 @@ module rcp_tb;
       if (rst_n && cycle <= release_edge + 2 && (ing_ready != 8'd0 || req_ready))
         model.fail($sformatf("edge %0d: ready high %0d edges after the core reset was released",
                              cycle, cycle - release_edge));
-      if (mbist_mode && cycle > mbist_mode_edge + 4 && (ing_ready != 8'd0 || req_ready || flit_valid))
+      if (mbist_mode && (ing_ready != 8'd0 || req_ready || flit_valid))
         model.fail($sformatf("edge %0d: ready or flit_valid high in BIST mode", cycle));
+      if (rst_n && mbist_fail === 1'b1 && mbist_done !== 1'b1)
+        model.fail($sformatf("edge %0d: mbist_fail high without mbist_done", cycle));
+      if (rst_n && !bist_started && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+        model.fail($sformatf("edge %0d: mbist_done %b mbist_fail %b with no BIST run since the core reset",
+                             cycle, mbist_done, mbist_fail));
+      if (rst_n && bist_done_held && mbist_done !== 1'b1) begin
+        if (!bist_restarting)
+          model.fail($sformatf("edge %0d: mbist_done fell before the next start", cycle));
+        bist_done_held = 1'b0;
+      end
+      if (bist_restarting && mbist_done !== 1'b1)
+        bist_restarting = 1'b0;
+      if (rst_n && mbist_done === 1'b1 && !bist_restarting)
+        bist_done_held = 1'b1;
       if (rst_n && flit_valid !== 1'b1 && flit_data !== 256'd0)
         model.fail($sformatf("edge %0d: flit_data %064h while flit_valid is low", cycle, flit_data));
     end
@@ -263,6 +279,9 @@ module rcp_tb;
   // A core reset empties the block and the link layer with it.
   always @(negedge rst_n) begin
     model.reset_state();
+    bist_started    = 1'b0;
+    bist_done_held  = 1'b0;
+    bist_restarting = 1'b0;
     credit_due.delete();
     link_held      = 0;
     link_returning = 0;
@@ -377,6 +396,8 @@ module rcp_tb;
       tick();
       waited++;
     end
+    if (block_empty() && !link_hold)
+      model.timeout_bound_resting = 1'b0;
     if (!block_empty()) begin
       model.fail($sformatf("%s: not drained after %0d cycles", where, limit));
       model.report_pending(where);
@@ -460,6 +481,7 @@ module rcp_tb;
     end
     if (pready !== 1'b1)
       model.fail($sformatf("edge %0d: APB access to %03h never completed", cycle, addr));
+    apb_waits     = waits;
     read_data     = prdata;
     error         = pslverr;
     apb_done_edge = cycle;
@@ -742,6 +764,12 @@ module rcp_tb;
       model.fail($sformatf("%s: the block stopped with %0d link credits unused", where, model.credits));
   endtask
 
+  // The timeout bound of the interface assumes credit, so it rests until the block has drained.
+  task automatic link_stop();
+    link_hold                   = 1'b1;
+    model.timeout_bound_resting = 1'b1;
+  endtask
+
   task automatic link_release();
     link_hold      = 1'b0;
     link_returning = link_returning + link_held;
@@ -892,7 +920,7 @@ module rcp_tb;
     stream_expected_max = 2;
     stream_gap_min      = 2;
     stream_gap_max      = 4;
-    link_hold = 1'b1;
+    link_stop();
     while (ing_ready === 8'hFF)
       tick();
     for (int p = 0; p < 8; p++) begin
@@ -929,8 +957,7 @@ module rcp_tb;
     bit [9:0] txn_id;
 
     configure(60, 1'b1, 16);
-    model.check_latency       = 1'b1;
-    model.check_timeout_bound = 1'b1;
+    model.check_latency = 1'b1;
 
     // timeout after one response
     txn_id = txn_at(3'd0, 7'd30);
@@ -1021,7 +1048,50 @@ module rcp_tb;
     tick(40);
     send(3, txn_id, 6'd20, 3'd2, 3'd2, 10'd17, 32'hA700_0002);
     drain(100, "timeout 0");
+
+    // every slot of every slice, from both banks, with each row bit at both values
+    timeout_every_slot(1000, 0, 1'b0);
+    timeout_every_slot(555, 0, 1'b1);
+    timeout_every_slot(682, 1, 1'b0);
+    timeout_every_slot(341, 1, 1'b1);
     check_expectations("split");
+  endtask
+
+  // Bank 0 takes the lowest free slot and bank 1 the highest. With one
+  // transaction opened in turn on one bank of each slice for every slot, slot
+  // k holds row k or row 127 - k, depending on the order of the rows.
+  task automatic timeout_every_slot(int timeout, int bank, bit descending);
+    bit [9:0] txn_id;
+    bit [6:0] row[OPEN_PARTIALS];
+    bit [9:0] hash[4][OPEN_PARTIALS];
+    string    where;
+
+    where = $sformatf("timeout %0d on every slot of bank %0d", timeout, bank);
+    for (int i = 0; i < OPEN_PARTIALS; i++) begin
+      if (bank == 0)
+        row[i] = descending ? 7'(127 - i) : 7'(i);
+      else
+        row[i] = descending ? 7'(OPEN_PARTIALS - 1 - i) : 7'(128 - OPEN_PARTIALS + i);
+    end
+
+    configure(timeout, 1'b1, 16);
+    for (int i = 0; i < OPEN_PARTIALS; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        txn_id     = txn_at(3'(2 * s + bank), row[i]);
+        hash[s][i] = 10'($urandom);
+        model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+        model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+        send(4 * bank + s, txn_id, 6'(i), 3'($urandom), 3'd2, hash[s][i], $urandom);
+      end
+    end
+    drain(timeout + 400, where);
+
+    // the remainders close complete on their own
+    for (int i = 0; i < OPEN_PARTIALS; i++)
+      for (int s = 0; s < 4; s++)
+        send(4 * bank + s, txn_at(3'(2 * s + bank), row[i]), 6'(i + 1), 3'($urandom), 3'd2, hash[s][i], $urandom);
+    drain(400, where);
+    check_expectations(where);
   endtask
 
   // Duplicates, expected 0, and two IDs on one row.
@@ -1029,8 +1099,7 @@ module rcp_tb;
     bit [9:0] txn_id;
 
     configure(60, 1'b1, 16);
-    model.check_latency       = 1'b1;
-    model.check_timeout_bound = 1'b1;
+    model.check_latency = 1'b1;
 
     // R1, its copy, then R2 must not complete three expected
     txn_id = txn_at(3'd3, 7'd40);
@@ -1112,12 +1181,12 @@ module rcp_tb;
 
   // More open transactions than trackers, with the input rate kept.
   task automatic run_overflow();
-    stream_gap_min      = 46;
-    stream_gap_max      = 52;
+    stream_gap_min      = 58;
+    stream_gap_max      = 64;
     stream_expected_min = 3;
     stream_expected_max = 3;
     stream_mode         = 1;
-    for (int k = 1; k <= 36; k++) begin
+    for (int k = 1; k <= 44; k++) begin
       stream_lane_cap = k;
       tick(4);
     end
@@ -1155,7 +1224,7 @@ module rcp_tb;
     stream_gap_max      = 4;
     stream_expected_min = 1;
     stream_expected_max = 2;
-    link_hold = 1'b1;
+    link_stop();
     fill_until_stalled(3000, "first stall");
     check_credits_spent("first stall");
     if (flits_total != 16)
@@ -1175,7 +1244,7 @@ module rcp_tb;
     stream_forget();
     stream_mode = 1;
     for (int k = 0; k < 6; k++) begin
-      link_hold = 1'b1;
+      link_stop();
       tick(20 + 60 * k);
       check_credits_spent("short stalls");
       link_release();
@@ -1194,7 +1263,7 @@ module rcp_tb;
     stream_expected_min = 1;
     stream_expected_max = 1;
     for (int k = 0; k < 4; k++) begin
-      link_hold = 1'b1;
+      link_stop();
       tick(400);
       check_credits_spent("far lanes stalled");
       link_release();
@@ -1222,46 +1291,124 @@ module rcp_tb;
       stream_port_lane[p] = -1;
 
     // every credit is back
-    link_hold   = 1'b1;
+    link_stop();
     stream_mode = 1;
     tick(400);
     check_credits_spent("final stall");
     link_release();
     stream_finish(300);
     drain(2000, "final drain");
+
+    // LINK_CREDITS 0 reads back as 0 and loads one credit
+    apb_write(ADDR_LINK_CREDITS, 0);
+    apb_check(ADDR_LINK_CREDITS, "zero credits");
+    wait_config("zero credits");
+    core_reset(8);
+    link_stop();
+    flits_total = 0;
+    stream_mode = 1;
+    tick(300);
+    check_credits_spent("zero credits");
+    if (flits_total != 1)
+      model.fail($sformatf("zero credits: %0d flits sent on one credit", flits_total));
+    link_release();
+    stream_finish(300);
+    drain(6000, "zero credits");
   endtask
 
-  // Macro instance to BIST_FAIL bit
-  function automatic int fault_bit(string path);
+  // BIST_FAIL bits of the macros whose instance names end in the fault path
+  function automatic bit [31:0] fault_bits(string path);
+    bit [31:0] bits;
+    string     names[20];
     for (int s = 0; s < 4; s++)
       for (int b = 0; b < 2; b++) begin
-        if (path == $sformatf("u_slice%0d.u_bank%0d.u_ram_lo.u_macro", s, b))
-          return 4 * s + 2 * b;
-        if (path == $sformatf("u_slice%0d.u_bank%0d.u_ram_hi.u_macro", s, b))
-          return 4 * s + 2 * b + 1;
+        names[4 * s + 2 * b]     = $sformatf("dut.u_slice%0d.u_bank%0d.u_ram_lo.u_macro", s, b);
+        names[4 * s + 2 * b + 1] = $sformatf("dut.u_slice%0d.u_bank%0d.u_ram_hi.u_macro", s, b);
       end
     for (int k = 0; k < 4; k++)
-      if (path == $sformatf("u_packer.u_flit_buffer.u_ram%0d.u_macro", k))
-        return 16 + k;
-    return -1;
+      names[16 + k] = $sformatf("dut.u_packer.u_flit_buffer.u_ram%0d.u_macro", k);
+    bits = 32'd0;
+    foreach (names[i])
+      if (path.len() != 0 && path.len() <= names[i].len() &&
+          names[i].substr(names[i].len() - path.len(), names[i].len() - 1) == path)
+        bits[i] = 1'b1;
+    return bits;
   endfunction
 
-  task automatic run_bist();
-    string     fault;
-    int        expected_bit;
+  // Starts one BIST run and checks the pins and the registers at its end.
+  task automatic bist_run(bit [31:0] expected_fail, bit second_start, string where);
     bit [31:0] data;
-    bit [31:0] expected_fail;
     longint    started;
     longint    finished;
     int        waited;
 
+    bist_started    = 1'b1;
+    bist_restarting = 1'b1;
+    apb_write(ADDR_BIST_CTRL, 32'd1);
+    started = apb_done_edge;
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'd1)
+      model.fail($sformatf("%s: BIST_STATUS %08h on the first read after START", where, data));
+    waited = 0;
+    while (mbist_done === 1'b1 && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (mbist_done !== 1'b0)
+      model.fail($sformatf("%s: mbist_done still %b after START", where, mbist_done));
+
+    // a second start while running is ignored
+    if (second_start) begin
+      tick(1000);
+      apb_write(ADDR_BIST_CTRL, 32'd1);
+    end
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 2 * BIST_LIMIT) begin
+      if (mbist_fail !== 1'b0)
+        model.fail($sformatf("%s: mbist_fail %b while the run goes on", where, mbist_fail));
+      tick();
+      waited++;
+    end
+    finished = cycle;
+    if (mbist_done !== 1'b1)
+      model.fail($sformatf("%s: mbist_done never rose", where));
+    if (mbist_fail !== (expected_fail != 0))
+      model.fail($sformatf("%s: mbist_fail %b", where, mbist_fail));
+
+    data   = 32'd0;
+    waited = 0;
+    while (data[1] !== 1'b1 && waited < 20) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      waited++;
+    end
+    if (data !== {29'd0, (expected_fail != 0), 2'b10})
+      model.fail($sformatf("%s: BIST_STATUS %08h at the end", where, data));
+    apb_read(ADDR_BIST_FAIL, data);
+    if (data !== expected_fail)
+      model.fail($sformatf("%s: BIST_FAIL %08h, expected %08h", where, data, expected_fail));
+    apb_read(ADDR_BIST_CYCLES, data);
+    $display("FIGURE bist_cycles %0d", data);
+    if (data !== BIST_RUN_CYCLES)
+      model.fail($sformatf("%s: BIST_CYCLES %0d, expected %0d", where, data, BIST_RUN_CYCLES));
+    if (longint'(data) > finished - started + 2 || longint'(data) + 40 < finished - started)
+      model.fail($sformatf("%s: BIST_CYCLES %0d, but done came %0d cycles after the start",
+                           where, data, finished - started));
+    if (mbist_done !== 1'b1 || mbist_fail !== (expected_fail != 0))
+      model.fail($sformatf("%s: mbist_done %b mbist_fail %b after the status reads", where, mbist_done, mbist_fail));
+  endtask
+
+  task automatic run_bist();
+    string     fault;
+    bit [31:0] data;
+    bit [31:0] expected_fail;
+    bit [9:0]  offered[8];
+
     expected_fail = 32'd0;
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      expected_bit = fault_bit(fault);
-      if (expected_bit < 0)
+      expected_fail = fault_bits(fault);
+      if (expected_fail == 32'd0)
         model.fail($sformatf("bist: no macro is named %s", fault));
-      else
-        expected_fail[expected_bit] = 1'b1;
+      $display("NOTE fault in %0d macros, BIST_FAIL %05h expected", $countones(expected_fail), expected_fail);
     end
 
     // START is ignored outside BIST mode
@@ -1270,62 +1417,51 @@ module rcp_tb;
     apb_read(ADDR_BIST_STATUS, data);
     if (data != 32'd0 || mbist_done !== 1'b0)
       model.fail($sformatf("bist: START acted outside BIST mode, BIST_STATUS %08h", data));
-    apb_read(ADDR_BIST_CTRL, data);
-    if (data != 32'd0)
-      model.fail($sformatf("bist: BIST_CTRL reads %08h", data));
+    apb_check(ADDR_BIST_CTRL, "bist");
 
+    // The strap is raised here outside a core reset, to check that the ready
+    // outputs fall at the next edge and that nothing offered is taken.
     mbist_mode = 1'b1;
-    tick(10);
-    apb_write(ADDR_BIST_CTRL, 32'd1);
-    started = apb_done_edge;
-    data    = 32'd0;
-    waited  = 0;
-    while (data[0] !== 1'b1 && waited < 5) begin
-      apb_read(ADDR_BIST_STATUS, data);
-      waited++;
+    for (int p = 0; p < 8; p++) begin
+      offered[p] = free_txn(p);
+      send(p, offered[p], 6'd1, 3'd1, 3'd2, 10'd9, 32'hF000_0000 + p);
     end
-    if (data !== 32'd1)
-      model.fail($sformatf("bist: BIST_STATUS %08h while running", data));
-
-    // a second start while running is ignored
-    tick(1000);
-    apb_write(ADDR_BIST_CTRL, 32'd1);
-    waited = 0;
-    while (mbist_done !== 1'b1 && waited < 2 * BIST_LIMIT) begin
-      tick();
-      waited++;
+    send_request(10'd9, 64'hF0F0_0000_0000_0009);
+    tick(100);
+    for (int p = 0; p < 8; p++)
+      if (port_queue[p].size() != 1)
+        model.fail($sformatf("bist: port %0d took a response in BIST mode", p));
+    if (request_queue.size() != 1)
+      model.fail("bist: a request was taken in BIST mode");
+    for (int p = 0; p < 8; p++) begin
+      port_queue[p].delete();
+      at_ports[offered[p]] = 0;
     end
-    finished = cycle;
-    if (mbist_done !== 1'b1)
-      model.fail("bist: mbist_done never rose");
-    if (mbist_fail !== (expected_fail != 0))
-      model.fail($sformatf("bist: mbist_fail %b", mbist_fail));
+    request_queue.delete();
 
-    data = 32'd0;
-    waited = 0;
-    while (data[1] !== 1'b1 && waited < 20) begin
-      apb_read(ADDR_BIST_STATUS, data);
-      waited++;
-    end
-    if (data !== {29'd0, (expected_fail != 0), 2'b10})
-      model.fail($sformatf("bist: BIST_STATUS %08h at the end", data));
-    apb_read(ADDR_BIST_FAIL, data);
-    if (data !== expected_fail)
-      model.fail($sformatf("bist: BIST_FAIL %08h, expected %08h", data, expected_fail));
-    apb_read(ADDR_BIST_CYCLES, data);
-    $display("FIGURE bist_cycles %0d", data);
-    if (data == 32'd0 || data > BIST_LIMIT || data[31:16] != 16'd0)
-      model.fail($sformatf("bist: BIST_CYCLES %0d", data));
-    if (longint'(data) > finished - started + 2 || longint'(data) + 40 < finished - started)
-      model.fail($sformatf("bist: BIST_CYCLES %0d, but done came %0d cycles after the first start",
-                           data, finished - started));
+    // a core reset in BIST mode, after which the ports stay closed
+    tick();
+    rst_n = 1'b0;
+    tick(8);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    wait_config("reset in BIST mode");
+    tick(50);
 
-    // BIST mode off, a core reset clears the results and the block works again
+    bist_run(expected_fail, 1'b1, "bist");
+    bist_run(expected_fail, 1'b0, "second bist");
+
+    // BIST mode ends in a core reset, which clears the results
+    tick();
+    rst_n = 1'b0;
+    tick(4);
     mbist_mode = 1'b0;
-    tick(10);
-    core_reset(8);
-    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
-      model.fail("bist: results not cleared by a core reset");
+    tick(4);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    model.load_credits(reg_link_credits);
+    wait_ready("after BIST");
     wait_config("after BIST");
     apb_read(ADDR_BIST_STATUS, data);
     if (data !== 32'd0)
@@ -1333,6 +1469,9 @@ module rcp_tb;
     apb_read(ADDR_BIST_FAIL, data);
     if (data !== 32'd0)
       model.fail($sformatf("bist: BIST_FAIL %08h after a core reset", data));
+    apb_read(ADDR_BIST_CYCLES, data);
+    if (data !== 32'd0)
+      model.fail($sformatf("bist: BIST_CYCLES %08h after a core reset", data));
     if (expected_fail == 0) begin
       stream_mode = 1;
       tick(300);
@@ -1355,7 +1494,7 @@ module rcp_tb;
     apb_read(ADDR_STATUS, data);
     if (data !== 32'd3)
       model.fail($sformatf("STATUS %08h after reset", data));
-    apb_read(ADDR_BIST_CTRL, data);
+    apb_check(ADDR_BIST_CTRL, "reset value");
     apb_read(ADDR_BIST_STATUS, data);
     if (data !== 32'd0)
       model.fail($sformatf("BIST_STATUS %08h after reset", data));
@@ -1428,7 +1567,6 @@ module rcp_tb;
 
     // the programmed values act in the core
     configure(40, 1'b1, 16);
-    model.check_timeout_bound = 1'b1;
     model.expect_message(txn_at(3'd4, 7'd50), KIND_EARLY, CAUSE_TIMEOUT, 1);
     send(0, txn_at(3'd4, 7'd50), 6'd1, 3'd1, 3'd2, 10'd77, 32'hD000_0001);
     tick(80);
@@ -1481,7 +1619,6 @@ module rcp_tb;
     model.load_credits(reg_link_credits);
     model.timeout_floor       = 200;
     model.timeout_ceiling     = 200;
-    model.check_timeout_bound = 1'b1;
     wait_ready("core reset in traffic");
 
     // responses offered since the reset time out at 200, not at the default
@@ -1493,8 +1630,7 @@ module rcp_tb;
     drain(100, "after core reset");
 
     // the programmed timeout acts after the core reset
-    model.check_timeout_bound = 1'b1;
-    model.timeout_ceiling     = 200;
+    model.timeout_ceiling = 200;
     txn_id = txn_at(3'd2, 7'd60);
     model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
     model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
@@ -1505,7 +1641,7 @@ module rcp_tb;
     check_expectations("core reset");
 
     // the link restarts with the programmed 20 credits
-    link_hold   = 1'b1;
+    link_stop();
     stream_mode = 1;
     flits_total = 0;
     tick(300);
@@ -1553,13 +1689,46 @@ module rcp_tb;
     check_expectations("APB reset");
 
     // the credit count was not reloaded to the default
-    link_hold   = 1'b1;
+    link_stop();
     stream_mode = 1;
     tick(300);
     check_credits_spent("credits after APB reset");
     link_release();
     stream_finish(300);
     drain(1000, "credits after APB reset");
+
+    apb_reset_wait_states();
+  endtask
+
+  // The APB domain leaves reset at the second pclk edge after presetn rises.
+  // A transfer whose setup phase ends at edge 1 or 2 takes one wait state
+  // after that, and one whose setup phase ends at edge 3 takes none. The
+  // access cycle that ends at edge 2 is still in reset, so pready is low there
+  // as well, and a setup phase ending at edge 1 gives two low cycles in all.
+  task automatic apb_reset_wait_states();
+    bit [31:0] data;
+    bit        error;
+    bit [11:0] address[3];
+    address = '{ADDR_ID, ADDR_TIMEOUT, ADDR_CTRL};
+    for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+      @(negedge pclk);
+      presetn          = 1'b0;
+      reg_ctrl         = 1;
+      reg_timeout      = 512;
+      reg_link_credits = 16;
+      repeat (4) @(posedge pclk);
+      #1.3;
+      presetn = 1'b1;
+      repeat (setup_edge - 1) @(posedge pclk);
+      apb_access(1'b0, address[setup_edge - 1], 32'd0, data, error);
+      if (apb_waits != 3 - setup_edge)
+        model.fail($sformatf("APB reset: transfer with its setup phase ending at edge %0d saw pready low %0d times, expected %0d",
+                             setup_edge, apb_waits, 3 - setup_edge));
+      if (data !== register_value(address[setup_edge - 1]) || error !== 1'b0)
+        model.fail($sformatf("APB reset: read of %03h at edge %0d gave %08h, pslverr %b",
+                             address[setup_edge - 1], setup_edge, data, error));
+      wait_config("APB reset wait states");
+    end
   endtask
 
   task automatic run_random();
@@ -1674,7 +1843,7 @@ module rcp_tb;
             send_request(10'(f[0]), wide);
         end
         "hold":
-          link_hold = 1'b1;
+          link_stop();
         "release":
           link_release();
         "write": begin
@@ -1739,14 +1908,17 @@ module rcp_tb;
       "order":     run_order();
       "split":     run_split();
       "duplicate": run_duplicate();
-      "overflow":  run_overflow();
+      "overflow": begin
+        run_overflow();
+        run_random();
+      end
+      "random":    run_random();
       "credit":    run_credit();
       "bist":      run_bist();
       "reset": begin
         run_registers();
         run_resets();
       end
-      "random":    run_random();
       "cases":     run_cases();
       default:     model.fail($sformatf("unknown test %s", test_name));
     endcase
