@@ -27,8 +27,8 @@ step() {
 
 # FUNCTION
 # The slice is tested where it stands, by the top's testbench.
-step function-top signoff run signoff/rcp_top.toml --only lock,design,bench,mutants --out "$out/signoff-top-function"
-step function-slice signoff run signoff/rcp_slice.toml --only lock,design,bench,mutants --out "$out/signoff-slice-function"
+step function-top signoff run signoff/rcp_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top-function"
+step function-slice signoff run signoff/rcp_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-slice-function"
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step flow-slice make ci-slice
