@@ -1,5 +1,5 @@
-Control block
-=============
+Japonica-RCP control
+====================
 
 ``u_ctrl`` (``rcp_ctrl``) holds the APB registers, the crossings that carry
 them between ``pclk`` and ``clk``, and the March C- controller that tests

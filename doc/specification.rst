@@ -6,7 +6,18 @@ link. It is built in ASAP7 at 1.0 GHz as one top level, ``rcp_top``, and
 four instances of one hardened partition, ``rcp_slice`` (``u_slice0`` to
 ``u_slice3``). What is seen at the ports and registers is in the
 interface note (Japonica-RCP interface). This document gives the internal
-structure that the RTL, the constraints and the layout follow.
+structure that the RTL, the constraints and the layout follow. Its
+details are in these notes:
+
+- Japonica-RCP slice: the bank pipeline, tracker, counts and lanes of the
+  partition, cycle by cycle;
+- Japonica-RCP top level: ingress, crossbar, request barrier, lane queues,
+  packer and flit buffer;
+- Japonica-RCP control: APB registers, crossings and the BIST controller;
+- Japonica-RCP timing budgets: modes, port budgets and exceptions;
+- Japonica-RCP floorplan and Japonica-RCP top-level floorplan: outlines,
+  placement, pins, power grid and scan;
+- Protocol models: the two Murphi models and what they decided.
 
 Units
 -----
