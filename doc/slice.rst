@@ -153,8 +153,9 @@ low half is checked against its parity bits.
 The merge follows the interface note (section Coalescing):
 
 - ``received`` goes up by one, and the responder bit is set in the mask.
-- ``state``, ``owner`` and ``payload`` are replaced only when the arriving
-  state is strictly larger.
+- ``state``, ``owner`` and ``payload`` are replaced when the arriving
+  state is larger, or equal with a lower responder than the owner, so the
+  result does not depend on the order of arrival.
 - ``expected`` and ``txn_id`` come from the arrival.
 - ``err_duplicate`` and ``err_zero_expected`` are sticky, and an
   ``expected`` of 0 sets the latter.

@@ -87,6 +87,13 @@ Two rules cover what the ports cannot show.
        The upper bound rests from a link stall until the block has
        drained, because it assumes credit.
      - Coalescing, Latency and throughput
+   * - where a timeout is alone in its bank and the lane is idle, its
+       message leaves exactly ``TIMEOUT`` plus 3 edges later than the
+       message of a single response on the same port and lane
+     - Japonica-RCP slice, sections Tracker, Close scheduler and Latency
+   * - with one lane fed alone from port 0 during a link stall, every lane
+       takes the same number of responses before the port stalls
+     - Japonica-RCP slice, section Lanes and credit loops
    * - cause 2 only while a request on the group's hash, accepted at or
        after the opening response, waits
      - Requests and order
@@ -169,7 +176,10 @@ the repository root, with ``+period_ns`` added last.
        and requests from three cycles before to three after on every
        lane, requests with each value of bits [63:62], and a request
        1,000 cycles after responses on its hash were stuck behind
-       withheld credit
+       withheld credit. Then four rounds in which one bank of every slice
+       opens a partial on each tracker, each with its own hash, and a
+       request on each hash and on a neighbour of it (one bit flipped)
+       follows. The second round of each bank inverts the hashes.
      -
    * - ``+test=split``
      - ``TIMEOUT`` of 60. Timeouts after one and after two responses, a
@@ -177,8 +187,9 @@ the repository root, with ``+period_ns`` added last.
        transaction, a request after a timeout, a remainder that times
        out again, timeouts disabled, and ``TIMEOUT`` 0. Then four rounds
        in which one bank of every slice opens one transaction for each
-       tracker, all of them time out (``TIMEOUT`` of 1000, 555, 682 and
-       341) and the remainders close alone
+       tracker, four cycles apart, all of them time out (``TIMEOUT`` of
+       1000, 555, 682 and 341) at an exact time measured against a
+       single response of the lane, and the remainders close alone
      -
    * - ``+test=duplicate``
      - a copy of R1 in the next cycle and in the same cycle with
@@ -197,7 +208,9 @@ the repository root, with ``+period_ns`` added last.
      - ``overflow_responses_per_cycle``, ``random_responses_per_cycle``,
        ``random_flits_per_cycle``
    * - ``+test=credit``
-     - credit withheld until every port stalls (exactly 16 flits), drain
+     - each lane alone stalled on the link from port 0, with the same
+       number of responses taken on every lane, then credit withheld
+       until every port stalls (exactly 16 flits), drain
        under traffic, six stalls with 5 credits, four stalls of the two
        lanes of ``u_slice3`` fed by two ports each, a rate check of those
        lanes, a final stall that must use every credit, and
@@ -230,7 +243,10 @@ the repository root, with ``+period_ns`` added last.
        cycle, defaults read back, a 512-cycle timeout, and credits not
        reloaded. Three more APB resets alone check the wait states of a
        transfer whose setup phase ends at the first, second and third
-       ``pclk`` edge after the release.
+       ``pclk`` edge after the release. Last, every ID is left at a
+       count of 1 to 6, the core is reset, and every ID then takes seven
+       responses of ``expected`` 7, interleaved 32 rows at a time on each
+       lane, which must close complete at the seventh.
      -
    * - ``+test=cases``
      - every file in ``tests/cases/index.txt``, with both resets between
@@ -326,19 +342,19 @@ the last digits (7.53 responses a cycle in ``overflow``).
    * - ``workload``
      - pass
      - 8.0000 responses and 1.0000 flits a cycle
-     - 0.9 s
+     - 0.7 s
    * - ``latency``
      - pass
      - 9 cycles
      - 0.4 s
    * - ``order``
      - pass
-     -
-     - 0.4 s
+     - 660 request flits, 1,285 request closes
+     - 2.2 s
    * - ``split``
      - pass
      - 1,286 timeouts
-     - 1.0 s
+     - 1.3 s
    * - ``duplicate``
      - pass
      -
@@ -347,23 +363,23 @@ the last digits (7.53 responses a cycle in ``overflow``).
      - pass
      - 7.60 responses a cycle, every offered response taken, 322
        untracked; random lanes 5.43 responses and 0.98 flits a cycle
-     - 0.9 s
+     - 0.8 s
    * - ``credit``
      - pass
-     -
-     - 1.5 s
+     - 166 responses taken by each lane alone on a stall
+     - 1.6 s
    * - ``bist``
      - pass
      - 2,577 cycles
-     - 1.1 s
+     - 0.6 s
    * - ``bist`` with the fault in one macro
      - pass
      - 2,577 cycles, ``BIST_FAIL`` 0x00800
-     - 0.8 s
+     - 0.7 s
    * - ``bist`` with the fault in every macro
      - pass
      - 2,577 cycles, ``BIST_FAIL`` 0xFFFFF
-     - 1.1 s
+     - 0.7 s
    * - ``reset``
      - pass
      -
@@ -371,7 +387,7 @@ the last digits (7.53 responses a cycle in ``overflow``).
    * - ``cases``
      - pass
      - 11 cases
-     - 0.5 s
+     - 0.4 s
 
 All twelve runs take about 10 s of Verilator time together.
 
@@ -446,6 +462,89 @@ The one branch left is the load of one credit when ``LINK_CREDITS`` is 0
 in ``rcp_link_credit``. The configuration crossing already sends 1 in
 place of 0, so the branch cannot be reached from the ports. The ``credit``
 run checks the rule at the ports.
+
+Slice draw
+~~~~~~~~~~
+
+Sign-off of ``rcp_slice`` draws its mutants in the slice's RTL and runs
+this bench on the top, with the mutant in all four slices. Six mutants
+survived the draw on the current RTL. We answered four of them with
+tests, each written from the interface note or the slice note, and each
+was seen to fail its run on its mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+     - run
+     - check that failed
+   * - bit 4 of bank 1's lookup hash inverted into the hash field of
+       slot 63
+     - request on every slot. Bank 1 takes the highest free slot, so
+       its 17th open partial lands in slot 63.
+     - ``order``
+     - request flit ahead of an earlier response on its hash
+   * - bit 2 of the count of row 58 of bank 0 stuck at 0
+     - seven responses of ``expected`` 7 on every ID. A count reaches 4
+       only after four responses of a transaction of ``expected`` 5 or
+       more.
+     - ``reset``
+     - responses of row 58 never leave, because the seventh finds a
+       count of 2 and does not close
+   * - bit 1 of bank 1's output reservation count stuck at 0 in the issue
+       test, so S0 stops with two reservations left
+     - each lane alone stalled on the link. The bank holds two messages
+       fewer, and its lane takes 164 responses against 166.
+     - ``credit``
+     - lanes take different numbers of responses
+   * - bit 1 of the age loaded on allocation of slot 77 set, so the
+       partial times out two cycles early
+     - openers four cycles apart on every slot, each timeout checked to
+       the edge
+     - ``split``
+     - timeout 1,010 edges after its opener instead of 1,012
+
+The counts test also covers a count array that a core reset does not
+clear. On a stand-in design whose counts have no reset, kept outside the
+repository, it failed with a complete message of one response.
+
+Two survivors cannot be seen at the ports.
+
+- Bit 3 of the output FIFO's count stuck at 0 in the empty test. The
+  count has four bits for six entries. The writer never pushes into a
+  full FIFO, because every S0 issue holds one of six output
+  reservations, and a pop needs a FIFO that is not empty, so the count
+  stays within 0 to 6 and bit 3 is always 0.
+- The reset of bank 0's input valid register removed. The slice's reset is
+  a registered copy of the top's, two edges behind it. The top clears its
+  lane valid register at the first edge of a core reset, so ``rsp_valid``
+  is already low at every edge at which the slice is in reset, and the
+  top sends nothing after the release until its configuration has
+  landed. The register therefore loads 0 with or without its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - after
+   * - slice draw, mutants caught, all modules
+     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
+   * - slice draw, mutants caught, control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+
+Sign-off found one more control mutant of that draw equivalent (the age
+clock gate of slot 18 always enabled), and the control figures count the
+other 20.
+
+With the new tests, the top's own draw catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic. Its survivors are the three
+described above (the lane queue's read pointer, ``bist_bg`` and
+``open_if_duplicate``). Line coverage stays at 100% (679 of 679) and
+branch coverage at 99.6% (254 of 255), with the same branch left.
 
 Fault injection
 ---------------
@@ -618,3 +717,9 @@ Known misses
 - The lost-credit check of the far lanes can only see a loss that drops a
   lane below one response a cycle, so a lane that loses fewer credits
   than its slack passes.
+- The exact timeout check and the stall check of each lane compare the
+  block with itself, the first with a single response on the same lane
+  and the second across lanes. A fault that shifts every lane alike, or a
+  timeout and a single response alike, passes both. Neither number is
+  derived from the ports alone, because the top's share of each path is
+  not given in the interface note.

@@ -82,7 +82,8 @@ package rcp_model;
     int unsigned  last_close_by_lane[8];
 
     // Transactions of a slice that may hold a tracker: accepted and not yet
-    // finished. The block can only be out of trackers when this reaches 64.
+    // finished. The block can only be out of trackers when this reaches
+    // OPEN_PARTIALS.
     int           slice_open[4];
     longint       slice_full_edge[4];
 
@@ -94,6 +95,8 @@ package rcp_model;
     bit           check_timeout_bound;
     bit           timeout_bound_resting;
     bit           check_latency;
+    int           timeout_latency[8];   // exact edges from opener to timeout flit, 0 unchecked
+    int           last_latency;
 
     // link credits
     int           credits;
@@ -121,6 +124,9 @@ package rcp_model;
       check_timeout_bound   = 1;
       timeout_bound_resting = 0;
       check_latency       = 0;
+      last_latency        = 0;
+      for (int l = 0; l < 8; l++)
+        timeout_latency[l] = 0;
       errors              = 0;
       responses_accepted  = 0;
       messages_seen       = 0;
@@ -465,6 +471,10 @@ package rcp_model;
             if (check_timeout_bound && !timeout_bound_resting && edge_number - opener.edge_number > longint'(timeout_ceiling) + longint'(TIMEOUT_SLACK))
               fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d allows %0d", where,
                              edge_number - opener.edge_number, timeout_ceiling, timeout_ceiling + TIMEOUT_SLACK));
+            if (timeout_latency[home_lane(txn_id)] != 0 &&
+                edge_number - opener.edge_number != longint'(timeout_latency[home_lane(txn_id)]))
+              fail($sformatf("%s: timeout close %0d edges after its opener, %0d on an idle lane", where,
+                             edge_number - opener.edge_number, timeout_latency[home_lane(txn_id)]));
           end
           CAUSE_REQUEST: begin
             bit found;
@@ -498,6 +508,7 @@ package rcp_model;
 
       // lane close order and latency
       if (kind == KIND_COMPLETE) begin
+        last_latency = int'(edge_number - closer.edge_number);
         check_lane_order(closer, doubtful, where);
         if (check_latency)
           note_latency(int'(edge_number - closer.edge_number), where);

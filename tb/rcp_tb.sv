@@ -950,6 +950,55 @@ module rcp_tb;
     stream_avoid_hash = 1'b0;
     drain(2000, "stall before request");
     check_expectations("order");
+
+    request_every_slot(0, 1'b0);
+    request_every_slot(0, 1'b1);
+    request_every_slot(1, 1'b0);
+    request_every_slot(1, 1'b1);
+  endtask
+
+  // One bank of every slice opens a partial on each tracker slot, each slot
+  // with its own hash of even parity, and each hash gets a request. The
+  // request on the hash must close exactly that partial, and a request on the
+  // hash with one bit flipped, which no partial holds, must close nothing.
+  // The second pass stores the inverted hashes, so every hash bit of every
+  // slot is seen at both values.
+  task automatic request_every_slot(int bank, bit inverted);
+    bit [9:0] txn_id;
+    bit [9:0] hash[OPEN_PARTIALS];
+    bit [8:0] code;
+    string    where;
+
+    where = $sformatf("request on every slot of bank %0d%s", bank, inverted ? ", inverted hashes" : "");
+    configure(1000, 1'b0, 16);
+    for (int i = 0; i < OPEN_PARTIALS; i++) begin
+      code    = 9'(37 * i + 101 * bank + 5);
+      hash[i] = {code, ^code};
+      if (inverted)
+        hash[i] = ~hash[i];
+      for (int s = 0; s < 4; s++) begin
+        txn_id = txn_at(3'(2 * s + bank), 7'(i));
+        model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+        model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+        send(4 * bank + s, txn_id, 6'(i % 64), 3'($urandom), 3'd2, hash[i], $urandom);
+      end
+    end
+    while (!queues_empty())
+      tick();
+    tick(20);
+
+    for (int i = 0; i < OPEN_PARTIALS; i++) begin
+      send_request(hash[i] ^ (10'd1 << (i % 10)), {$urandom, $urandom});
+      send_request(hash[i], {$urandom, $urandom});
+    end
+    drain(OPEN_PARTIALS * 100, where);
+
+    for (int i = 0; i < OPEN_PARTIALS; i++)
+      for (int s = 0; s < 4; s++)
+        send(4 * bank + s, txn_at(3'(2 * s + bank), 7'(i)), 6'(i % 64 + 1), 3'($urandom), 3'd2, hash[i], $urandom);
+    drain(400, where);
+    check_expectations(where);
+    configure(512, 1'b1, 16);
   endtask
 
   // Early closes by timeout and request, and what is left of the transaction.
@@ -1060,6 +1109,12 @@ module rcp_tb;
   // Bank 0 takes the lowest free slot and bank 1 the highest. With one
   // transaction opened in turn on one bank of each slice for every slot, slot
   // k holds row k or row 127 - k, depending on the order of the rows.
+  //
+  // The openers are four cycles apart and every opener's timeout is alone in
+  // its bank, so each one must leave exactly TIMEOUT + 3 edges later than a
+  // single response on the same lane: the slice clears the age in the S0
+  // cycle of the opener and loads the close four edges after the age reaches
+  // TIMEOUT, where a closing response is loaded one edge after its S0 cycle.
   task automatic timeout_every_slot(int timeout, int bank, bit descending);
     bit [9:0] txn_id;
     bit [6:0] row[OPEN_PARTIALS];
@@ -1075,6 +1130,16 @@ module rcp_tb;
     end
 
     configure(timeout, 1'b1, 16);
+
+    // single-response latency of each lane, with the port the lane uses below
+    for (int s = 0; s < 4; s++) begin
+      txn_id = txn_at(3'(2 * s + bank), 7'(row[0] ^ 7'h40));
+      model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+      send(4 * bank + s, txn_id, 6'd63, 3'($urandom), 3'd1, 10'($urandom), $urandom);
+      drain(40, where);
+      model.timeout_latency[2 * s + bank] = model.last_latency + timeout + 3;
+    end
+
     for (int i = 0; i < OPEN_PARTIALS; i++) begin
       for (int s = 0; s < 4; s++) begin
         txn_id     = txn_at(3'(2 * s + bank), row[i]);
@@ -1082,9 +1147,12 @@ module rcp_tb;
         model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
         model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
         send(4 * bank + s, txn_id, 6'(i), 3'($urandom), 3'd2, hash[s][i], $urandom);
+        tick();
       end
     end
     drain(timeout + 400, where);
+    for (int l = 0; l < 8; l++)
+      model.timeout_latency[l] = 0;
 
     // the remainders close complete on their own
     for (int i = 0; i < OPEN_PARTIALS; i++)
@@ -1216,8 +1284,56 @@ module rcp_tb;
     drain(500, "reuse after overflow");
   endtask
 
+  // The depths on the path of a lane are the same for every lane, so with one
+  // lane fed alone through port 0 while the link is stalled, every lane must
+  // take the same number of responses before the port stalls. Each response
+  // closes alone, so the flit buffer holds one message a flit.
+  task automatic stall_every_lane();
+    longint accepted;
+    int     taken[8];
+    int     quiet;
+    int     waited;
+    int     row;
+    string  where;
+
+    for (int l = 0; l < 8; l++) begin
+      where = $sformatf("stall of lane %0d alone", l);
+      link_stop();
+      accepted = model.responses_accepted;
+      row    = 0;
+      quiet  = 0;
+      waited = 0;
+      while (quiet < 40 && waited < 3000) begin
+        if (port_queue[0].size() < 2) begin
+          send(0, txn_at(3'(l), 7'(row)), 6'd2, 3'($urandom), 3'd1, 10'($urandom), $urandom);
+          row = (row + 1) % 128;
+        end
+        tick();
+        waited++;
+        quiet = (ing_ready[0] === 1'b0) ? quiet + 1 : 0;
+      end
+      taken[l] = int'(model.responses_accepted - accepted);
+      if (quiet < 40)
+        model.fail($sformatf("%s: port 0 never stalled", where));
+      check_credits_spent(where);
+      link_release();
+      drain(2000, where);
+      while (link_returning != 0 || credit_due.size() != 0)
+        tick();
+      tick(20);
+    end
+
+    $display("NOTE %0d responses taken by one lane on a link stall", taken[0]);
+    for (int l = 1; l < 8; l++)
+      if (taken[l] != taken[0])
+        model.fail($sformatf("lane %0d took %0d responses on a link stall, lane 0 took %0d", l, taken[l], taken[0]));
+  endtask
+
   // Link stalls: exact credit use, ordered drain, and no lost lane credit.
   task automatic run_credit();
+    stall_every_lane();
+    flits_total = 0;
+
     // stall the link until the whole block is full
     stream_mode         = 1;
     stream_gap_min      = 2;
@@ -1698,6 +1814,39 @@ module rcp_tb;
     drain(1000, "credits after APB reset");
 
     apb_reset_wait_states();
+    counts_across_reset();
+  endtask
+
+  // Every ID is left at a count of 1 to 6 and the core is reset. Then every
+  // ID takes seven responses of expected 7, which must close complete at the
+  // seventh. The rows of a lane take turns in groups of 32, so each response
+  // finds its count in the array and not in the forward from S1, and a bank
+  // holds at most 32 partials.
+  task automatic counts_across_reset();
+    bit [9:0] txn_id;
+
+    configure(1000, 1'b0, 16);
+    for (int round = 0; round < 6; round++)
+      for (int row = 0; row < 128; row++)
+        if (row % 6 >= round)
+          for (int l = 0; l < 8; l++)
+            send(l, txn_at(3'(l), 7'(row)), 6'(round), 3'($urandom), 3'd7, 10'(8 * row + l), $urandom);
+    while (!queues_empty())
+      tick();
+    tick(20);
+    core_reset(8);
+
+    for (int group = 0; group < 4; group++)
+      for (int round = 0; round < 7; round++)
+        for (int row = 32 * group; row < 32 * group + 32; row++)
+          for (int l = 0; l < 8; l++) begin
+            txn_id = txn_at(3'(l), 7'(row));
+            if (round == 0)
+              model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 7);
+            send(l, txn_id, 6'(9 * round + l), 3'($urandom), 3'd7, 10'(8 * row + l), $urandom);
+          end
+    drain(3000, "counts after a core reset");
+    check_expectations("counts after a core reset");
   endtask
 
   // The APB domain leaves reset at the second pclk edge after presetn rises.
