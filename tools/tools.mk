@@ -15,6 +15,10 @@ synthesis_figures = grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $1/synth.log
 LAYOUT_EXE := $(shell command -v laypnr)
 layout_flow_vars = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
+# The slice's hold repair after detailed routing uses the router's own command.
+SLICE_ROUTE_HOOKS = $(abspath $(TOOLS_DIR))/slice_route_post.tcl
+slice_route_vars = POST_DETAIL_ROUTE_TCL=$(SLICE_ROUTE_HOOKS)
+
 # EQUIVALENCE
 # The job runs in the real folder of its inputs, because the checker refuses a path through a symbolic link.
 # $(call equivalence_reference,TOP,OUT_DIR,SOURCES,REMOVED_PORTS,LIBERTY)
