@@ -11,7 +11,7 @@ include scripts/checks.mk
 .PHONY: help model ci test clean
 
 help:
-	@echo "targets: synth-slice floorplan-slice place-slice cts-slice ci-slice eqcheck-slice synth-top floorplan-top place-top slice-views slice-power-sources picture-top check-scan-slice check-scan-top check-four-state check-slvt model ci clean"
+	@echo "targets: synth-slice floorplan-slice place-slice cts-slice ci-slice equiv-slice synth-top floorplan-top place-top slice-views slice-power-sources picture-top check-scan-slice check-scan-top check-four-state check-slvt model ci clean"
 
 model:
 	bash model/run.sh

@@ -88,7 +88,7 @@ banks read in the close check, sits between the banks.
      - 1.104
    * - ``u_bank1.u_ram_hi.u_macro``
      - MY
-     - 50.174
+     - 49.896
      - 1.104
    * - ``u_bank1.u_ram_lo.u_macro``
      - R0
@@ -101,7 +101,14 @@ on its pin edge, and each may need about five hold buffers, which with the
 12 um gap less two 1 um row halos gives 336 um2 of rows, so the gap stays
 near 54% with part of the merge logic in it. The macros sit flush with the
 core's west, east and south edges, so that no sliver of rows is left beside
-them. The tracker gap between the banks is 20.4 um. The script finds the
+them. A flipped macro is then moved west to a multiple of 0.432 um from
+the core's west edge (the least common multiple of the 0.054 um site and the
+0.036 and 0.048 um M3 and M5 track pitches), so that its pins meet the
+tracks exactly as those of ``u_bank0.u_ram_lo`` do. At the 50.174 um that
+the 12 um gap gave, the router left 407 spacing markers on M4 between the
+pins of ``u_bank1.u_ram_hi`` and the ends of the macro's own supply bars,
+48 nm away (run record slice-12). The gap of bank 1 is therefore 12.278 um,
+and the tracker gap between the banks is 20.1 um. The script finds the
 macros by their master and names, so a new RTL that keeps ``u_bank<b>`` and
 ``u_ram_<half>`` needs no change.
 
@@ -134,22 +141,27 @@ Power grid
 ~~~~~~~~~~
 
 VDD and VSS run on M1 and M2 rails on every row, M5 straps down to the
-rails and M6 straps that are the block's supply pins. M5 and M6 straps
-repeat every 5.4 um (20 rows), so no cell is more than 2.7 um of rail from
-a strap, and the top's M7 straps, at 7.632 um, cross every M6 strap ten
-times for VDD and eleven for VSS. The VDD M6 straps are centred at y = 1.964 + 5.4k um and
-the VSS ones at y = 1.580 + 5.4k um (k = 0 to 24). The macros' supply pins
-are M4 bars across their width. A macro grid puts M5 straps over each
-macro at a 2.7 um pitch, which joins those bars to M6.
+rails and M6 straps that are the block's supply pins. The M5 straps repeat
+every 2.7 um, so no cell is more than 1.35 um of rail from a strap, and the
+M6 straps every 5.4 um (20 rows). The M6 straps run to the slice's east and
+west edges, where the top's outermost M7 straps over the slice lie, so the
+top's straps, at 7.632 um, cross every M6 strap eleven times for each net.
+The VDD M6 straps are centred at y = 1.964 + 5.4k um and the VSS ones at
+y = 1.580 + 5.4k um (k = 0 to 24). The macros' supply pins are M4 bars
+across their width. A macro grid puts M5 straps over each macro at a
+1.35 um pitch, which joins those bars to M6.
 
 The slice's share of the static drop limit is 0.6%. Its sign-off analysis
 is fed only where the top's M7 straps cross its M6 straps of the same net,
 because that is where current enters the slice at the top. Each net has
-25 M6 straps, so the 250 VDD and 275 VSS crossings are the ``[power]``
-sources of ``signoff/rcp_slice.toml``. ``flow/scripts/slice_power_sources.tcl``
-writes them from the top's ``slice_feeds.tsv`` and the slice's placed DEF
+25 M6 straps, so the 275 crossings of each net are the ``[power]`` sources
+of ``signoff/rcp_slice.toml``. ``flow/scripts/slice_power_sources.tcl``
+writes them from the top's ``slice_feeds.tsv`` and the slice's final DEF
 (``make slice-power-sources``), and refuses slices whose feeds lie at
-different x. The drop itself has not been analysed yet.
+different x. The four macros draw 34 of the slice's 44 mW. With the M5
+straps every 5.4 um, the macro straps every 2.7 um and the M6 straps ending
+at the core, the drop reached 0.75% at ``u_bank1.u_ram_lo``. The grid above
+gives 0.46% on VDD and 0.47% on VSS (run record slice-16).
 
 Scan chains
 ~~~~~~~~~~~
@@ -161,6 +173,29 @@ north along the east half, so both its ends lie near the scan pins in the
 middle of the north edge. ``SDFHx`` has only an inverted output, so every
 stage inverts. The chain list is written to
 ``build/rcp_slice/results/rcp_slice_chains.txt``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built of ``BUFx12`` cells with a bound of 30 ps on skew and an
+aim of 60 ps of slew at the flops, because sign-off allows registers on port
+paths 30 ps from the mean arrival and clock pins 60 ps of slew at the
+typical corner. Of the 6,071 flops, 5,272 sit behind the 256 clock gates.
+Only 799 are on ungated leaves, and those lie in the north half of the
+slice, 20 to 35 um from the macros.
+
+The macros' clock pins are taken off the clock before the tree is built, so
+that the tree builder does not give them a branch of its own, and are joined
+again after it. Each macro then gets its own ``BUFx12`` beside its clock
+pins, fed from the nearest net of the ungated tree one level above the
+leaves. Both clock pins together load 50 fF, on which a ``BUFx4`` gave
+72 ps of slew at the fast corner. The macros are so clocked about one stage
+earlier than the flops that write them. After routing, three macros are
+clocked 19 ps (slow corner) and 12 ps (fast corner) before the registers'
+mean arrival, and ``u_bank0.u_ram_hi``, whose feed is longer, 8 ps and 1 ps
+after it. The earlier clock pays part of the macros' 50 ps of hold time.
+Hanging the macros on the nearest ungated leaf, 20 to 35 um away, took
+4,201 hold buffers against 1,646 (run record slice-12).
 
 Routing
 ~~~~~~~

@@ -16,12 +16,12 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(abspath $(SLICE_RESULTS)) LOG_DIR=$(abspath $(SLICE_BUILD))/logs \
   REPORTS_DIR=$(abspath $(SLICE_BUILD))/reports OBJECTS_DIR=$(abspath $(SLICE_BUILD))/objects \
   SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) SDC_FILE=$(abspath $(SLICE_SDC)) \
-  DONT_USE_CELLS='$(SLICE_DONT_USE)' $(layout_flow_vars)
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' $(layout_flow_vars) $(slice_route_vars)
 
 # Without these the flow would redo synthesis from the netlist copy at every call.
 SLICE_KEEP_SYNTH = -o $(abspath $(SLICE_RESULTS))/1_2_yosys.v -o $(abspath $(SLICE_RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice ci-slice eqcheck-slice clean-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice ci-slice equiv-slice clean-slice
 
 # SYNTHESIS
 # Synthesis and both equivalence references read one copy of the sources. The netlist takes the
@@ -44,12 +44,14 @@ synth-slice: $(SLICE_RESULTS)/1_synth.odb
 # FLOORPLAN AND PLACEMENT
 # The flow does not follow its configuration or hooks, so a change to either starts the layout again
 # from the floorplan.
+# Hooks of the clock tree and routing restart only their own stages.
 SLICE_LAYOUT_INPUTS = flow/rcp_slice/config.mk $(filter-out %/slice_checks.tcl %/slice_export.tcl %/slice_timing.tcl \
-  %/slice_power_sources.tcl,$(wildcard flow/scripts/slice_*.tcl flow/scripts/scan_*.tcl))
+  %/slice_power_sources.tcl %/slice_cts_pre.tcl %/slice_cts_post.tcl, \
+  $(wildcard flow/scripts/slice_*.tcl flow/scripts/scan_*.tcl))
 
 floorplan-slice: synth-slice
 	if [ -n "$$(find $(SLICE_LAYOUT_INPUTS) -newer $(SLICE_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
-	  $(SLICE_FLOW) clean_floorplan clean_place clean_cts; \
+	  $(SLICE_FLOW) clean_floorplan clean_place clean_cts clean_route clean_finish; \
 	fi
 	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) floorplan
 
@@ -69,11 +71,43 @@ place-slice: floorplan-slice
 	  EXPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_export
 	$(call slice_timing,3_place)
 
+# The later stages call the flow for their own result only; its rules redo any older stage whose
+# result is out of date. Edited hooks of the clock tree or routing clear their stage and those after it.
+slice_clear_cts = if [ -n "$$(find flow/scripts/slice_cts_*.tcl -newer $(SLICE_RESULTS)/4_cts.odb 2>/dev/null)" ]; then \
+	  $(SLICE_FLOW) clean_cts clean_route clean_finish; \
+	fi
+slice_clear_route = if [ -n "$$(find $(SLICE_ROUTE_HOOKS) -newer $(SLICE_RESULTS)/5_2_route.odb 2>/dev/null)" ]; then \
+	  rm -f $(addprefix $(SLICE_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc); \
+	  $(SLICE_FLOW) clean_finish; \
+	fi
+
 # The flow's own "cts final" report is written before its POST_CTS hook repairs timing, so
 # the figures to read are those of the timing runs below.
-cts-slice: place-slice
+cts-slice: floorplan-slice
+	$(slice_clear_cts)
 	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) cts
 	$(call slice_timing,4_cts)
+
+# ROUTING AND GDS
+# Global routing is judged before detailed routing starts, so the two are separate targets.
+grt-slice: floorplan-slice
+	$(slice_clear_cts)
+	$(slice_clear_route)
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) $(abspath $(SLICE_RESULTS))/5_1_grt.odb
+	$(call slice_timing,5_1_grt)
+
+route-slice: floorplan-slice
+	$(slice_clear_cts)
+	$(slice_clear_route)
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) route
+	$(call slice_timing,5_route)
+
+# Sign-off reads the final DEF and GDS; the flow writes the DEF with the router.
+final-slice: floorplan-slice
+	$(slice_clear_cts)
+	$(slice_clear_route)
+	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) finish
+	$(call slice_timing,6_final)
 
 # CI FLOW
 # Synthesis, floorplan and global placement, then the checks that stop a landing.
@@ -93,7 +127,7 @@ SLICE_EQUIV_LIBS = $(foreach flavour,LVT SLVT, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_EQUIV_STAGE ?= 3_3_place_gp
 
-eqcheck-slice: $(SLICE_NETLIST)
+equiv-slice: $(SLICE_NETLIST)
 	rm -rf $(SLICE_EQUIV)
 	mkdir -p $(SLICE_EQUIV)/synth/ref $(SLICE_EQUIV)/synth/net $(SLICE_EQUIV)/placed/ref $(SLICE_EQUIV)/placed/net
 	cp $(SLICE_SYNTH)/ref.v $(SLICE_SYNTH)/ref.v.boxes $(SLICE_SYNTH)/ref.v.found $(SLICE_EQUIV)/synth/ref/

@@ -16,13 +16,37 @@ module fakeregfile_128x64 (
   string       path;
   string       self;
 
+  // Instance names are compared name by name, each without its "u_" prefixes, escape character
+  // and spaces. A netlist flattened for gate-level simulation names the macro
+  // \u_u_bank1.u_ram_hi.u_macro where the RTL has u_bank1.u_ram_hi.u_macro.
+  function automatic string plain_path(string full);
+    string result;
+    string name;
+
+    result = "";
+    name = "";
+    for (int i = 0; i <= full.len(); i++) begin
+      if (i == full.len() || full[i] == ".") begin
+        while (name.len() >= 2 && name.substr(0, 1) == "u_")
+          name = name.substr(2, name.len() - 1);
+        result = {result, ".", name};
+        name = "";
+      end
+      else if (full[i] != "\\" && full[i] != " ") begin
+        name = {name, full.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
   // FAULT INJECTION
   // +sram_fault=PATH makes the instance whose name ends in PATH read bit 0 of word 0 as 1.
   // The names are declared at module scope, so that %m names the instance and not the block.
   initial begin
     faulty = 1'b0;
-    self = $sformatf("%m");
+    self = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", path)) begin
+      path = plain_path(path);
       if (path.len() <= self.len() && self.substr(self.len() - path.len(), self.len() - 1) == path)
         faulty = 1'b1;
     end

@@ -32,7 +32,7 @@ step function-slice signoff run signoff/rcp_slice.toml --only lock,design,bench,
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step flow-slice make ci-slice
-step equivalence-slice make eqcheck-slice
+step equivalence-slice make equiv-slice
 step early-slice signoff run signoff/rcp_slice.toml --early build/rcp_slice/results/3_3_place_gp.def \
   --out "$out/signoff-slice-early"
 step targets-slice env CHECK_STAGE=global CHECK_DEF=build/rcp_slice/results/3_3_place_gp.def \

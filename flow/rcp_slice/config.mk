@@ -36,6 +36,10 @@ export HOLD_SLACK_MARGIN = 6
 export TNS_END_PERCENT   = 100
 
 # CLOCK TREE
+# A BUFx12 tree with a bound on skew, since registers on port paths must stay within 30 ps of the
+# mean arrival and clock pins within 60 ps of slew at the typical corner (the unit is ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -max_skew 30 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/slice_cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/slice_cts_post.tcl

@@ -31,9 +31,17 @@ set places [dict create \
   0 [list lo $core_left MY  hi [expr { $core_left + $macro_width + $bank_gap }] R0] \
   1 [list hi [expr { $core_right - $bank_width }] MY  lo [expr { $core_right - $macro_width }] R0]]
 
+# A flipped macro's pins stand 48 nm from the ends of its M4 supply bars. Routed at another offset
+# to the M3 and M5 tracks than the west macro, the pins of bank 1 left 407 spacing markers, so each
+# flipped macro keeps the west one's offset: a multiple of 0.432 um (the sites and both track pitches)
+# from the core's edge, moved west, away from its bank partner.
+set track_period 0.432
 dict for {bank place} $places {
   foreach {half x orientation} $place {
     set inst [dict get $macros $bank $half]
+    if { $orientation == "MY" } {
+      set x [expr { $core_left + floor(($x - $core_left) / $track_period + 1e-6) * $track_period }]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation
     $inst setPlacementStatus FIRM
   }

@@ -7,12 +7,31 @@ if { [info exists ::env(TIMING_STAGE)] } {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# From the clock tree on, the constraints propagate the clock and count port delays from the mean arrival.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# Placement estimates up to the clock tree, the global routes after global routing and extraction once routed.
+if { [regexp {^5_1_} $stage] } {
+  read_guides $::env(RESULTS_DIR)/route.guide
+}
+proc annotate_parasitics { stage } {
+  if { [regexp {^5_1_} $stage] } {
+    estimate_parasitics -global_routing
+  } elseif { [regexp {^(5_2|5_route|6_)} $stage] } {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# CONSTRAINTS
+# From the clock tree on, the constraints propagate the clock and count port delays from the mean
+# arrival, which needs the wires. The loads that the SDC sets are timed only once the wires are read again.
+annotate_parasitics $stage
 set ::clock_tree_built [regexp {^[4-6]_} $stage]
 puts "timing $stage under $::env(TIMING_SDC)"
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+annotate_parasitics $stage
 
 # SETUP
 report_worst_slack -max -digits 1
