@@ -1,12 +1,16 @@
-Scan shift, four-state power-up and SLVT share
-==============================================
+Own checks
+==========
 
 The sign-off command does not trace scan chains, run a four-state reset
 check or count threshold voltages, so three checks of our own cover them.
-Each is a make target in ``scripts/checks.mk``, writes under
-``CHECKS_DIR`` (``build/checks`` by default), copies every flow output it
-reads before use, and fails when an input, a tool or an expected line of
-output is missing.
+It also judges each level alone, so two more look across the levels: the
+sum of both levels' IR drop on each rail, and timing of both levels as one
+netlist. The first four are make targets in ``scripts/checks.mk``, write
+under ``CHECKS_DIR`` (``build/checks`` by default) and copy every flow
+output they read before use. Flat timing is ``make flat-timing`` in
+``flow/flat.mk``, writes under ``FLAT_DIR`` (``build/flat``) and reads the
+sign-off folders in place. Every check fails when an input, a tool or an
+expected line of output is missing.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +32,15 @@ output is missing.
    * - ``check-slvt``
      - slice DEF and top DEF
      - SLVT cells are at most 28% of the standard cells of each level
+   * - ``check-ir-split``
+     - ``ir/VDD.log`` and ``ir/VSS.log`` in both sign-off folders
+     - on each rail, the slice's worst drop plus the top's is at most 3.0%
+       of the supply
+   * - ``flat-timing``
+     - ``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` in both
+       sign-off folders, the top's mode SDCs
+     - setup slack at SS and hold slack at FF are not negative in
+       ``func``, ``bist`` and ``shift``
 
 How the checks work
 -------------------
@@ -67,6 +80,28 @@ flop unknown.
 LEFs and counts the standard cells by the threshold suffix of their
 master (``_L``, ``_SL``, ``_R``). Taps, fillers, decaps, macros and the
 slice blocks in the top are not counted.
+
+**IR split.** Sign-off holds the slice to 0.6% and the top to 2.4% of
+the supply, each in its own analysis. The slice's analysis feeds its grid
+at the crossings with the top's M7 straps, and those points sit at the
+top's drop, so a cell in a slice sees both drops added. The requirement of
+3% per rail is therefore checked on the sum. ``scripts/ir_split.py`` reads
+copies of the logs that sign-off's ``ir`` check writes for each net,
+takes the worst-case drop in volts from each, and divides by the supply
+in the ``VDD`` log. Both levels must be analysed at the same supply. A log
+without its closing line, a missing rail, a field in another unit and any
+line that is not a field, a rule of hashes or a solver note fail the check.
+
+**Flat timing.** ``scripts/flat_timing.tcl`` reads the final netlists of
+both levels from their sign-off folders and links ``rcp_top`` with its
+four slices as netlists. It reads the top's SPEF, then the slice's SPEF
+once for each instance with ``read_spef -path``, and the mode's SDC with
+``clock_tree_built`` set and every clock propagated. Cells are read from
+the kit's LVT and SLVT Liberty at the session's corner. There are six
+sessions: setup at SS and hold at FF, in each of the three modes. Each
+prints a ``FLAT`` line with WNS, TNS and the failing endpoints, then the
+worst path through each slice's ``rsp``, ``cfg``, ``bist`` and ``msg``
+ports, and fails on a negative WNS.
 
 Passing run
 -----------
@@ -181,6 +216,90 @@ listed chains of 1,076 to 1,077 flops, over the limit of 1,000, ahead of
 the current chains of 926 to 927. With the last stitch of each list
 alone, the same layout passed all 40 chains.
 
+IR split and flat timing runs
+-----------------------------
+
+The slice's full sign-off run had written its ``ir`` results, and the
+top's sign-off had not run yet. The top's logs will have the same names
+(``build/signoff/rcp_top/ir/VDD.log`` and ``VSS.log``), so a copy of the
+slice's ``ir`` folder stood in for the top:
+
+.. code-block:: sh
+
+   make check-ir-split CHECKS_DIR=/var/cache/rcp/h15/checks \
+     IR_TOP_OUT=/var/cache/rcp/h15/ir/top_good
+
+.. code-block:: text
+
+   VDD: slice 4.51 mV (0.644 %), top 4.51 mV (0.644 %), sum 1.289 % of 0.70 V (at most 3.0 %)
+   VSS: slice 4.26 mV (0.609 %), top 4.26 mV (0.609 %), sum 1.217 % of 0.70 V (at most 3.0 %)
+   IR SPLIT PASS
+
+The slice's figures equal those of sign-off's own ``ir`` check in the
+same run (0.64414% and 0.60914%), which fails both rails against the
+slice's 0.6% share. Each of these top folders then made the target fail
+with make's error exit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top folder
+     - output
+   * - ``VDD`` drop edited from 4.51 to 18.0 mV
+     - ``VDD: ... sum 3.216 % of 0.70 V (at most 3.0 %)``,
+       ``IR SPLIT FAIL: VDD over 3.0 %``
+   * - ``VSS.log`` removed
+     - ``IR SPLIT FAIL: .../rcp_top/ir/VSS.log is missing``
+   * - ``VDD.log`` cut after its ninth line
+     - ``IR SPLIT FAIL: .../rcp_top/ir/VDD.log does not end its run``
+   * - ``VSS`` drop given in mV
+     - ``IR SPLIT FAIL: .../rcp_top/ir/VSS.log:10: unparsed line:
+       Worstcase IR drop: 4.26e-03 mV``
+   * - a folder without ``ir/``, and the default ``build/signoff/rcp_top``
+     - ``IR SPLIT FAIL: no IR results in build/signoff/rcp_top``
+   * - an empty ``ir/``
+     - ``cp: cannot stat '.../ir/*.log': No such file or directory``
+
+Flat timing could not run in full, because the top has no sign-off
+folder. With the default folders, and again with a top folder that held a
+netlist but no parasitics, all six sessions failed and so did the target:
+
+.. code-block:: text
+
+   FLAT FAIL: /work/main/build/signoff/rcp_top/layout/final.v is missing
+   FLAT FAIL: /var/cache/rcp/h15/nospef_top/parasitics/SS.spef is missing
+   FLAT FAIL: /var/cache/rcp/h15/nospef_top/parasitics/FF.spef is missing
+
+To try the script's timing commands before the top exists, a copy of it
+was pointed at a stand-in top, a wrapper that holds one slice instance
+and passes every slice port through. The copy read the slice's final
+netlist and SPEF from its sign-off folder and the slice's SDC in place of
+the top's. No script bug was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stand-in
+     - slice sign-off, same mode and corner
+   * - ``func`` setup, SS
+     - WNS 71.0 ps, 0 endpoints failing
+     - 72.0 ps
+   * - ``func`` hold, FF
+     - WNS 3.4 ps (``bist_addr[6]`` into the slice)
+     - 10.1 ps
+   * - ``func`` setup, SS, SDC copy with a 900 ps clock
+     - WNS -29.0 ps, 309 endpoints failing, ``FLAT FAIL: func misses
+       setup at SS``, exit 1
+     - not run
+
+The stand-in has no top SPEF, and the router reported the slice SPEF's
+315 port nets as not joined to their drivers
+(``STA-3192 ... 315 loads of 315 nets are not joined to their drivers by
+resistors``). The 6.7 ps lower hold slack on a port path is not explained
+further. The router returns 1 when a script stops on a Tcl error, so a
+session that crashes fails the target too.
+
 Not checked
 -----------
 
@@ -204,3 +323,10 @@ Not checked
 - The SLVT share is per level. With four slices, the whole block would be
   (2,747 + 4 x 2,616) / (25,544 + 4 x 28,001) = 9.6%, which no script
   computes.
+- The IR split adds each level's worst drop, wherever it lies. The slice's
+  worst point and the top's drop at that slice's feed points are not
+  matched, so the sum is an upper bound.
+- Flat timing has not run on a real top. Whether the top's SPEF and the
+  slice's SPEF join on the slice's port nets, without the STA-3192
+  warning, is still to be seen. It times setup at SS and hold at FF only,
+  not both at every corner as sign-off does.

@@ -19,7 +19,7 @@ CHECK_TOP_DEF   ?= $(call check_layout,$(CHECK_TOP_RESULTS))
 check_copy = test -f "$1" || { echo "missing input: $1"; exit 1; }; cp "$1" $2/
 
 .PHONY: check-scan-slice check-scan-top check-four-state check-four-state-rtl check-four-state-netlist \
-  check-slvt check-slvt-slice check-slvt-top
+  check-slvt check-slvt-slice check-slvt-top check-ir-split
 
 # CELL MODELS
 # The kit models its cells in RVT only, so the LVT and SLVT names are made from them. The
@@ -130,3 +130,20 @@ check-slvt-top:
 	cp $(CHECK_TOP_DEF) $(CHECKS_DIR)/slvt_top/
 	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECKS_DIR)/slvt_top)
 	$(call slvt_share,$(CHECKS_DIR)/slvt_top/$(notdir $(CHECK_TOP_DEF)),$(CHECK_LEFS) $(CHECKS_DIR)/slvt_top/rcp_slice.lef,$(CHECKS_DIR)/slvt_top)
+
+# IR SPLIT
+# Sign-off holds each level to its own share of the drop limit. The drops of the levels add, so
+# their sum on each rail is held to the whole limit here.
+IR_SLICE_OUT ?= $(BUILD_DIR)/signoff/rcp_slice
+IR_TOP_OUT   ?= $(BUILD_DIR)/signoff/rcp_top
+IR_LIMIT_PCT  = 3.0
+CHECK_IR_SPLIT = $(CHECKS_DIR)/ir_split
+
+# $(call ir_copy,SIGNOFF_DIR,DIR)
+ir_copy = test -d "$1/ir" || { echo "IR SPLIT FAIL: no IR results in $1"; exit 1; }; mkdir -p $2/ir; cp $1/ir/*.log $2/ir/
+
+check-ir-split:
+	rm -rf $(CHECK_IR_SPLIT)
+	$(call ir_copy,$(IR_SLICE_OUT),$(CHECK_IR_SPLIT)/rcp_slice)
+	$(call ir_copy,$(IR_TOP_OUT),$(CHECK_IR_SPLIT)/rcp_top)
+	python3 scripts/ir_split.py --slice $(CHECK_IR_SPLIT)/rcp_slice --top $(CHECK_IR_SPLIT)/rcp_top --limit $(IR_LIMIT_PCT)

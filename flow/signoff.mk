@@ -1,0 +1,100 @@
+# SIGN-OFF RUN
+# Both levels from the sources to GDS, the sign-off command on each, then the project's own checks.
+# A build step that fails stops the run. Every check runs, and the run fails at the end if any did.
+SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff_run
+
+# A recipe line that names make directly would run under make -n, so the steps call it through this.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# $(call signoff_step,NAME,COMMAND): one step into its own log, with a summary line
+signoff_step = start=$$(date +%s); \
+  if { $2; } > $(SIGNOFF_LOGS)/$1.log 2>&1; then outcome=PASS; else outcome=FAIL; fi; \
+  echo "$$outcome $1 ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+  test $$outcome = PASS || tail -20 $(SIGNOFF_LOGS)/$1.log
+
+signoff_summary = echo; echo "SUMMARY"; cat $(SIGNOFF_LOGS)/summary.txt
+
+# $(call signoff_build,NAME,COMMAND)
+signoff_build = $(call signoff_step,$1,$2); test $$outcome = PASS || { $(signoff_summary); exit 1; }
+
+# $(call signoff_check,NAME,COMMAND)
+signoff_check = $(call signoff_step,$1,$2); true
+
+# $(call signoff_verdict,NAME,CONFIG): the command exits 0 on an open or partial verdict too, so
+# only a last line of SIGNOFF PASS passes here.
+signoff_verdict = $(call signoff_check,$1,signoff run $2 --record && tail -1 $(SIGNOFF_LOGS)/$1.log | grep -q '^SIGNOFF PASS')
+
+# $(call signoff_targets,TARGETS,DEF)
+# The outline is sized for its utilization at placement, so the targets are held on the placed DEF.
+signoff_targets = env CHECK_DEF=$2 TARGETS=$1 openroad -exit -no_init scripts/check_targets.tcl
+
+.PHONY: signoff handoff
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@touch $(SIGNOFF_LOGS)/summary.txt
+
+	@$(call signoff_build,place-slice,$(SIGNOFF_MAKE) place-slice)
+	@$(call signoff_build,final-slice,$(SIGNOFF_MAKE) final-slice)
+	@$(call signoff_build,slice-views,$(SIGNOFF_MAKE) slice-views)
+	@$(call signoff_build,place-top,$(SIGNOFF_MAKE) place-top)
+	@$(call signoff_build,cts-top,$(SIGNOFF_MAKE) cts-top)
+	@$(call signoff_build,grt-top,$(SIGNOFF_MAKE) grt-top)
+	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
+	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
+
+	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
+	@$(call signoff_verdict,signoff-top,signoff/rcp_top.toml)
+
+	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
+	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
+	@$(call signoff_check,check-four-state,$(SIGNOFF_MAKE) check-four-state)
+	@$(call signoff_check,check-slvt,$(SIGNOFF_MAKE) check-slvt)
+	@$(call signoff_check,targets-slice,$(call signoff_targets,scripts/targets_rcp_slice.tcl,$(SLICE_RESULTS)/3_place.def))
+	@$(call signoff_check,targets-top,$(call signoff_targets,scripts/targets_rcp_top.tcl,$(TOP_RESULTS)/3_place.def))
+	@$(call signoff_check,flat-timing,$(SIGNOFF_MAKE) flat-timing)
+	@$(call signoff_check,check-ir-split,$(SIGNOFF_MAKE) check-ir-split)
+
+	@$(signoff_summary)
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
+
+# HAND-OFF VIEWS
+# Netlists and parasitics come from the sign-off folders, so they are the ones that were judged.
+# Pairs of source and name in the hand-off folder.
+HANDOFF_DIR           ?= $(BUILD_DIR)/handoff
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD_DIR)/signoff/rcp_slice
+HANDOFF_TOP_SIGNOFF   ?= $(BUILD_DIR)/signoff/rcp_top
+HANDOFF_CORNERS        = SS TT FF
+HANDOFF_MODES          = func bist shift
+
+HANDOFF_SLICE = \
+  $(SLICE_RESULTS)/6_final.gds rcp_slice.gds \
+  $(TOP_SLICE_VIEWS)/rcp_slice.lef rcp_slice.lef \
+  $(foreach corner,slow typ fast,$(TOP_SLICE_VIEWS)/rcp_slice_$(corner).lib rcp_slice_$(corner).lib) \
+  $(HANDOFF_SLICE_SIGNOFF)/layout/final.v rcp_slice.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_SIGNOFF)/parasitics/$(corner).spef rcp_slice_$(corner).spef) \
+  $(foreach sdc,rcp_slice $(addprefix rcp_slice_,$(HANDOFF_MODES)),sdc/$(sdc).sdc $(sdc).sdc) \
+  $(SLICE_RESULTS)/rcp_slice_chains.txt rcp_slice_chains.txt
+
+HANDOFF_TOP = \
+  $(TOP_RESULTS)/6_final.gds rcp_top.gds \
+  $(HANDOFF_TOP_SIGNOFF)/layout/final.v rcp_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef rcp_top_$(corner).spef) \
+  $(foreach sdc,rcp_top $(addprefix rcp_top_,$(HANDOFF_MODES)),sdc/$(sdc).sdc $(sdc).sdc) \
+  $(TOP_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
+  $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt
+
+# $(call handoff_missing,PAIRS)
+handoff_missing = set -- $1; while [ $$\# -gt 0 ]; do test -f "$$1" || { echo "hand-off: missing $$1"; missing=1; }; shift 2; done
+
+# $(call handoff_copy,PAIRS,DIR)
+handoff_copy = set -- $1; while [ $$\# -gt 0 ]; do cp "$$1" $2/$$2; shift 2; done
+
+handoff:
+	@missing=0; $(call handoff_missing,$(HANDOFF_SLICE)); $(call handoff_missing,$(HANDOFF_TOP)); test $$missing -eq 0
+	rm -rf $(HANDOFF_DIR)/rcp_slice $(HANDOFF_DIR)/rcp_top
+	mkdir -p $(HANDOFF_DIR)/rcp_slice $(HANDOFF_DIR)/rcp_top
+	@$(call handoff_copy,$(HANDOFF_SLICE),$(HANDOFF_DIR)/rcp_slice)
+	@$(call handoff_copy,$(HANDOFF_TOP),$(HANDOFF_DIR)/rcp_top)
+	ls -l $(HANDOFF_DIR)/rcp_slice $(HANDOFF_DIR)/rcp_top
