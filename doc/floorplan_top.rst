@@ -1,5 +1,5 @@
-Top level
----------
+Japonica-RCP top-level floorplan
+================================
 
 The top is an L. Its bounding box is 264 x 351 um, and the link layer takes
 the northeast quarter (x 132 to 264, y 175.5 to 351). The four slices are hard
@@ -202,25 +202,17 @@ order of the table.
      - south, first channel
      - x 80.5 to 91.1
      - M7
-   * - chains of ``u_slice0`` and ``u_slice1`` (``scan_in/out[15:0]``)
-     - south, under ``u_slice1``
-     - x 50 to 78
-     - M7
-   * - chains of ``u_slice2``
-     - south, under ``u_slice2``
-     - x 141.6 to 169.6
-     - M7
-   * - chains of ``u_slice3``
-     - south, under ``u_slice3``
-     - x 185.2 to 203.2
-     - M7
-   * - the top's chains, ``mbist_done``, ``mbist_fail``
-     - south, under ``u_slice3``
-     - x 205.2 to 217.2
-     - M7
    * - APB
-     - south, under ``u_slice3``
-     - x 219.2 to 262.2
+     - south, second channel
+     - x 171.8 to 183.0
+     - M3
+   * - chains of the four slices (``scan_in/out[31:0]``)
+     - south, second channel
+     - x 171.8 to 183.0
+     - M5
+   * - the top's chains, ``mbist_done``, ``mbist_fail``
+     - south, second channel
+     - x 171.8 to 183.0
      - M7
    * - ``flit_data`` slot ``k``
      - notch west (x = 132)
@@ -235,22 +227,25 @@ order of the table.
      - x 132.5 to 133.5
      - M5
 
-Nothing of the top can stand over a slice, so a wire from a pin under a
-slice climbs 135.5 um on M7 before it meets a cell, and repair can only put
-its repeaters in the channels, off the wire's path. Ingress ports 4 to 7 are
-the busiest of these inputs and have 470 ps to reach their skid buffers, so
-they enter in the first channel and run straight up to the band, just below
-the crossbar. The channel is 10.6 um wide inside its margins and holds the
-four ports and the seven clock, reset and strap pins on three layers: M3
-takes 132 pins on 294 tracks, M5 73 on about 170 free tracks and M7 66 on
-about 140, each at two tracks or more apart. With two ports in each channel,
-ports 6 and 7 missed by 37 to 68 ps, because the second channel lies 90 um
-east of the crossbar. The clocks come up the same channel, which lies
-nearest the middle of the top's logic. The remaining south pins have budgets
-of a tenth of a period or more (scan, BIST result) or run at 100 MHz (APB),
-and cross the slices on M7. Each slice's chains enter under it
-(``u_slice0``'s beside ``u_slice1``'s), and APB, the BIST result and the top's
-own chains enter under ``u_slice3``, where the band has the most room.
+Nothing of the top can stand over a slice, so every south pin enters in a
+channel, where its wire runs straight up to the band and repair can put
+repeaters beside it. Ingress ports 4 to 7 are the busiest of these inputs
+and have 470 ps to reach their skid buffers, so they enter in the first
+channel, just below the crossbar. The channel is 10.6 um wide inside its
+margins and holds the four ports and the seven clock, reset and strap pins
+on three layers: M3 takes 132 pins on 294 tracks, M5 73 on about 170 free
+tracks and M7 66 on about 140, each at two tracks or more apart. With two
+ports in each channel, ports 6 and 7 missed by 37 to 68 ps, because the
+second channel lies 90 um east of the crossbar. The clocks come up the same
+channel, which lies nearest the middle of the top's logic.
+
+The second channel takes the APB port, the 64 pins of the slices' chains,
+the top's own chains and the BIST result, whose budgets are a tenth of a
+period or more or which run at 100 MHz. These pins first stood under the
+slices on M7. A wire from such a pin climbs 135.5 um over the slice before it
+meets a cell, and in the first routed top (top-13) 20 scan and APB inputs
+arrived at their buffers with up to 391 ps of slew at the slow corner,
+against the limit of 320 ps.
 
 Power grid
 ~~~~~~~~~~

@@ -19,18 +19,22 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/rcp_top/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' $(layout_flow_vars)
+  DONT_USE_CELLS='$(TOP_DONT_USE)' $(layout_flow_vars) $(top_layout_vars)
 
 TOP_KEEP_SYNTH = -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth-top floorplan-top place-top slice-views slice-power-sources picture-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top top-power-sources slice-views \
+  slice-power-sources picture-top clean-top
 
 # SLICE VIEWS
-# Abstract and timing views of the placed slice, each corner in a session of its own.
-TOP_SLICE_STAGE ?= 3_place
+# Abstract and timing views of the slice, each corner in a session of its own, from its final
+# database once there is one, else from its placed one. The final GDS goes beside them.
+TOP_SLICE_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,3_place)
 
 slice-views:
 	mkdir -p $(TOP_SLICE_VIEWS)
+	rm -f $(TOP_SLICE_VIEWS)/rcp_slice.gds
+	if [ "$(TOP_SLICE_STAGE)" = 6_final ]; then cp $(SLICE_RESULTS)/6_final.gds $(TOP_SLICE_VIEWS)/rcp_slice.gds; fi
 	grep -v set_driving_cell $(SLICE_SDC) > $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc
 	$(SLICE_FLOW) $(SLICE_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/top_slice_views.tcl) \
 	  VIEW_STAGE=$(TOP_SLICE_STAGE) VIEW_SDC=$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_views.sdc) CORNERS=slow \
@@ -58,7 +62,17 @@ synth-top: $(TOP_RESULTS)/1_synth.odb
 # FLOORPLAN AND PLACEMENT
 # As for the slice, a changed configuration, hook or slice abstract starts the layout again from the floorplan.
 TOP_LAYOUT_INPUTS = flow/rcp_top/config.mk $(TOP_SLICE_VIEWS)/rcp_slice.lef \
-  $(filter-out %/top_slice_views.tcl %/top_picture.tcl,$(wildcard flow/scripts/top_*.tcl flow/scripts/scan_*.tcl))
+  $(addprefix flow/scripts/,top_floorplan.tcl top_pdn.tcl top_post_pdn.tcl top_pins.tcl top_query.tcl \
+  top_scan_swap.tcl top_scan_stitch.tcl) $(wildcard flow/scripts/scan_*.tcl)
+
+# $(call top_timing,STAGE): time a stage under every mode's constraints
+top_timing = for sdc in $(abspath $(wildcard sdc/rcp_top_*.sdc)); do \
+	  $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_timing.tcl) \
+	    TIMING_STAGE=$1 TIMING_SDC=$$sdc RUN_LOG_NAME_STEM=$1_timing_$$(basename $$sdc .sdc) > /dev/null \
+	    || { tail -20 $(TOP_LOGS)/$1_timing_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  echo "$1 $$(basename $$sdc .sdc):"; \
+	  grep -E '^(worst slack|tns|Design area)' $(TOP_LOGS)/$1_timing_$$(basename $$sdc .sdc).log; \
+	done
 
 floorplan-top: synth-top
 	if [ -n "$$(find $(TOP_LAYOUT_INPUTS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
@@ -70,21 +84,53 @@ place-top: floorplan-top
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) place
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_export.tcl) \
 	  EXPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_export
-	for sdc in $(abspath $(wildcard sdc/rcp_top_*.sdc)); do \
-	  $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/slice_timing.tcl) \
-	    TIMING_SDC=$$sdc RUN_LOG_NAME_STEM=3_timing_$$(basename $$sdc .sdc) > /dev/null \
-	    || { tail -20 $(TOP_LOGS)/3_timing_$$(basename $$sdc .sdc).log; exit 1; }; \
-	  echo "3_place $$(basename $$sdc .sdc):"; \
-	  grep -E '^(worst slack|tns|Design area)' $(TOP_LOGS)/3_timing_$$(basename $$sdc .sdc).log; \
-	done
+	$(call top_timing,3_place)
+
+# CLOCK TREE AND ROUTING
+# Each target builds its stage again from the database that the stage before saved, and drops the
+# later ones. None asks for placement again, which a new slice view would send back to synthesis.
+cts-top:
+	$(TOP_FLOW) clean_cts clean_route clean_finish
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) cts
+	$(call top_timing,4_cts)
+
+grt-top:
+	$(TOP_FLOW) clean_route clean_finish
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) grt
+	grep -E 'Total|^M[0-9]' $(TOP_BUILD)/reports/asap7/rcp_top/base/congestion.rpt 2>/dev/null | tail -12 || true
+	$(call top_timing,5_1_grt)
+
+route-top:
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) route
+
+# The final report writes the DEF that sign-off reads, and the GDS merges the slice's own.
+finish-top:
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) $(TOP_KEEP_SYNTH) finish
+
+# TOP POWER SOURCES
+# The top's IR analysis is fed at the chip's bumps over the M9 mesh, as derived in the floorplan
+# note. This rewrites the [power] section, the last of the top's sign-off configuration, from the
+# final DEF.
+TOP_POWER_CONFIG = signoff/rcp_top.toml
+TOP_BUMP_PITCH   = 40
+TOP_BUMP_PAD     = 16
+
+top-power-sources:
+	tclsh flow/scripts/top_power_sources.tcl $(TOP_RESULTS)/6_final.def $(TOP_BUMP_PITCH) $(TOP_BUMP_PAD) \
+	  > $(TOP_RESULTS)/rcp_top_power.toml
+	test "$$(grep -E '^\[' $(TOP_POWER_CONFIG) | tail -1)" = "[power]"
+	sed -i '/^\[power\]/,$$d' $(TOP_POWER_CONFIG)
+	cat $(TOP_RESULTS)/rcp_top_power.toml >> $(TOP_POWER_CONFIG)
 
 # SLICE POWER SOURCES
 # The slice's IR analysis is fed where the top's M7 straps cross its M6 straps. This rewrites the
-# [power] section, the last of the slice's sign-off configuration, from both placed layouts.
+# [power] section, the last of the slice's sign-off configuration, from the top's floorplan and the
+# slice's final layout, whose straps sign-off reads.
 SLICE_POWER_CONFIG = signoff/rcp_slice.toml
 
 slice-power-sources:
-	tclsh flow/scripts/slice_power_sources.tcl $(TOP_RESULTS)/slice_feeds.tsv $(SLICE_RESULTS)/3_place.def \
+	tclsh flow/scripts/slice_power_sources.tcl $(TOP_RESULTS)/slice_feeds.tsv $(SLICE_RESULTS)/6_final.def \
 	  > $(TOP_RESULTS)/rcp_slice_power.toml
 	test "$$(grep -E '^\[' $(SLICE_POWER_CONFIG) | tail -1)" = "[power]"
 	sed -i '/^\[power\]/,$$d' $(SLICE_POWER_CONFIG)

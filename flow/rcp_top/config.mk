@@ -12,15 +12,16 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-# Every macro view goes into both corners. The slice's views come from its own placed database.
+# Every macro view goes into both corners. The slice's views come from its own database.
+export SLICE_VIEWS     = $(DESIGN_DIR)/../../build/rcp_slice/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-                         $(DESIGN_DIR)/../../build/rcp_slice/views/rcp_slice.lef
+                         $(SLICE_VIEWS)/rcp_slice.lef
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(DESIGN_DIR)/../../build/rcp_slice/views/rcp_slice_slow.lib
+                         $(SLICE_VIEWS)/rcp_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(DESIGN_DIR)/../../build/rcp_slice/views/rcp_slice_fast.lib
+                         $(SLICE_VIEWS)/rcp_slice_fast.lib
 
 # FLOORPLAN
 # The die is an L: the bounding box less its northeast quarter, which the link layer takes. The bend
@@ -52,3 +53,26 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export PLACE_DENSITY     = 0.45
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The tree's skew is bounded, or the builder spends it on timing. The constraints are read again
+# after the tree, from the file that the flow no longer names by then.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export PRE_CTS_TCL            = $(DESIGN_DIR)/../scripts/top_cts_pre.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/../scripts/top_cts_post.tcl
+
+# Hold is repaired to 5 ps (the unit is ps), because the slice's views come from its placed
+# database and flat timing reads hold a few ps worse than the views do.
+export HOLD_SLACK_MARGIN = 5
+
+# FINISH
+# The slice's GDS is merged once its own flow has written it. Until then the slice, like the
+# register file, stays empty in the top's GDS.
+SLICE_GDS = $(wildcard $(SLICE_VIEWS)/rcp_slice.gds)
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*$(if $(SLICE_GDS),,|rcp_slice)
+
+# M8 and M9 have no resistance in the platform, which stops the supply analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_final_pre.tcl

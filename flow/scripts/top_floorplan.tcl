@@ -50,6 +50,26 @@ foreach {west east} {1 2 2 3} {
 place_macro -macro_name [[dict get $slices 0] getName] \
   -location [list 0 [expr {double($bend_y) / $dbu}]] -orientation MX -exact
 
+# ROW UNDER THE NOTCH
+# The grid generator puts no via on the rail that lies on the notch's south edge, so that rail is fed
+# only from its west end, 132 um away. A buffer placed on it dropped 46 mV, so the row below it
+# ends at the bend like the rows above. A placement blockage there instead left the row's taps
+# under it, which legalization refuses.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != $bend_y || [$box xMax] <= $bend_x} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set sites [expr {($bend_x - $origin_x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+  puts "Row $name ends at the bend, [expr {double($origin_x + $sites * [$site getWidth]) / $dbu}] um"
+}
+
 # RESET SYNCHRONIZERS
 # The three synchronizers stand in the band above the first channel, in the middle of their loads.
 # Left to the placer they follow rst_n and presetn down the channel, and the reset then climbs back

@@ -45,7 +45,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-define_pdn_grid -name slice -macro -cells rcp_slice -voltage_domains CORE
+# The top's own straps keep the 2 um from each slice that its rows keep. Ended at the slice's edge,
+# they left the wires from the slice's pins no room to leave the strap's track.
+define_pdn_grid -name slice -macro -cells rcp_slice -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # FLIT BUFFER

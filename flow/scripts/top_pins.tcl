@@ -27,7 +27,8 @@ proc slice_chains {index} {
 
 # Places NAMES in order, evenly over the free tracks of LAYER between LOW and HIGH (um) along an
 # edge. Pins on a vertical layer line a horizontal edge with their centres at y = FIXED, and the
-# other way round. Tracks under a supply strap of the same layer are skipped.
+# other way round. A track is skipped if a supply strap of the same layer lies anywhere on it, or a
+# supply via has a pad of that layer on it at the edge.
 proc place_pin_row {names layer low high fixed} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +40,10 @@ proc place_pin_row {names layer low high fixed} {
   set grid [$block findTrackGrid $tech_layer]
   set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
 
+  # A wire from a pin over a slice cannot leave its track, because the slice takes every layer
+  # below, so a strap that starts further in still blocks the track. The straps stop short of the
+  # die's edge, where only the pads of the rails' vias lie.
+  set reach [expr {$length / 2 + [$tech_layer getSpacing]}]
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -46,19 +51,29 @@ proc place_pin_row {names layer low high fixed} {
     }
     foreach wire [$net getSWires] {
       foreach shape [$wire getWires] {
-        if {[$shape isVia] || [$shape getTechLayer] ne $tech_layer} {
-          continue
+        if {![$shape isVia]} {
+          set boxes [expr {[$shape getTechLayer] eq $tech_layer ? [list $shape] : {}}]
+        } else {
+          set boxes {}
+          foreach box [$shape getViaBoxes] {
+            if {[$box getTechLayer] eq $tech_layer && ($vertical ? [$box yMin] < $edge + $reach && [$box yMax] > $edge - $reach
+                                                                 : [$box xMin] < $edge + $reach && [$box xMax] > $edge - $reach)} {
+              lappend boxes $box
+            }
+          }
         }
-        if {$vertical && [$shape yMin] <= $edge && [$shape yMax] >= $edge} {
-          lappend straps [list [$shape xMin] [$shape xMax]]
-        } elseif {!$vertical && [$shape xMin] <= $edge && [$shape xMax] >= $edge} {
-          lappend straps [list [$shape yMin] [$shape yMax]]
+        # A wide strap asks more spacing than the layer's least, by its spacing table.
+        foreach box $boxes {
+          set dx [expr {[$box xMax] - [$box xMin]}]
+          set dy [expr {[$box yMax] - [$box yMin]}]
+          set clearance [expr {$width / 2 + [$tech_layer getSpacing [expr {min($dx, $dy)}] [expr {max($dx, $dy)}]]}]
+          lappend straps [expr {$vertical ? [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                                          : [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]}]
         }
       }
     }
   }
 
-  set clearance [expr {$width + [$tech_layer getSpacing]}]
   set free {}
   foreach track $tracks {
     if {$track < $low * $dbu || $track > $high * $dbu} {
@@ -66,7 +81,7 @@ proc place_pin_row {names layer low high fixed} {
     }
     set blocked 0
     foreach strap $straps {
-      if {$track > [lindex $strap 0] - $clearance && $track < [lindex $strap 1] + $clearance} {
+      if {$track > [lindex $strap 0] && $track < [lindex $strap 1]} {
         set blocked 1
         break
       }
@@ -104,34 +119,30 @@ for {set group 0} {$group < 5} {incr group} {
 }
 
 # SOUTH EDGE
-# Nothing of the top can stand over a slice, so ingress ports 4 to 7 enter in the first channel,
-# where their wires run straight up to the band, below the crossbar, with repeaters beside them.
-# The channel holds them on three layers, with the clocks, resets and test straps. The slices use
-# M1 to M6, so the other south pins are on M7 and cross the slices. Each slice's chains enter under
-# it (u_slice0's beside u_slice1's), and APB, the BIST result and the top's own chains enter under
-# u_slice3, where the band has the most room.
+# Nothing of the top can stand over a slice, so every south pin enters in one of the two channels,
+# where its wire runs straight up to the band with repeaters beside it. The slices use M1 to M6, and
+# a pin under a slice would reach its buffer only over 136 um of M7: the scan and APB inputs placed
+# there arrived with up to 391 ps of slew at the slow corner, over the 320 ps limit. Ingress ports
+# 4 to 7 take the first channel, with the clocks, resets and test straps. The APB port, the scan
+# chains and the BIST result take the second, where the band above u_slice3 has the most room.
 set west [[dict get $slices 1] getBBox]
 set middle [[dict get $slices 2] getBBox]
 set east [[dict get $slices 3] getBBox]
 
-set low [expr {[um [$west xMax]] + 0.5}]
-set high [expr {[um [$middle xMin]] - 0.5}]
+# The rails' vias at the die's edge take about 40 of a channel's M3 tracks, so the pins use it to
+# within 0.2 um of the slices.
+set low [expr {[um [$west xMax]] + 0.2}]
+set high [expr {[um [$middle xMin]] - 0.2}]
 place_pin_row [concat [ingress_port 4] [ingress_port 6]] M3 $low $high 0.042
 place_pin_row [concat [ingress_port 5] clk rst_n pclk presetn test_mode scan_en mbist_mode] M5 $low $high 0.042
 place_pin_row [ingress_port 7] M7 $low $high 0.042
 
-set x [um [$west xMin]]
-place_pin_row [concat [slice_chains 0] [slice_chains 1]] M7 [expr {$x + 50}] [expr {$x + 78}] 0.042
-
-set x [um [$middle xMin]]
-place_pin_row [slice_chains 2] M7 [expr {$x + 50}] [expr {$x + 78}] 0.042
-
-set x [um [$east xMin]]
-place_pin_row [slice_chains 3] M7 [expr {$x + 2}] [expr {$x + 20}] 0.042
-place_pin_row [concat [bus scan_in 32 39] [bus scan_out 32 39] mbist_done mbist_fail] M7 \
-  [expr {$x + 22}] [expr {$x + 34}] 0.042
-place_pin_row [concat psel penable pwrite pready pslverr [bus paddr 0 11] [bus pwdata 0 31] [bus prdata 0 31]] M7 \
-  [expr {$x + 36}] [expr {[um [$east xMax]] - 1}] 0.042
+set low [expr {[um [$middle xMax]] + 0.2}]
+set high [expr {[um [$east xMin]] - 0.2}]
+place_pin_row [concat psel penable pwrite pready pslverr [bus paddr 0 11] [bus pwdata 0 31] [bus prdata 0 31]] M3 \
+  $low $high 0.042
+place_pin_row [concat [slice_chains 0] [slice_chains 1] [slice_chains 2] [slice_chains 3]] M5 $low $high 0.042
+place_pin_row [concat [bus scan_in 32 39] [bus scan_out 32 39] mbist_done mbist_fail] M7 $low $high 0.042
 
 # NOTCH EDGES
 # The router takes the notch as an obstruction, so these pins stand two M4 pitches back from its

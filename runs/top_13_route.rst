@@ -1,0 +1,145 @@
+top-13 to top-15: clock tree, routing and the first sign-off of the top
+=======================================================================
+
+These runs take the top from synthesis to GDS against the views of the
+routed slice (slice-15 for top-13, slice-16 after it), each corner's view
+written in a session of its own. On 8 threads the whole top, from the
+synthesized netlist to the GDS with the timing of every mode, takes about
+3 minutes. A full sign-off run of the top takes about 50 minutes with
+``-j 8``, most of it in ``drc``.
+
+Row under the notch
+-------------------
+
+The first placement stopped in legalization::
+
+   [WARNING DPL-9532] 7 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_649_2_Right_3065.
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The floorplan kept cells off the row just below the notch with a
+placement blockage, because the grid generator puts no via on the rail
+that lies on the notch's south edge. The taps that the flow places on that
+row then stood under the blockage. The floorplan now ends that row at the
+bend, like the rows above it, and the taps go with it.
+
+Clock tree
+----------
+
+The tree builder balances each slice's clock pin against the slice's own
+insertion delay, which its views give as the clock tree path of ``clk``
+(206 ps at the slow corner, 123 ps at the fast one). The flit buffer's
+macros are taken off the clock before the tree and hung on the leaves of
+nearby flops after it. In top-14 the builder reported::
+
+   [INFO CTS-0901]  Latency 141.3 - 396.0 ps, skew 254.7 ps, largest slew at a register 38.8 ps, wire 17140 um
+   [WARNING CTS-0928] By the timer the registers of core_clk lie 92.2 ps apart, over all ways and edges, derates included.
+
+The latency range counts the slices' clock pins, which are reached early
+by their own insertion delay. The tree has 420 buffers on ``clk`` and 17
+on ``pclk``, and hold repair after it added 3,544 buffers.
+
+Sign-off of top-13
+------------------
+
+The run was stopped in ``drc`` after 40 minutes, to start top-14. Besides
+``drc``, ``mutants`` and ``clocks``, which had not reported, every check
+passed except these::
+
+   FAIL  structure    6 of 7 items passed, 45 s
+           fail unread_input: 24 unread inputs not listed under [[allow]] what = "unread_input": paddr[0], paddr[1], pwdata[10], pwdata[11], pwdata[12] and 19 more
+   FAIL  electrical   12 of 19 items passed, 689 s
+           fail slew/func/SS: 20 pins over; worst load_slew12308/A 0.3914 ns (at most 0.32), load_slew12309/A 0.3872 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ing_valid[5]
+
+- The register map ignores ``paddr[1:0]`` and no writable field reaches
+  above bit 9. Those 24 inputs are listed under ``[[allow]]`` with that
+  reason.
+- All 20 slew misses were inputs whose pins stood on M7 under a slice
+  (16 scan inputs and 4 APB inputs). The 163 pins of the chains, the BIST
+  result and the APB port all stood there. Nothing of the top can stand over a slice, so each wire climbed 136 um
+  before it met its buffer (``scan_in[5]``: 42 fF and 4.3 kOhm). In top-14
+  these pins enter in the second channel, on M3, M5 and M7, where their
+  buffers stand at the channel's foot.
+- Timing repair after the tree removed both buffers of ``ing_valid[5]``,
+  whose path is the tightest at the ingress. From top-14 on, the nets from
+  the input ports are kept (``set_dont_touch``) before the tree, so each
+  port keeps its first buffer, which repair may still size.
+
+Flat hold at the inputs
+-----------------------
+
+The sign-off of top-14 passed ``electrical`` (19 of 19) and ``slack`` (63
+of 63), with a worst hold slack of +9.9 ps at the fast corner. Flat timing
+of top-14 with slice-16 passed setup in every mode (+40.7 ps in func and
+bist) and failed hold at the fast corner in func and shift::
+
+   FLAT func FF hold: WNS -2.1 ps, TNS -4.0 ps, 2 endpoints failing
+
+Both endpoints are skid buffer flops of ``ing_data[117]``. The same path
+has +10.6 ps at the top alone. Port budgets count from the mean clock
+arrival at the registers, and in the flat design the slices' 24,284
+registers join the mean. At the fast corner they are clocked earlier than
+the top's own, so the reference arrival falls from 219.6 ps to 207.0 ps,
+and every input's hold slack with it. top-15 repairs hold after the tree
+against a minimum input delay 20 ps below the budget's on the ingress,
+request and credit inputs. A flat run on the router's own extraction of
+top-15 then passed with +1.7 ps in func and +0.6 ps in bist, where the
+worst path came from ``scan_in[38]`` and the reference arrival had moved to
+200.8 ps. top-16 takes 30 ps on every input of the core clock, the scan
+inputs of chains 0 to 38 included. The same kind of flat run gave +5.9 ps
+of hold in every mode and +32.7 ps of setup in func, for 4,481 hold
+buffers after the tree against 3,544 in top-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - top-13
+     - top-14
+     - top-15
+     - top-16
+   * - south pins under the slices
+     - 163, on M7
+     - none
+     - none
+     - none
+   * - hold margin at the core inputs (ps)
+     - 5
+     - 5
+     - 25, ingress, request, credit
+     - 35, every core input
+   * - hold buffers after the tree
+     - 3,230
+     - 3,544
+     - 4,027
+     - 4,481
+   * - setup at global route, func (ps)
+     - +40.9
+     - +1.3
+     - +10.3
+     - -2.8
+   * - hold at global route (ps)
+     - +8.0
+     - +8.0
+     - +8.0
+     - +7.9
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - slew misses at sign-off, SS
+     - 20, worst 391 ps
+     - 0
+     - not run
+     - 
+   * - ports without a buffer
+     - 1
+     - 0
+     - not run
+     - 
+   * - flat hold, FF, func (ps)
+     - not run
+     - -2.1
+     - +1.7 (router's extraction)
+     - +5.9 (router's extraction)
