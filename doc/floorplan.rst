@@ -172,7 +172,10 @@ count. Each chain runs south along the west half of its strip and back
 north along the east half, so both its ends lie near the scan pins in the
 middle of the north edge. ``SDFHx`` has only an inverted output, so every
 stage inverts. The chain list is written to
-``build/rcp_slice/results/rcp_slice_chains.txt``.
+``build/rcp_slice/results/rcp_slice_chains.txt``. Timing repair builds
+``scan_en`` into a tree, which in run slice-16 had 266 buffers and
+inverters in eight levels over its 6,327 loads (the flops and the clock
+gates' test enables).
 
 Clock tree
 ~~~~~~~~~~

@@ -287,14 +287,23 @@ database units, so that every slice has its feeds at the same x. The slice
 pitch over ten (9.158 um) is 9,158.4 units, which the grid generator rounded,
 and the feeds of ``u_slice2`` then lay 4 nm from those of ``u_slice0``. The
 first divisor that gives whole units is twelve, so the pitch is 7.632 um.
-Each slice then has 11 M7 straps of each net over it, and 250 VDD and 275
-VSS joins to its M6 pins (the last VDD strap lies beyond the slice's M6
-straps). The flow writes the straps' x, in the slice's own coordinates, to
+Each slice then has 11 M7 straps of each net over it, and 275 joins of
+each net to its M6 pins, which run to the slice's edges because the last
+VDD strap lies 0.7 um from its east edge. The flow writes the straps' x, in the slice's own coordinates, to
 ``slice_feeds.tsv`` in the top's results, and the slice's own IR analysis is
 fed at exactly those points (see the slice section). The flit buffer macros have their
 supply pins on M4, joined to the M5 straps that cross them. Vias between M6
 and M7 and between M8 and M9 use a wider cut pitch than the grid generator's
 default, which breaks the cut spacing rules of V6 and V8.
+
+The top's own IR analysis is fed where the chip's bumps would stand. We
+take a bump of each net every 40 um in x and y, the two nets' grids offset
+by half a pitch, with 16 um pads, and keep the bumps whose pad lies on the
+L. Current enters at three points on every M9 strap of the bump's net under
+its pad, 258 points for VDD and 216 for VSS.
+``flow/scripts/top_power_sources.tcl`` writes them from the final DEF into
+``signoff/rcp_top.toml`` (``make top-power-sources``). With other bump
+positions at the chip, the target is run again with their pitch and pad.
 
 Scan
 ~~~~

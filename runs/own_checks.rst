@@ -300,14 +300,73 @@ resistors``). The 6.7 ps lower hold slack on a port path is not explained
 further. The router returns 1 when a script stops on a Tcl error, so a
 session that crashes fails the target too.
 
+Runs on the routed layouts
+--------------------------
+
+Every check then ran on the layouts of runs slice-16 and top-16 and on
+their sign-off folders, and every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan, slice
+     - ``6_final.def``
+     - 8 chains of 758 or 759 flops, as listed
+   * - scan, top
+     - top and slice ``6_final.def``
+     - 40 chains: 32 slice chains, chains 32 to 38 of 926 or 927, chain 39
+       of 125 on ``pclk``
+   * - four-state, RTL and netlist
+     - ``rtl/``, synthesized top and slice
+     - 0 unknown samples
+   * - SLVT, slice
+     - ``6_final.def``
+     - 321 of 31,471 cells, 1.02%
+   * - SLVT, top
+     - ``6_final.def``
+     - 2,051 of 31,677 cells, 6.47%
+   * - targets, slice and top
+     - ``3_place.def`` of each level
+     - 13 of 13 checks each, utilization 54.1%, channels 11.584 um
+   * - IR split
+     - both sign-off folders
+     - VDD 0.463% + 1.117% = 1.580%, VSS 0.471% + 1.394% = 1.866%
+   * - flat timing
+     - both sign-off folders
+     - setup at SS +31.4 ps (func), +69.3 ps (bist), +4,911 ps (shift),
+       hold at FF +5.6 ps in every mode
+
+.. code-block:: text
+
+   FLAT func SS setup: WNS 31.4 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT bist SS setup: WNS 69.3 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT shift SS setup: WNS 4911.1 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT func FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT bist FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT shift FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
+   VDD: slice 3.24 mV (0.463 %), top 7.82 mV (1.117 %), sum 1.580 % of 0.70 V (at most 3.0 %)
+   VSS: slice 3.30 mV (0.471 %), top 9.76 mV (1.394 %), sum 1.866 % of 0.70 V (at most 3.0 %)
+   IR SPLIT PASS
+
+The first real flat run, on top-14, failed hold at the fast corner in
+func and shift (-2.1 ps at two ingress flops), which the top's flow then
+repaired (run record top-13). The read of both SPEF files gave no
+STA-3192 warning. The target check on the final DEF counts fill cells and
+the buffers of the tree and of hold repair, so it holds utilization at
+placement, where the outline is sized. After routing the slice is at 57.9%
+(sign-off's figure).
+
 Not checked
 -----------
 
 - Shift only. Capture with ``scan_en`` low, and the ``test_mode`` paths,
   are not simulated. The slice has no ``test_mode`` port, and the top's
   RTL does not read it.
-- No routed DEF existed yet, so only placed layouts were checked. The
-  targets take ``6_final.def`` when it is newer than ``3_place.def``.
+- The scan and SLVT checks take ``6_final.def`` when it is newer than
+  ``3_place.def``, and the target check is run on ``3_place.def``.
 - The top's scan run reads the slice's current layout for its four slice
   cells. If the slice is placed again after the top's slice views were
   written, the slice chains seen from the top are those of the newer
@@ -320,13 +379,12 @@ Not checked
   and ``test_mode`` low.
 - The netlist four-state run uses the synthesized netlists, not the placed
   ones, and the kit's RVT cell models for LVT and SLVT cells.
-- The SLVT share is per level. With four slices, the whole block would be
-  (2,747 + 4 x 2,616) / (25,544 + 4 x 28,001) = 9.6%, which no script
+- The SLVT share is per level. With four slices, the routed block has
+  (2,051 + 4 x 321) / (31,677 + 4 x 31,471) = 2.1%, which no script
   computes.
 - The IR split adds each level's worst drop, wherever it lies. The slice's
   worst point and the top's drop at that slice's feed points are not
   matched, so the sum is an upper bound.
-- Flat timing has not run on a real top. Whether the top's SPEF and the
-  slice's SPEF join on the slice's port nets, without the STA-3192
-  warning, is still to be seen. It times setup at SS and hold at FF only,
-  not both at every corner as sign-off does.
+- Flat timing times setup at SS and hold at FF only, not both at every
+  corner as sign-off does, and it reads the register-file macro's typical
+  Liberty, so paths through the macros are estimates.
