@@ -106,12 +106,12 @@ logic at a density of 0.45 where the data flow puts it:
 - the packer core, the flit buffer's logic and the output registers in the
   output region, the output registers next to the flit pins;
 - the APB block, the configuration crossings and the BIST controller in the
-  band's east end, above the APB pins.
+  band's east half, above the second channel, where the APB pins enter.
 
-.. figure:: images/rcp_top_placed.png
+.. figure:: images/rcp_top_routed.png
    :width: 60%
 
-   The top after detailed placement, without its supply grid
+   The top of run top-17 after routing, without its supply grid
    (``make picture-top``).
 
 Die shape

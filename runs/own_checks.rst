@@ -303,7 +303,7 @@ session that crashes fails the target too.
 Runs on the routed layouts
 --------------------------
 
-Every check then ran on the layouts of runs slice-16 and top-16 and on
+Every check then ran on the layouts of runs slice-16 and top-17 and on
 their sign-off folders, and every one passed.
 
 .. list-table::
@@ -327,37 +327,38 @@ their sign-off folders, and every one passed.
      - 321 of 31,471 cells, 1.02%
    * - SLVT, top
      - ``6_final.def``
-     - 2,051 of 31,677 cells, 6.47%
+     - 3,461 of 32,187 cells, 10.75%
    * - targets, slice and top
      - ``3_place.def`` of each level
      - 13 of 13 checks each, utilization 54.1%, channels 11.584 um
    * - IR split
      - both sign-off folders
-     - VDD 0.463% + 1.117% = 1.580%, VSS 0.471% + 1.394% = 1.866%
+     - VDD 0.463% + 1.116% = 1.579%, VSS 0.471% + 1.393% = 1.864%
    * - flat timing
      - both sign-off folders
-     - setup at SS +31.4 ps (func), +69.3 ps (bist), +4,911 ps (shift),
-       hold at FF +5.6 ps in every mode
+     - setup at SS +24.8 ps (func), +38.5 ps (bist), +4,927 ps (shift),
+       hold at FF +5.7 ps in every mode
 
 .. code-block:: text
 
-   FLAT func SS setup: WNS 31.4 ps, TNS 0.0 ps, 0 endpoints failing
-   FLAT bist SS setup: WNS 69.3 ps, TNS 0.0 ps, 0 endpoints failing
-   FLAT shift SS setup: WNS 4911.1 ps, TNS 0.0 ps, 0 endpoints failing
-   FLAT func FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
-   FLAT bist FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
-   FLAT shift FF hold: WNS 5.6 ps, TNS 0.0 ps, 0 endpoints failing
-   VDD: slice 3.24 mV (0.463 %), top 7.82 mV (1.117 %), sum 1.580 % of 0.70 V (at most 3.0 %)
-   VSS: slice 3.30 mV (0.471 %), top 9.76 mV (1.394 %), sum 1.866 % of 0.70 V (at most 3.0 %)
+   FLAT func SS setup: WNS 24.8 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT bist SS setup: WNS 38.5 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT shift SS setup: WNS 4927.4 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT func FF hold: WNS 5.7 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT bist FF hold: WNS 5.7 ps, TNS 0.0 ps, 0 endpoints failing
+   FLAT shift FF hold: WNS 5.7 ps, TNS 0.0 ps, 0 endpoints failing
+   VDD: slice 3.24 mV (0.463 %), top 7.81 mV (1.116 %), sum 1.579 % of 0.70 V (at most 3.0 %)
+   VSS: slice 3.30 mV (0.471 %), top 9.75 mV (1.393 %), sum 1.864 % of 0.70 V (at most 3.0 %)
    IR SPLIT PASS
 
 The first real flat run, on top-14, failed hold at the fast corner in
 func and shift (-2.1 ps at two ingress flops), which the top's flow then
-repaired (run record top-13). The read of both SPEF files gave no
-STA-3192 warning. The target check on the final DEF counts fill cells and
-the buffers of the tree and of hold repair, so it holds utilization at
-placement, where the outline is sized. After routing the slice is at 57.9%
-(sign-off's figure).
+repaired (run record top-13). On top-16 the flat run gave +31.4 ps of
+setup and +5.6 ps of hold, and the IR split 1.580% and 1.866%. The read of
+both SPEF files gave no STA-3192 warning. The target check on the final
+DEF counts fill cells and the buffers of the tree and of hold repair, so
+it holds utilization at placement, where the outline is sized. After
+routing the slice is at 57.9% (sign-off's figure).
 
 Not checked
 -----------
@@ -380,7 +381,7 @@ Not checked
 - The netlist four-state run uses the synthesized netlists, not the placed
   ones, and the kit's RVT cell models for LVT and SLVT cells.
 - The SLVT share is per level. With four slices, the routed block has
-  (2,051 + 4 x 321) / (31,677 + 4 x 31,471) = 2.1%, which no script
+  (3,461 + 4 x 321) / (32,187 + 4 x 31,471) = 3.0%, which no script
   computes.
 - The IR split adds each level's worst drop, wherever it lies. The slice's
   worst point and the top's drop at that slice's feed points are not

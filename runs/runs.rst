@@ -5,7 +5,12 @@ One row a run, of either level. Slack is at the slow corner and hold at
 the fast corner, both with placement parasitics. Before the clock tree the
 clock is ideal, so hold there is only a first look. For the top, WNS is
 given for the functional and the BIST mode, and TNS for the functional
-mode. No run was routed, so overflow and DRC have no figures yet.
+mode. From slice-12 and top-13 on, runs go through the clock tree and
+routing: their slack is that of the sign-off run where there was one, and
+otherwise the router's, marked with the stage. Overflow counts global
+routing cells whose demand is over their derated capacity, all with free
+tracks. From slice-16 on, SLVT share is that of the SLVT check, over
+standard cells without taps and fill.
 
 Area and utilization differ by level. A slice's area counts cells, taps and
 macros, over its core. The top's area counts its own cells without taps,
@@ -162,6 +167,66 @@ from its placed database, so they are estimates.
      - 54.1%
      - 8.7%
      - `slice-10 <slice_10_outline.rst>`_
+   * - slice-12
+     - slice
+     - clock tree; macros on the nearest ungated leaf
+     - +5.7 (tree)
+     - 0
+     - +5.5 (tree)
+     - not routed
+     - not routed
+     -
+     - 59%
+     -
+     - `slice-12 <slice_12_route.rst>`_
+   * - slice-13
+     - slice
+     - detailed routing; a BUFx4 beside each macro
+     - +30.0 (tree)
+     - 0
+     - +6.1 (tree)
+     - 5 edges, tightest 112%
+     - 407 router markers
+     -
+     - 58%
+     -
+     - `slice-12 <slice_12_route.rst>`_
+   * - slice-14
+     - slice
+     - GDS and sign-off; BUFx12 macro buffers, flipped macros on the 0.432 um grid
+     - +68 (sign-off)
+     - 0
+     - +6 (sign-off)
+     - 3 edges, tightest 103%
+     - 0 router markers; sign-off drc passed
+     -
+     - 57.1%
+     -
+     - `slice-12 <slice_12_route.rst>`_
+   * - slice-15
+     - slice
+     - GDS and sign-off; M5 straps over the macros at 1.35 um; IR 0.644%
+     - +72.0 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 4 edges, tightest 104%
+     - 0 router markers; sign-off drc passed
+     -
+     - 57.7%
+     -
+     - `slice-12 <slice_12_route.rst>`_
+   * - slice-16
+     - slice
+     - GDS and sign-off; M6 straps to the edges, M5 every 2.7 um; IR 0.47%
+     - +70.6 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 7 edges, tightest 104%
+     - 0 router markers; sign-off drc passed
+     - 5,997
+     - 57.9%
+     - 1.0%
+     - `slice-16 <slice_16_ir.rst>`_
    * - top-place-1
      - top
      - detailed placement, first floorplan, density 0.55
@@ -306,6 +371,66 @@ from its placed database, so they are estimates.
      - 21.5%
      - 9.0%
      - `top-place-10 <top_10_current_rtl.rst>`_
+   * - top-13
+     - top
+     - GDS, slice-15 views; sign-off stopped in drc
+     - +40.9 / +41.6 (global route)
+     - 0
+     - +8.0 (global route)
+     - not recorded
+     - 0 router markers
+     -
+     -
+     -
+     - `top-13 <top_13_route.rst>`_
+   * - top-14
+     - top
+     - GDS, slice-16 views; south pins in the channels; sign-off stopped in drc
+     - +1.3 / +65.9 (global route)
+     - 0
+     - +8.0 (global route)
+     - 55 edges, tightest 100%
+     - 0 router markers
+     -
+     -
+     -
+     - `top-13 <top_13_route.rst>`_
+   * - top-15
+     - top
+     - GDS; hold margin of 20 ps at the ingress inputs
+     - +10.3 (global route)
+     - 0
+     - +8.0 (global route)
+     - 35 edges, tightest 100%
+     - 0 router markers
+     -
+     -
+     -
+     - `top-13 <top_13_route.rst>`_
+   * - top-16
+     - top
+     - GDS and sign-off; hold margin of 30 ps at every core input; clock slew 96 ps at the flit buffer
+     - +12.9 / +82.4 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 85 edges, tightest 102%
+     - 0 router markers; sign-off drc passed
+     - 4,995
+     - 53.6% of the core, slices and macros included
+     - 6.5%
+     - `top-13 <top_13_route.rst>`_
+   * - top-17
+     - top
+     - GDS and sign-off, SIGNOFF PASS; a BUFx12 beside each flit buffer macro
+     - +6.8 / +38.7 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 90 edges, tightest 102%
+     - 0 router markers; sign-off drc passed
+     - 4,943
+     - 53.5% of the core, slices and macros included
+     - 10.8%
+     - `top-13 <top_13_route.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and

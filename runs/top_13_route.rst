@@ -1,5 +1,5 @@
-top-13 to top-15: clock tree, routing and the first sign-off of the top
-=======================================================================
+top-13 to top-17: clock tree, routing and the first sign-offs of the top
+========================================================================
 
 These runs take the top from synthesis to GDS against the views of the
 routed slice (slice-15 for top-13, slice-16 after it), each corner's view
@@ -90,6 +90,49 @@ inputs of chains 0 to 38 included. The same kind of flat run gave +5.9 ps
 of hold in every mode and +32.7 ps of setup in func, for 4,481 hold
 buffers after the tree against 3,544 in top-14.
 
+Sign-off of top-16
+------------------
+
+The full sign-off run of top-16 passed every check but one, ``drc`` and
+``levels`` (with the slice's passing run) included::
+
+   FAIL  clocks       21 of 24 items passed, 1584 s
+           fail slew/func/TT: 95.754 ps (at most 60), u_packer.u_output.data_q[253]$_SDFF_PP0_/CLK; 111 of 6617 pins over
+   SIGNOFF FAIL rcp_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 111 clock pins were those of the flops on the four leaves that the
+flit buffer's macros had been hung on (59 of ``u_packer.u_output``, 42 of
+``u_port0`` and ``u_port1``, and the BIST and request flops beside them),
+and the macros' own clock pins, up to 107 ps. Each macro's two clock pins
+load 50 fF. As in the slice, each macro now has a ``BUFx12`` of its own
+beside its clock pins, fed from the net above a leaf whose driver and
+whose feed are tree buffers. A timing session of our own on the router's
+extraction at TT read the worst clock pin slew as 112 ps with 115 pins
+over 60 ps on top-16, and 37 ps with none over on top-17.
+
+The first sign-off run of top-16 failed ``lvs``, because its database had
+been built in a copy of the build folder::
+
+   fail gds/cells: 2 cells differ between the GDS and the database: u_slice0 (rcp_slice) is not at its place in the GDS, only the GDS has a rcp_slice at 0.000 175.500 um
+
+The GDS merge finds the slice's LEF by a path counted from the DEF's
+folder, and from the copy it found none (``Macro not found in LEF file:
+rcp_slice - creating dummy macro``), so the mirrored ``u_slice0`` went into
+the GDS without its offset. The final stage was run again in the build
+folder itself, and ``lvs`` passed. Later runs kept the final stage there.
+
+Sign-off of top-17
+------------------
+
+top-17 is top-16 from the tree on, with the macros' own clock buffers.
+Its full sign-off run ends in SIGNOFF PASS, with every check passed (run
+record Sign-off of rcp_top, run top-17): setup +6.8 ps in func and +38.7 ps
+in bist at SS, hold +5.7 ps at FF, clock skew 18.1 ps and slew 28.1 ps at
+the flops, IR drop 1.39% at most. Flat timing with the slice-16 sign-off
+folder gave +24.8 ps of setup and +5.7 ps of hold, and the IR split 1.864%
+on VSS. Setup at the top alone fell from +12.9 ps to +6.8 ps, on an
+ingress path, as the tree changed.
+
 .. list-table::
    :header-rows: 1
 
@@ -98,8 +141,10 @@ buffers after the tree against 3,544 in top-14.
      - top-14
      - top-15
      - top-16
+     - top-17
    * - south pins under the slices
      - 163, on M7
+     - none
      - none
      - none
      - none
@@ -108,22 +153,27 @@ buffers after the tree against 3,544 in top-14.
      - 5
      - 25, ingress, request, credit
      - 35, every core input
+     - 35, every core input
    * - hold buffers after the tree
      - 3,230
      - 3,544
      - 4,027
      - 4,481
+     - 3,780
    * - setup at global route, func (ps)
      - +40.9
      - +1.3
      - +10.3
      - -2.8
+     - -1.2
    * - hold at global route (ps)
      - +8.0
      - +8.0
      - +8.0
      - +7.9
+     - +8.0
    * - router markers
+     - 0
      - 0
      - 0
      - 0
@@ -132,14 +182,23 @@ buffers after the tree against 3,544 in top-14.
      - 20, worst 391 ps
      - 0
      - not run
-     - 
+     - 0
+     - 0
    * - ports without a buffer
      - 1
      - 0
      - not run
-     - 
+     - 0
+     - 0
+   * - setup at sign-off, SS, func and bist (ps)
+     - not run
+     - not run
+     - not run
+     - +12.9, +82.4
+     - +6.8, +38.7
    * - flat hold, FF, func (ps)
      - not run
      - -2.1
      - +1.7 (router's extraction)
-     - +5.9 (router's extraction)
+     - +5.6 (+5.9 on the router's extraction)
+     - +5.7 (sign-off extraction)
