@@ -294,9 +294,8 @@ the top's. No script bug was found.
      - not run
 
 The stand-in has no top SPEF, and the router reported the slice SPEF's
-315 port nets as not joined to their drivers
-(``STA-3192 ... 315 loads of 315 nets are not joined to their drivers by
-resistors``). The 6.7 ps lower hold slack on a port path is not explained
+315 port nets as not joined to their drivers (Team tools, section Log
+excerpts). The 6.7 ps lower hold slack on a port path is not explained
 further. The router returns 1 when a script stops on a Tcl error, so a
 session that crashes fails the target too.
 
@@ -355,7 +354,7 @@ The first real flat run, on top-14, failed hold at the fast corner in
 func and shift (-2.1 ps at two ingress flops), which the top's flow then
 repaired (run record top-13). On top-16 the flat run gave +31.4 ps of
 setup and +5.6 ps of hold, and the IR split 1.580% and 1.866%. The read of
-both SPEF files gave no STA-3192 warning. The target check on the final
+both SPEF files left no net unjoined to its driver. The target check on the final
 DEF counts fill cells and the buffers of the tree and of hold repair, so
 it holds utilization at placement, where the outline is sized. After
 routing the slice is at 57.9% (sign-off's figure).

@@ -22,19 +22,18 @@ From slice-13 on, each macro gets a buffer of its own beside its clock pins,
 fed from the ungated tree one level above the leaves, so the macro is clocked
 about one stage before the flops. Hold buffers after the tree fell to 2,513.
 The two clock pins load 50 fF, and a ``BUFx4`` there gave 72 ps of slew at
-the fast corner::
-
-   50.0   72.2   51.4  130.2 ^ clkbuf_macro_u_bank1_u_ram_hi_u_macro/Y (BUFx4_ASAP7_75t_L)
+the fast corner (router's timing report, quoted in Team tools, section Log
+excerpts).
 
 slice-14 uses a ``BUFx12``, and hold buffers after the tree fell to 1,646.
 
 Routing markers at a flipped macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-slice-13 routed in 27 s but left 407 markers, all on M4 at x = 58.49 um::
-
-   Violations left: 228 Metal Spacing on M4, 91 Lef58SpacingEndOfLine on M4, 45 Corner Spacing on M4, 43 Lef58EolKeepOut on M4.
-     24 at ( 58.43 13.01 ) - ( 58.50 14.33 ): pins or wires hemmed in by obstructions or supply wires
+slice-13 routed in 27 s but left 407 markers, all on M4 at x = 58.49 um:
+228 of metal spacing, 91 of end-of-line spacing, 45 of corner spacing and
+43 of end-of-line keep-out, 24 of them at pins hemmed in by obstructions or
+supply wires (Team tools, section Log excerpts).
 
 That is the pin edge of ``u_bank1.u_ram_hi.u_macro``, flipped (``MY``) at
 x = 50.174 um, where each pin stands 48 nm from the end of one of the macro's

@@ -11,10 +11,9 @@ synthesized netlist to the GDS with the timing of every mode, takes about
 Row under the notch
 -------------------
 
-The first placement stopped in legalization::
-
-   [WARNING DPL-9532] 7 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_649_2_Right_3065.
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+The first placement stopped in legalization, because seven fixed cells,
+the taps and end cap of one row, lay under a placement blockage (Team
+tools, section Log excerpts).
 
 The floorplan kept cells off the row just below the notch with a
 placement blockage, because the grid generator puts no via on the rail
@@ -29,13 +28,11 @@ The tree builder balances each slice's clock pin against the slice's own
 insertion delay, which its views give as the clock tree path of ``clk``
 (206 ps at the slow corner, 123 ps at the fast one). The flit buffer's
 macros are taken off the clock before the tree and hung on the leaves of
-nearby flops after it. In top-14 the builder reported::
-
-   [INFO CTS-0901]  Latency 141.3 - 396.0 ps, skew 254.7 ps, largest slew at a register 38.8 ps, wire 17140 um
-   [WARNING CTS-0928] By the timer the registers of core_clk lie 92.2 ps apart, over all ways and edges, derates included.
-
-The latency range counts the slices' clock pins, which are reached early
-by their own insertion delay. The tree has 420 buffers on ``clk`` and 17
+nearby flops after it. In top-14 the builder reported a latency of 141.3
+to 396.0 ps, a slew of at most 38.8 ps at the registers and 17,140 um of
+clock wire, with the registers 92.2 ps apart by the timer (Team tools,
+section Log excerpts). The latency range counts the slices' clock pins,
+which are reached early by their own insertion delay. The tree has 420 buffers on ``clk`` and 17
 on ``pclk``, and hold repair after it added 3,544 buffers.
 
 Sign-off of top-13
