@@ -438,3 +438,7 @@ the port synchronizer ``u_rst_ports`` (19,577 cells after synthesis, of
 which 6,617 registers). Run times on 8 threads, from a synthesized
 netlist and with the timing sessions of every mode: ``make place-slice``
 1 min 6 s, ``make place-top`` 1 min 31 s to 1 min 49 s.
+
+Run make-signoff-1 rebuilt slice-16 and top-17 from a clean checkout of
+commit 49da2c5 with ``make signoff`` and passed every step, with the same
+figures (`make-signoff-1 <make_signoff_1.rst>`_).
