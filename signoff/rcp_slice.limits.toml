@@ -22,3 +22,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 54% partition utilization (80 x 135.5 um), fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 10850

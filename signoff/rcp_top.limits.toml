@@ -59,6 +59,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Bounding box of the L (264 x 351 um) that four slices at 54% utilization, the band and the
+# notch give, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 92700
+
 [[goal]]
 figure = "bench_responses_per_cycle"
 min = 7.96
