@@ -17,16 +17,23 @@ module sram_1r1w_128x64 (
 );
 
   // BIST COLLAR
-  // One mux on each address, data and enable pin; read data goes out untouched.
-  logic        macro_ren;
+  // One mux on each address, data and enable pin; read data goes out untouched. Synthesis keeps
+  // the nets on both sides of the read port's muxes, which it would otherwise merge with the read
+  // select before them, so that BIST adds one gate there too.
+  (* keep *) logic       functional_ren;
+  (* keep *) logic [6:0] functional_raddr;
+  (* keep *) logic       macro_ren;
+  (* keep *) logic [6:0] macro_raddr;
   logic        macro_wen;
-  logic [6:0]  macro_raddr;
   logic [6:0]  macro_waddr;
   logic [63:0] macro_wdata;
 
-  assign macro_ren   = bist_sel ? bist_ren   : ren;
+  assign functional_ren   = ren;
+  assign functional_raddr = raddr;
+
+  assign macro_ren   = bist_sel ? bist_ren   : functional_ren;
   assign macro_wen   = bist_sel ? bist_wen   : wen;
-  assign macro_raddr = bist_sel ? bist_addr  : raddr;
+  assign macro_raddr = bist_sel ? bist_addr  : functional_raddr;
   assign macro_waddr = bist_sel ? bist_addr  : waddr;
   assign macro_wdata = bist_sel ? bist_wdata : wdata;
 

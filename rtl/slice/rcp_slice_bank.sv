@@ -234,6 +234,14 @@ module rcp_slice_bank
   assign read_enable = close_take || (arrival_go && hit);
   assign read_row    = close_take ? close_row : head_row;
 
+  // The macros take the read without the BIST select, which their collars already apply. Both
+  // agree with read_enable and read_row whenever the collar passes a functional read.
+  logic macro_read;
+  logic [ROW_BITS-1:0] macro_row;
+
+  assign macro_read = space != 4'd0 && (close_valid || (head_valid && !head_marker && hit));
+  assign macro_row  = close_valid ? close_row : head_row;
+
   // S1 REGISTERS
   logic        s1_clk;
   logic [9:0]  s1_txn;
@@ -450,8 +458,8 @@ module rcp_slice_bank
   // MACROS
   sram_1r1w_128x64 u_ram_lo (
     .clk        (clk),
-    .ren        (read_enable),
-    .raddr      (read_row),
+    .ren        (macro_read),
+    .raddr      (macro_row),
     .wen        (write_enable),
     .waddr      (s1_row),
     .wdata      (write_low),
@@ -465,8 +473,8 @@ module rcp_slice_bank
 
   sram_1r1w_128x64 u_ram_hi (
     .clk        (clk),
-    .ren        (read_enable),
-    .raddr      (read_row),
+    .ren        (macro_read),
+    .raddr      (macro_row),
     .wen        (write_enable),
     .waddr      (s1_row),
     .wdata      (write_high),
