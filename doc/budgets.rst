@@ -96,10 +96,14 @@ what it needs. Outbound paths are split the same way: the slice's
 register, output buffer and wire take about 135 ps of its 370 ps, and the
 lane and the top's register take about 400 ps of the 600 ps.
 
-For hold, the earliest arrival at a slice pin is the top register's
-clock-to-output at the fast corner (25 ps) and one repeater (19 ps),
-less 30 ps of clock offset, which is still above 0. The minimum input
-delay is therefore 0. The minimum output delay is also 0, so the slice
+For hold, every lane, control and BIST input of the slice is launched by
+a register of the top. Its earliest arrival at a slice pin is that
+register's clock-to-output at the fast corner (25 ps) and one repeater
+(19 ps), less 30 ps of clock offset, so the minimum input delay of these
+inputs is 14 ps. Flat hold checks this across the levels. A minimum of 0
+cost each slice about 120 hold buffers at the clock tree stage for hold
+that the top already gives. The scan inputs keep a minimum of 0, because
+they run from the top's pins without a register. The minimum output delay is 0, so the slice
 holds its outputs for the 8 ps of hold uncertainty. Any further hold
 margin toward the top's registers is repaired on the top's lanes, where
 the top is timed against the slice's fast view.
@@ -118,7 +122,7 @@ and 4 ns of a 10 ns period.
      - input (min, max)
      - output (min, max)
    * - ``rst_n``, ``rsp_*``, ``msg_*``, ``cfg_*``, ``bist_*``
-     - 0, 600 ps
+     - 14 ps, 600 ps
      - 0, 600 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - 0, 40% of the period
@@ -127,6 +131,16 @@ and 4 ns of a 10 ns period.
 The slice's 10 fF load stands for about 58 um of lane wire and the input of
 the first repeater. Flat timing across both levels, with the parasitics of
 both layouts, confirms the split.
+
+The flat view times both levels with the top's port budgets, and these
+must count from the same register as in the top's own sign-off. Taken over
+the flat design, the mean arrival would include the slices' registers,
+which are clocked at other times than the top's, so every budget of the top
+would move (by 13 to 19 ps in runs top-14 and top-15). The flat view
+therefore reads the top's resolved SDC of the mode and corner, which names
+the register of the top that the top's sign-off takes as its reference. A
+budget then means the same in the top's sign-off, in the hand-off SDC that
+chip integration receives and in the flat view.
 
 Top ports
 ---------

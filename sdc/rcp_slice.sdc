@@ -30,10 +30,14 @@ set core_outside [at_mean_arrival core_clk]
 # The top keeps 600 ps of each cycle for its boundary register and up to 240 um of lane.
 set lane_budget 600
 
+# Every lane, control and BIST input is launched by a register of the top, so its earliest arrival is
+# that register's clock-to-output and one repeater at the fast corner, less the clock offset.
+set lane_hold 14
+
 # CORE CLOCK: RESPONSE LANES
 set response_in [get_ports {rsp_valid[*] rsp_marker[*] rsp_data[*]}]
 set_input_delay {*}$core_outside -max $lane_budget $response_in
-set_input_delay {*}$core_outside -min 0 $response_in
+set_input_delay {*}$core_outside -min $lane_hold $response_in
 set_output_delay {*}$core_outside -max $lane_budget [get_ports {rsp_credit[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {rsp_credit[*]}]
 
@@ -42,17 +46,17 @@ set message_out [get_ports {msg_valid[*] msg_marker[*] msg_data[*]}]
 set_output_delay {*}$core_outside -max $lane_budget $message_out
 set_output_delay {*}$core_outside -min 0 $message_out
 set_input_delay {*}$core_outside -max $lane_budget [get_ports {msg_credit[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {msg_credit[*]}]
+set_input_delay {*}$core_outside -min $lane_hold [get_ports {msg_credit[*]}]
 
 # CORE CLOCK: RESET AND CONFIGURATION
 set control_in [get_ports {rst_n cfg_timeout[*] cfg_timeout_en}]
 set_input_delay {*}$core_outside -max $lane_budget $control_in
-set_input_delay {*}$core_outside -min 0 $control_in
+set_input_delay {*}$core_outside -min $lane_hold $control_in
 
 # CORE CLOCK: BIST
 set bist_in [get_ports {bist_sel bist_wen bist_ren bist_addr[*] bist_data bist_bg bist_clear}]
 set_input_delay {*}$core_outside -max $lane_budget $bist_in
-set_input_delay {*}$core_outside -min 0 $bist_in
+set_input_delay {*}$core_outside -min $lane_hold $bist_in
 set_output_delay {*}$core_outside -max $lane_budget [get_ports {bist_fail[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {bist_fail[*]}]
 

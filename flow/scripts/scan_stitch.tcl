@@ -40,6 +40,13 @@ proc stitch_scan_chains { chains scan_in scan_out list_file { first 0 } { instan
     set north [lsort -integer -increasing -index 2 [lrange $strip $half end]]
     set order [concat $south $north]
 
+    # A chain that ends on a synchronizer's first stage would carry its metastable output to the
+    # scan port, so such a flop moves one place in from the end.
+    set last [lindex $order end]
+    if { [string match *stage1* [[lindex $last 0] getName]] && [llength $order] > 1 } {
+      set order [linsert [lrange $order 0 end-1] end-1 $last]
+    }
+
     # SCAN IN
     set in_term [$block findBTerm "$scan_in\[$chain\]"]
     set previous [$in_term getNet]

@@ -57,19 +57,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
-# HOLD MARGIN AT THE INPUTS
-# Port budgets count from the mean clock arrival at the registers. In the flat design the slices'
-# registers take part, and at the fast corner they are clocked earlier than the top's own, so the
-# inputs' hold slack is lower there than at the top alone (ing_data[117]: -2.1 ps flat, +10.6 ps at
-# the top, run top-14). The mean moved by 13 to 19 ps in runs top-14 and top-15, so the repair here
-# and in the later stages works against a minimum input delay 30 ps below the budget's on every
-# input of the core clock, which the database's constraints keep.
-set core_inputs [get_ports {ing_valid[*] ing_data[*] req_valid req_data[*] credit_valid}]
-for {set chain 0} {$chain < 39} {incr chain} {
-  lappend core_inputs [get_ports "scan_in\[$chain\]"]
-}
-set_input_delay {*}[at_mean_arrival core_clk] -min -30 $core_inputs
-
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
