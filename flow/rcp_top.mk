@@ -23,7 +23,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_KEEP_SYNTH = -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top top-power-sources slice-views \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top top-power-sources slice-views top-views \
   slice-power-sources picture-top clean-top
 
 # SLICE VIEWS
@@ -108,6 +108,32 @@ finish-top:
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) $(TOP_KEEP_SYNTH) finish
 
+# TOP VIEWS
+# The top's own abstract and timing views for the chip, written like the slice's from an SDC without
+# set_driving_cell, each corner in a session of its own, from the routed database with the slices'
+# views. The last session reads them back and links a wrapper of rcp_top.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEWS_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $$(SLICE_VIEWS)/rcp_slice_typ.lib
+
+top_views = $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/$1.tcl) LOG_DIR=$(abspath $(TOP_VIEWS)) \
+  VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_VIEWS))/rcp_top_views.sdc \
+  VIEW_TECH_LEF=$(abspath $(TOP_VIEWS))/rcp_top_overlap.lef
+
+top-views:
+	test -f $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/rcp_top_views.sdc
+	$(call top_views,top_views_lef) VIEW_LEF=$(abspath $(TOP_VIEWS))/rcp_top.lef RUN_LOG_NAME_STEM=views_lef
+	$(call top_views,top_views) CORNERS=slow VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_slow.lib RUN_LOG_NAME_STEM=views_slow
+	$(call top_views,top_views) CORNERS=fast VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_fast.lib RUN_LOG_NAME_STEM=views_fast
+	$(call top_views,top_views) CORNERS=typ TYP_LIB_FILES='$(TOP_VIEWS_TYP_LIBS)' \
+	  VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_typ.lib RUN_LOG_NAME_STEM=views_typ
+	$(call top_views,top_views_check) VIEW_LEF=$(abspath $(TOP_VIEWS))/rcp_top.lef \
+	  VIEW_WRAPPER=$(abspath $(TOP_VIEWS))/rcp_top_wrapper.v RUN_LOG_NAME_STEM=views_check
+	grep -E '^views:' $(TOP_VIEWS)/views_check.log
+	! grep -E '^(\[ERROR|\[WARNING)' $(TOP_VIEWS)/views_check.log
+
 # TOP POWER SOURCES
 # The top's IR analysis is fed at the chip's bumps over the M9 mesh, as derived in the floorplan
 # note. This rewrites the [power] section, the last of the top's sign-off configuration, from the
@@ -122,6 +148,25 @@ top-power-sources:
 	test "$$(grep -E '^\[' $(TOP_POWER_CONFIG) | tail -1)" = "[power]"
 	sed -i '/^\[power\]/,$$d' $(TOP_POWER_CONFIG)
 	cat $(TOP_RESULTS)/rcp_top_power.toml >> $(TOP_POWER_CONFIG)
+
+# SUPPLY STUDY
+# The top's drop with its bumps twice as far apart in x and y, for integration. The ir check runs on a
+# copy of the sign-off configuration whose [power] section has the sparser bumps; its figures are
+# information and are not judged.
+TOP_STUDY_PITCH = 80
+TOP_STUDY_DIR   = $(TOP_BUILD)/supply_study
+TOP_STUDY_OUT   = $(BUILD_DIR)/signoff_supply_study
+
+top-supply-study:
+	rm -rf $(TOP_STUDY_DIR)
+	mkdir -p $(TOP_STUDY_DIR)
+	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top.toml
+	tclsh flow/scripts/top_power_sources.tcl $(TOP_RESULTS)/6_final.def $(TOP_STUDY_PITCH) $(TOP_BUMP_PAD) \
+	  >> $(TOP_STUDY_DIR)/rcp_top.toml
+	signoff run $(TOP_STUDY_DIR)/rcp_top.toml --only ir -j 4 --out $(TOP_STUDY_OUT) > $(TOP_STUDY_DIR)/ir.log 2>&1; \
+	  grep -E 'ir|SIGNOFF' $(TOP_STUDY_DIR)/ir.log | tail -8
+	grep -h -E '^(Worstcase IR drop|Percentage drop)' $(TOP_STUDY_OUT)/ir/VDD.log $(TOP_STUDY_OUT)/ir/VSS.log
+	-python3 scripts/ir_split.py --slice $(IR_SLICE_OUT) --top $(TOP_STUDY_OUT) --limit $(IR_LIMIT_PCT)
 
 # SLICE POWER SOURCES
 # The slice's IR analysis is fed where the top's M7 straps cross its M6 straps. This rewrites the

@@ -22,7 +22,9 @@ signoff_check = $(call signoff_step,$1,$2); true
 
 # $(call signoff_verdict,NAME,CONFIG): the command exits 0 on an open or partial verdict too, so
 # only a last line of SIGNOFF PASS passes here.
-signoff_verdict = $(call signoff_check,$1,signoff run $2 --record && tail -1 $(SIGNOFF_LOGS)/$1.log | grep -q '^SIGNOFF PASS')
+# A release run gives SIGNOFF_FLAGS=--release, and then compares its figures with the recorded ones.
+SIGNOFF_FLAGS ?= --record
+signoff_verdict = $(call signoff_check,$1,signoff run $2 $(SIGNOFF_FLAGS) && tail -1 $(SIGNOFF_LOGS)/$1.log | grep -q '^SIGNOFF PASS')
 
 # $(call signoff_targets,TARGETS,DEF)
 # The outline is sized for its utilization at placement, so the targets are held on the placed DEF.
@@ -43,6 +45,7 @@ signoff:
 	@$(call signoff_build,grt-top,$(SIGNOFF_MAKE) grt-top)
 	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
 	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
+	@$(call signoff_build,top-views,$(SIGNOFF_MAKE) top-views)
 
 	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
 	@$(call signoff_verdict,signoff-top,signoff/rcp_top.toml)
@@ -50,11 +53,19 @@ signoff:
 	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
 	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
 	@$(call signoff_check,check-four-state,$(SIGNOFF_MAKE) check-four-state)
+	@$(call signoff_check,check-invariants,$(SIGNOFF_MAKE) check-invariants)
 	@$(call signoff_check,check-slvt,$(SIGNOFF_MAKE) check-slvt)
+	@$(call signoff_check,check-collar,$(SIGNOFF_MAKE) check-collar)
 	@$(call signoff_check,targets-slice,$(call signoff_targets,scripts/targets_rcp_slice.tcl,$(SLICE_RESULTS)/3_place.def))
 	@$(call signoff_check,targets-top,$(call signoff_targets,scripts/targets_rcp_top.tcl,$(TOP_RESULTS)/3_place.def))
 	@$(call signoff_check,flat-timing,$(SIGNOFF_MAKE) flat-timing)
 	@$(call signoff_check,check-ir-split,$(SIGNOFF_MAKE) check-ir-split)
+	@$(call signoff_check,scan-chain-list,$(SIGNOFF_MAKE) scan-chain-list)
+	@$(call signoff_check,handoff-sdc,$(SIGNOFF_MAKE) handoff-sdc)
+	@$(call signoff_check,handoff,$(SIGNOFF_MAKE) handoff)
+	@$(call signoff_check,check-handoff,$(SIGNOFF_MAKE) check-handoff)
+	@$(call signoff_check,cell-growth,$(SIGNOFF_MAKE) cell-growth)
+	@$(call signoff_check,worst-paths,$(SIGNOFF_MAKE) worst-paths)
 
 	@$(signoff_summary)
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
@@ -74,16 +85,22 @@ HANDOFF_SLICE = \
   $(foreach corner,slow typ fast,$(TOP_SLICE_VIEWS)/rcp_slice_$(corner).lib rcp_slice_$(corner).lib) \
   $(HANDOFF_SLICE_SIGNOFF)/layout/final.v rcp_slice.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_SIGNOFF)/parasitics/$(corner).spef rcp_slice_$(corner).spef) \
-  $(foreach sdc,rcp_slice $(addprefix rcp_slice_,$(HANDOFF_MODES)),sdc/$(sdc).sdc $(sdc).sdc) \
+  $(foreach sdc,$(addprefix rcp_slice_,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(SDC_RESOLVED_DIR)/rcp_slice/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
   $(SLICE_RESULTS)/rcp_slice_chains.txt rcp_slice_chains.txt
 
 HANDOFF_TOP = \
   $(TOP_RESULTS)/6_final.gds rcp_top.gds \
+  $(TOP_VIEWS)/rcp_top.lef rcp_top.lef \
+  $(TOP_VIEWS)/rcp_top_overlap.lef rcp_top_overlap.lef \
+  $(foreach corner,slow typ fast,$(TOP_VIEWS)/rcp_top_$(corner).lib rcp_top_$(corner).lib) \
   $(HANDOFF_TOP_SIGNOFF)/layout/final.v rcp_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef rcp_top_$(corner).spef) \
-  $(foreach sdc,rcp_top $(addprefix rcp_top_,$(HANDOFF_MODES)),sdc/$(sdc).sdc $(sdc).sdc) \
+  $(foreach sdc,$(addprefix rcp_top_,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(SDC_RESOLVED_DIR)/rcp_top/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
   $(TOP_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
-  $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt
+  $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
+  $(SCAN_CHAIN_LIST) rcp_top_scan_chains.txt
 
 # $(call handoff_missing,PAIRS)
 handoff_missing = set -- $1; while [ $$\# -gt 0 ]; do test -f "$$1" || { echo "hand-off: missing $$1"; missing=1; }; shift 2; done
@@ -98,3 +115,33 @@ handoff:
 	@$(call handoff_copy,$(HANDOFF_SLICE),$(HANDOFF_DIR)/rcp_slice)
 	@$(call handoff_copy,$(HANDOFF_TOP),$(HANDOFF_DIR)/rcp_top)
 	ls -l $(HANDOFF_DIR)/rcp_slice $(HANDOFF_DIR)/rcp_top
+
+# DRC COVERAGE
+# Each sign-off run checks a sample of windows, and another seed draws others. The seeds' runs each
+# get their own folder, and the count of windows checked adds the sign-off run's own.
+DRC_SEEDS     ?= 1 2
+DRC_SEED_DIR  ?= $(BUILD_DIR)/signoff_drc
+DRC_SEED_JOBS ?= 8
+
+# $(call drc_windows,NAME,WIDTH,HEIGHT,OPTIONS)
+drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 signoff=$(BUILD_DIR)/signoff/$1/drc \
+  $(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_SEED_DIR)/$1_seed$(seed)/drc) > $(DRC_SEED_DIR)/$1_windows.txt; \
+  status=$$?; cat $(DRC_SEED_DIR)/$1_windows.txt; test $$status -eq 0
+
+.PHONY: drc-seeds drc-coverage
+
+drc-seeds:
+	mkdir -p $(DRC_SEED_DIR)
+	for level in rcp_slice rcp_top; do \
+	  for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $(DRC_SEED_DIR)/$${level}_seed$$seed \
+	      > $(DRC_SEED_DIR)/$${level}_seed$$seed.log 2>&1; \
+	    tail -1 $(DRC_SEED_DIR)/$${level}_seed$$seed.log; \
+	    grep -q 'PASS  drc' $(DRC_SEED_DIR)/$${level}_seed$$seed.log || exit 1; \
+	  done; \
+	done
+
+drc-coverage:
+	mkdir -p $(DRC_SEED_DIR)
+	$(call drc_windows,rcp_slice,80,135.5,)
+	$(call drc_windows,rcp_top,264,351,--notch 132$(comma)175.5)

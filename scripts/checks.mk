@@ -9,8 +9,9 @@ CHECK_SLICE_RESULTS = $(BUILD_DIR)/rcp_slice/results
 CHECK_TOP_RESULTS   = $(BUILD_DIR)/rcp_top/results/asap7/rcp_top/base
 CHECK_SLICE_LEF     = $(BUILD_DIR)/rcp_slice/views/rcp_slice.lef
 
-# The newer of a level's routed and placed DEFs
-check_layout = $(if $(wildcard $1/3_place.def $1/6_final.def),$(firstword $(shell ls -t $(wildcard $1/3_place.def $1/6_final.def))))
+# A level's routed DEF, or its placed one before routing. A placement run after routing leaves the
+# routed DEF in place, and sign-off reads that one.
+check_layout = $(firstword $(wildcard $1/6_final.def $1/3_place.def))
 CHECK_SLICE_DEF ?= $(call check_layout,$(CHECK_SLICE_RESULTS))
 CHECK_TOP_DEF   ?= $(call check_layout,$(CHECK_TOP_RESULTS))
 
@@ -19,7 +20,7 @@ CHECK_TOP_DEF   ?= $(call check_layout,$(CHECK_TOP_RESULTS))
 check_copy = test -f "$1" || { echo "missing input: $1"; exit 1; }; cp "$1" $2/
 
 .PHONY: check-scan-slice check-scan-top check-four-state check-four-state-rtl check-four-state-netlist \
-  check-slvt check-slvt-slice check-slvt-top check-ir-split
+  check-slvt check-slvt-slice check-slvt-top check-ir-split check-collar
 
 # CELL MODELS
 # The kit models its cells in RVT only, so the LVT and SLVT names are made from them. The
@@ -80,6 +81,41 @@ check-scan-top: $(CHECK_CELLS)
 	$(call scan_shift,$(CHECK_SCAN_TOP),rcp_top,$(CHECK_SCAN_TOP)/rcp_top.v $(CHECK_SCAN_TOP)/rcp_slice.v, \
 	  --chains $(CHECK_SCAN_TOP)/rcp_top_core_chains.txt --chains $(CHECK_SCAN_TOP)/rcp_top_apb_chain.txt \
 	  --block rcp_slice=$(CHECK_SCAN_TOP)/rcp_slice_chains.txt --clock 39=pclk)
+
+# SCAN CHAIN LIST
+# Run both scan shift checks first. The hand-off list is traced in the routed layouts and written
+# only when it agrees with the logs of their last runs. make handoff copies it.
+SCAN_LIST_DIR     ?= $(CHECKS_DIR)/scan_chain_list
+SCAN_LIST_SLICE   ?= $(CHECK_SLICE_RESULTS)/6_final.def
+SCAN_LIST_TOP     ?= $(CHECK_TOP_RESULTS)/6_final.def
+SCAN_CHAIN_LIST    = $(SCAN_LIST_DIR)/rcp_top_scan_chains.txt
+
+.PHONY: scan-chain-list
+
+scan-chain-list: $(CHECK_CELLS)
+	rm -rf $(SCAN_LIST_DIR)
+	mkdir -p $(SCAN_LIST_DIR)/slice_check $(SCAN_LIST_DIR)/top_check
+	$(call check_copy,$(SCAN_LIST_SLICE),$(SCAN_LIST_DIR))
+	mv $(SCAN_LIST_DIR)/$(notdir $(SCAN_LIST_SLICE)) $(SCAN_LIST_DIR)/rcp_slice.def
+	$(call check_copy,$(SCAN_LIST_TOP),$(SCAN_LIST_DIR))
+	mv $(SCAN_LIST_DIR)/$(notdir $(SCAN_LIST_TOP)) $(SCAN_LIST_DIR)/rcp_top.def
+	$(call check_copy,$(CHECK_SLICE_LEF),$(SCAN_LIST_DIR))
+	$(call check_copy,$(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt,$(SCAN_LIST_DIR))
+	$(call check_copy,$(CHECK_TOP_RESULTS)/rcp_top_core_chains.txt,$(SCAN_LIST_DIR))
+	$(call check_copy,$(CHECK_TOP_RESULTS)/rcp_top_apb_chain.txt,$(SCAN_LIST_DIR))
+	$(call check_copy,$(CHECK_SCAN_SLICE)/chains.log,$(SCAN_LIST_DIR)/slice_check)
+	$(call check_copy,$(CHECK_SCAN_TOP)/chains.log,$(SCAN_LIST_DIR)/top_check)
+	$(call check_copy,$(CHECK_SCAN_TOP)/simulation.log,$(SCAN_LIST_DIR)/top_check)
+	$(call scan_netlist,$(SCAN_LIST_DIR)/rcp_slice.def,$(CHECK_LEFS),$(SCAN_LIST_DIR)/rcp_slice.v)
+	$(call scan_netlist,$(SCAN_LIST_DIR)/rcp_top.def,$(CHECK_LEFS) $(SCAN_LIST_DIR)/rcp_slice.lef,$(SCAN_LIST_DIR)/rcp_top.v)
+	python3 scripts/scan_chain_list.py --top rcp_top --netlist $(SCAN_LIST_DIR)/rcp_top.v \
+	  --netlist $(SCAN_LIST_DIR)/rcp_slice.v --cells $(CHECK_CELLS) --cells models/ICGx1_ASAP7_75t_L.sv \
+	  --chains $(SCAN_LIST_DIR)/rcp_top_core_chains.txt --chains $(SCAN_LIST_DIR)/rcp_top_apb_chain.txt \
+	  --block rcp_slice=$(SCAN_LIST_DIR)/rcp_slice_chains.txt --clock 39=pclk \
+	  --trace $(SCAN_LIST_DIR)/top_check/chains.log --simulation $(SCAN_LIST_DIR)/top_check/simulation.log \
+	  --block-trace rcp_slice=$(SCAN_LIST_DIR)/slice_check/chains.log \
+	  --source "rcp_top $(notdir $(SCAN_LIST_TOP))" --source "rcp_slice $(notdir $(SCAN_LIST_SLICE))" \
+	  --out $(SCAN_CHAIN_LIST)
 
 # FOUR-STATE POWER-UP
 # The synthesized top holds each slice as a cell, so the slice's synthesized netlist is read with it.
@@ -147,3 +183,162 @@ check-ir-split:
 	$(call ir_copy,$(IR_SLICE_OUT),$(CHECK_IR_SPLIT)/rcp_slice)
 	$(call ir_copy,$(IR_TOP_OUT),$(CHECK_IR_SPLIT)/rcp_top)
 	python3 scripts/ir_split.py --slice $(CHECK_IR_SPLIT)/rcp_slice --top $(CHECK_IR_SPLIT)/rcp_top --limit $(IR_LIMIT_PCT)
+
+# CELL GROWTH
+# Placed cells against synthesis, by the cause that the flow's names and stage logs give.
+CHECK_GROWTH = $(CHECKS_DIR)/cell_growth
+
+.PHONY: cell-growth
+
+cell-growth:
+	mkdir -p $(CHECK_GROWTH)
+	python3 scripts/cell_growth.py --name rcp_slice --netlist $(BUILD_DIR)/rcp_slice/synth/rcp_slice.v \
+	  --def $(CHECK_SLICE_RESULTS)/6_final.def --logs $(BUILD_DIR)/rcp_slice/logs --macros 4 \
+	  > $(CHECK_GROWTH)/rcp_slice.txt; status=$$?; cat $(CHECK_GROWTH)/rcp_slice.txt; test $$status -eq 0
+	python3 scripts/cell_growth.py --name rcp_top --netlist $(BUILD_DIR)/rcp_top/synth/rcp_top.v \
+	  --def $(CHECK_TOP_RESULTS)/6_final.def --logs $(BUILD_DIR)/rcp_top/logs/asap7/rcp_top/base --macros 8 \
+	  > $(CHECK_GROWTH)/rcp_top.txt; status=$$?; cat $(CHECK_GROWTH)/rcp_top.txt; test $$status -eq 0
+
+# BIST COLLARS
+# The four slice instances of the top share one layout, so the slice's netlist is read once.
+COLLAR_SLICE_NETLIST ?= $(BUILD_DIR)/signoff/rcp_slice/layout/final.v
+COLLAR_TOP_NETLIST   ?= $(BUILD_DIR)/signoff/rcp_top/layout/final.v
+CHECK_COLLAR = $(CHECKS_DIR)/collar
+
+check-collar:
+	rm -rf $(CHECK_COLLAR)
+	mkdir -p $(CHECK_COLLAR)/rcp_slice $(CHECK_COLLAR)/rcp_top
+	$(call check_copy,$(COLLAR_SLICE_NETLIST),$(CHECK_COLLAR)/rcp_slice)
+	$(call check_copy,$(COLLAR_TOP_NETLIST),$(CHECK_COLLAR)/rcp_top)
+	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECK_COLLAR))
+	python3 scripts/check_collar.py $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_COLLAR)/rcp_slice.lef) \
+	  --netlist $(CHECK_COLLAR)/rcp_slice/$(notdir $(COLLAR_SLICE_NETLIST))=4 \
+	  --netlist $(CHECK_COLLAR)/rcp_top/$(notdir $(COLLAR_TOP_NETLIST))=4 \
+	  --pins $(CHECK_COLLAR)/pins.log > $(CHECK_COLLAR)/collar.log 2>&1; \
+	  status=$$?; cat $(CHECK_COLLAR)/collar.log; test $$status -eq 0
+
+# HAND-OFF FOLDER
+# Every view of both levels is read back in the router's timer, the top's timing model is compared
+# with its routed netlist at each port group, and the GDS is matched with the netlist in KLayout.
+CHECK_HANDOFF     = $(CHECKS_DIR)/handoff
+HANDOFF_TOLERANCE = 30
+
+.PHONY: check-handoff
+
+check-handoff:
+	rm -rf $(CHECK_HANDOFF)
+	mkdir -p $(CHECK_HANDOFF)
+	$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --work $(CHECK_HANDOFF) --kit $(CHECK_KIT) \
+	  --router "$(LAYOUT_EXE)" --signoff-sdc sdc/rcp_top_func.sdc --tolerance $(HANDOFF_TOLERANCE) \
+	  > $(CHECK_HANDOFF)/check.log 2>&1; status=$$?; cat $(CHECK_HANDOFF)/check.log; test $$status -eq 0
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC takes its port budgets' reference from sign-off's helper, which chip integration
+# does not have. Each level, mode and corner is opened in OpenROAD as sign-off times it, and its
+# constraints are written out with the reference register named. A second session without the
+# helper reads the file back, and the file is kept only if that gives the same figures. The
+# reference register differs by corner, so each corner has its own file.
+SDC_RESOLVED_DIR  ?= $(BUILD_DIR)/resolved_sdc
+SDC_SLICE_SIGNOFF ?= $(BUILD_DIR)/signoff/rcp_slice
+SDC_TOP_SIGNOFF   ?= $(BUILD_DIR)/signoff/rcp_top
+SDC_SLICE_VIEWS   ?= $(BUILD_DIR)/rcp_slice/views
+SDC_MODES          = func bist shift
+SDC_CORNERS        = SS TT FF
+
+# $(call resolved_sdcs,LEVEL)
+resolved_sdcs = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(SDC_RESOLVED_DIR)/$1/$1_$(mode)_$(corner).sdc))
+SDC_SLICE_FILES = $(call resolved_sdcs,rcp_slice)
+SDC_TOP_FILES   = $(call resolved_sdcs,rcp_top)
+
+# $(call sdc_session,LEVEL,STEM,SIGNOFF_DIR,ROLE,TARGET), where STEM is LEVEL_MODE_CORNER
+sdc_session = env SDC_LEVEL=$1 SDC_MODE=$(word 3,$(subst _, ,$2)) SDC_CORNER=$(word 4,$(subst _, ,$2)) \
+  SDC_SIGNOFF_DIR=$(abspath $3) SDC_SLICE_VIEWS=$(abspath $(SDC_SLICE_VIEWS)) \
+  SDC_WORK_DIR=$(abspath $(SDC_RESOLVED_DIR))/libraries/$(word 4,$(subst _, ,$2)) \
+  SDC_ROLE=$4 SDC_FILE=$5.tmp SDC_WRITE_LOG=$5.write.log openroad -exit -no_init -threads 1 scripts/sdc_resolve.tcl > $5.$4.log 2>&1
+
+# $(call sdc_resolve,LEVEL,STEM,SIGNOFF_DIR)
+sdc_resolve = mkdir -p $(@D); rm -f $@; \
+  $(call sdc_session,$1,$2,$3,write,$@) || { grep '^SDC' $@.write.log || tail -5 $@.write.log; exit 1; }; \
+  $(call sdc_session,$1,$2,$3,read,$@); status=$$?; \
+  grep -h '^SDC' $@.write.log $@.read.log || tail -5 $@.read.log; \
+  test $$status -eq 0 && mv $@.tmp $@
+
+$(SDC_SLICE_FILES): $(SDC_RESOLVED_DIR)/rcp_slice/%.sdc: $(SDC_SLICE_SIGNOFF)/layout/final.odb \
+  sdc/rcp_slice.sdc $(wildcard sdc/rcp_slice_*.sdc) scripts/sdc_resolve.tcl scripts/sdc_resolve_session.tcl
+	@$(call sdc_resolve,rcp_slice,$*,$(SDC_SLICE_SIGNOFF))
+
+$(SDC_TOP_FILES): $(SDC_RESOLVED_DIR)/rcp_top/%.sdc: $(SDC_TOP_SIGNOFF)/layout/final.odb \
+  $(foreach view,slow typ fast,$(SDC_SLICE_VIEWS)/rcp_slice_$(view).lib) \
+  sdc/rcp_top.sdc $(wildcard sdc/rcp_top_*.sdc) scripts/sdc_resolve.tcl scripts/sdc_resolve_session.tcl
+	@$(call sdc_resolve,rcp_top,$*,$(SDC_TOP_SIGNOFF))
+
+.PHONY: handoff-sdc
+
+handoff-sdc: $(SDC_SLICE_FILES) $(SDC_TOP_FILES)
+	mkdir -p $(HANDOFF_DIR)/rcp_slice $(HANDOFF_DIR)/rcp_top
+	cp $(SDC_SLICE_FILES) $(HANDOFF_DIR)/rcp_slice/
+	cp $(SDC_TOP_FILES) $(HANDOFF_DIR)/rcp_top/
+	@grep -h '^SDC .* reference' $(addsuffix .read.log,$(SDC_SLICE_FILES) $(SDC_TOP_FILES))
+
+# make handoff copies the resolved files, and the flat view reads the top's at SS and FF.
+handoff: $(SDC_SLICE_FILES) $(SDC_TOP_FILES)
+
+flat-timing: $(filter %_SS.sdc %_FF.sdc,$(SDC_TOP_FILES))
+
+# WORST PATHS
+# runs/worst_paths.rst, from one session for each view, mode and corner. The levels are opened in
+# OpenROAD as sign-off times them, and the flat view on the router as the flat check opens it.
+WORST_DIR           ?= $(BUILD_DIR)/worst_paths
+WORST_RUNS          ?=
+WORST_LEVEL_REPORTS  = $(foreach level,rcp_slice rcp_top,$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(WORST_DIR)/$(level)_$(mode)_$(corner).txt)))
+WORST_FLAT_REPORTS   = $(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,$(WORST_DIR)/flat_$(mode)_$(corner).txt))
+
+# $(call worst_paths_env,VIEW,MODE,CORNER)
+worst_paths_env = WORST_VIEW=$1 WORST_MODE=$2 WORST_CORNER=$3 WORST_REPORT=$(abspath $@) \
+  WORST_SLICE_SIGNOFF=$(abspath $(SDC_SLICE_SIGNOFF)) WORST_TOP_SIGNOFF=$(abspath $(SDC_TOP_SIGNOFF)) \
+  WORST_SLICE_VIEWS=$(abspath $(SDC_SLICE_VIEWS)) WORST_SDC_DIR=$(abspath $(SDC_RESOLVED_DIR))/rcp_top \
+  WORST_WORK_DIR=$(abspath $(WORST_DIR))/libraries
+
+$(WORST_LEVEL_REPORTS): $(WORST_DIR)/%.txt: $(SDC_SLICE_SIGNOFF)/layout/final.odb $(SDC_TOP_SIGNOFF)/layout/final.odb \
+  $(wildcard sdc/*.sdc) scripts/worst_paths.tcl scripts/sdc_resolve_session.tcl
+	@mkdir -p $(@D)
+	@env $(call worst_paths_env,$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(word 4,$(subst _, ,$*))) \
+	  openroad -exit -no_init -threads 1 scripts/worst_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(WORST_FLAT_REPORTS): $(WORST_DIR)/flat_%.txt: $(filter %_SS.sdc %_FF.sdc,$(SDC_TOP_FILES)) \
+  scripts/worst_paths.tcl scripts/sdc_resolve_session.tcl
+	@mkdir -p $(@D)
+	@env $(call worst_paths_env,flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  $(call flat_timing_session,scripts/worst_paths.tcl,$@.log) || { tail -5 $@.log; exit 1; }
+
+.PHONY: worst-paths
+
+worst-paths: $(WORST_LEVEL_REPORTS) $(WORST_FLAT_REPORTS)
+	python3 scripts/worst_paths.py --reports $(WORST_DIR) --out runs/worst_paths.rst \
+	  --signoff rcp_slice=$(SDC_SLICE_SIGNOFF) --signoff rcp_top=$(SDC_TOP_SIGNOFF) $(if $(WORST_RUNS),--runs "$(WORST_RUNS)")
+
+# INVARIANTS
+# Every run of the testbench again, in the four-state simulator, with assertions bound into the RTL
+# on the invariants that the surviving mutants rest on. Sign-off's bench may not reach into the
+# design, so these runs stay outside it.
+CHECK_INVARIANTS = $(CHECKS_DIR)/invariants
+INVARIANT_FILES  = $(CHECK_MODELS) $(CHECK_RTL) tb/rcp_model.sv tb/rcp_tb.sv tb/rcp_invariants.sv
+INVARIANT_RUNS   = $(shell python3 -c "import json; print('\n'.join(json.load(open('designs/rcp_top.json'))['bench']['plusargs']))" | tr ' ' ',')
+
+.PHONY: check-invariants
+
+check-invariants:
+	rm -rf $(CHECK_INVARIANTS)
+	mkdir -p $(CHECK_INVARIANTS)
+	@test -n "$(INVARIANT_RUNS)" || { echo "INVARIANTS FAIL: no bench runs in designs/rcp_top.json"; exit 1; }
+	@status=0; number=0; \
+	for run in $(INVARIANT_RUNS); do \
+	  number=$$((number + 1)); log=$(CHECK_INVARIANTS)/run$$number.log; \
+	  $(call check_simulation,$(INVARIANT_FILES) $$(echo $$run | tr ',' ' '),rcp_tb,$$log); result=$$?; \
+	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'Error\|error:' $$log; then \
+	    echo "pass $$(echo $$run | tr ',' ' ')"; \
+	  else \
+	    echo "FAIL $$(echo $$run | tr ',' ' ')"; grep -m3 -i 'error' $$log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "INVARIANTS PASS"; else echo "INVARIANTS FAIL"; fi; exit $$status

@@ -29,6 +29,7 @@ step() {
 # The slice is tested where it stands, by the top's testbench.
 step function-top signoff run signoff/rcp_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top-function"
 step function-slice signoff run signoff/rcp_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-slice-function"
+step invariants make check-invariants
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step flow-slice make ci-slice
