@@ -53,7 +53,7 @@
       "+test=overflow",
       "+test=credit",
       "+test=bist",
-      "+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro",
+      "+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro +sram_fault_kind=bridge",
       "+test=bist +sram_fault=u_macro",
       "+test=reset",
       "+test=cases"

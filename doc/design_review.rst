@@ -6,7 +6,9 @@ second time once the specification was written. Each reviewer worked
 concrete cases through the plan and reported only faults with a failing
 case. The table keeps each fault, its fix, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``); the
-mapping of each check to its run is in the verification plan.
+mapping of each check to its run is in the verification plan. Each serious
+row also names the patch that puts its fault back into a copy of the
+project, and the check that must then fail in sign-off's faults check.
 
 First review
 ------------
@@ -31,6 +33,10 @@ First review
        inside a loop beyond the two boundary registers.
      - ``workload`` (8 responses and 1 flit a cycle); ``credit`` (longest
        lane stalled, then every credit accounted for)
+
+       Planted fault ``fault_r1_registered_lane_credit`` (four lane credits,
+       each usable a cycle after it returns) must fail ``credit``. The faults
+       run catches it.
    * - R2
      - Each port offers only its head, so with random IDs the entry behind
        a losing head waits although its lane is free. An 8-port
@@ -40,6 +46,11 @@ First review
        no arbiter refuses, and either skid entry may be granted.
      - ``workload``; ``overflow`` reports the rate of uniformly random IDs
        for information
+
+       ``overflow`` also requires a port's responses for a free lane to
+       pass its response for a lane that a burst of timeouts holds. Planted
+       fault ``fault_r2_head_only`` (each skid buffer offers only its older
+       entry) must fail ``overflow``. The faults run catches it.
    * - R3
      - With 64 slots and the two responses of each transaction 80 cycles
        apart, the tracker fills, a first response waits at the head of
@@ -48,6 +59,10 @@ First review
      - With no free slot, a response that would open a message leaves at
        once as an untracked message.
      - ``overflow``; pipeline model (no deadlock)
+
+       Planted fault ``fault_r3_full_tracker_stalls`` (a response that would
+       open a message waits for a free slot) must fail ``overflow``. The
+       faults run catches it.
    * - R4
      - A request or timeout closes a transaction after its first
        response. The last response then opens a partial that never fills
@@ -56,6 +71,9 @@ First review
      - The count of each transaction is kept through an early close, so
        the rest closes on its last expected response.
      - ``split``; both models
+
+       Planted fault ``fault_r4_close_clears_count`` (an early close clears
+       the count) must fail ``split``. The faults run catches it.
    * - R5
      - The last response of an old partial is in S0 in the snapshot cycle
        of a request on its hash. It closes by fill while the marker
@@ -65,12 +83,19 @@ First review
        the snapshot's closes.
      - ``order`` (fill and request on one hash in adjacent cycles);
        pipeline model
+
+       Planted fault ``fault_r5_marker_skips_closes`` (the marker issues
+       without waiting for its snapshot's closes) must fail ``order``. The
+       faults run catches it.
    * - R6
      - IDs 0x000 and 0x001 share row 0 of slice 0 in different banks. A
        tracker keyed on the row alone lets 0x001 hit the slot of 0x000.
      - serious
      - Slots hold bank and row, and lookups compare both.
      - ``duplicate`` (both IDs open at once)
+
+       Planted fault ``fault_r6_row_only_lookup`` (lookups compare the row
+       alone) must fail ``duplicate``. The faults run catches it.
    * - R7
      - After TIMEOUT is written and delivered, a core reset alone returns
        the core's copy to its default while the register still reads the
@@ -79,6 +104,10 @@ First review
      - At the end of a core reset the core requests every configuration
        register again, and the ready outputs stay low until it lands.
      - ``reset`` (timeout of 200 measured after a core reset)
+
+       Planted fault ``fault_r7_core_reset_defaults`` (after a core reset the
+       core runs on its defaults) must fail ``reset``. The faults run catches
+       it.
    * - R8
      - A transaction expects responders 5 and 9. Responder 5 answers
        twice, S0 counts a fill, and a complete message leaves without the
@@ -87,6 +116,9 @@ First review
      - A duplicate is detected in S1 from the mask, is not counted and
        cannot fill. ``expected`` of 0 is flagged and taken as 1.
      - ``duplicate``; pipeline model
+
+       Planted fault ``fault_r8_duplicate_counted`` (S1 does not check the
+       responder mask) must fail ``duplicate``. The faults run catches it.
    * - R9
      - A slice's sign-off feeds its M6 pins everywhere, while at the top
        current enters only under the M7 straps. At a 40 um strap pitch
@@ -96,6 +128,10 @@ First review
        analysis fed only at those points.
      - slice sign-off with those sources; top sign-off (both from the
        first routed run)
+
+       Planted fault ``fault_r9_sparse_slice_feeds`` (the slice's IR analysis
+       fed under every fifth top M7 strap, 38.2 um apart) must fail the
+       slice's ``ir`` check. The faults run catches it.
    * - R10
      - After a credit stall the buffer's last flit is being read when the
        packer's next flit sees an empty buffer and a credit, and both
@@ -135,6 +171,9 @@ held for the plan, and the specification was changed for each.
        slot. The fill test uses it, so the second response closes at
        once.
      - ``overflow``; pipeline model
+
+       Planted fault ``fault_s1_untracked_not_counted`` (an untracked message
+       writes no count) must fail ``overflow``. The faults run catches it.
    * - S2
      - With credit withheld, a response accepted at cycle 0 waits in a
        slice input FIFO. A request on its hash at cycle 1,000 finds no
@@ -145,6 +184,11 @@ held for the plan, and the specification was changed for each.
        marker reaches S0.
      - ``order`` (request 1,000 cycles after a stalled response);
        message model
+
+       ``order`` also sends a request 1,000 cycles after a response on its
+       hash that waits in its bank's input FIFO. Planted fault
+       ``fault_s2_marker_jumps_lane`` (a marker skips the bank's input FIFO)
+       must fail ``order``. The faults run catches it.
    * - S3
      - A flushed slot keeps its hash with its row still holding the
        first response. A second request on the hash reads the row and
@@ -154,12 +198,18 @@ held for the plan, and the specification was changed for each.
        only through a slot that holds data.
      - ``split`` (second request and second timeout after an early
        close); pipeline model
+
+       Planted fault ``fault_s3_close_keeps_slot`` (an early close keeps its
+       slot) must fail ``split``. The faults run catches it.
    * - S4
      - A 64-bit request sent in one slot loses bits [63:62] to the kind.
      - serious
      - The request flit carries the kind in slot 0 and the full request
        in slot 1.
      - ``order`` (requests that differ only in bits [63:62])
+
+       Planted fault ``fault_s4_request_one_slot`` (the request in slot 0
+       under the kind) must fail ``order``. The faults run catches it.
    * - S5
      - A core reset reloads link credits while the link layer still holds
        the flits it received, so new flits overflow it.
@@ -167,6 +217,9 @@ held for the plan, and the specification was changed for each.
      - ``rst_n`` resets the link layer's receive buffers and credit
        returns too, and both sides start from ``LINK_CREDITS``.
      - ``reset`` (core reset with credits outstanding)
+
+       Planted fault ``fault_s5_credits_kept`` (the link credit count kept
+       through a core reset) must fail ``reset``. The faults run catches it.
    * - S6
      - A transaction expects three. R1 is merged, a duplicate of R1 is
        in S0 at t and R2 at t+1. R2 sees a count of 2, fills, and a
@@ -176,3 +229,7 @@ held for the plan, and the specification was changed for each.
        are computed for both duplicate outcomes and selected by S1's
        result.
      - ``duplicate``; pipeline model
+
+       Planted fault ``fault_s6_duplicate_outcome_ignored`` (S0 always takes
+       the outcome of a unique response in S1) must fail ``duplicate``. The
+       faults run catches it.

@@ -179,7 +179,9 @@ the repository root, with ``+period_ns`` added last.
        withheld credit. Then four rounds in which one bank of every slice
        opens a partial on each tracker, each with its own hash, and a
        request on each hash and on a neighbour of it (one bit flipped)
-       follows. The second round of each bank inverts the hashes.
+       follows. The second round of each bank inverts the hashes. Last, a
+       response on a request's hash waits in its bank's input FIFO behind
+       a link stall, and the request follows 1,000 cycles later.
      -
    * - ``+test=split``
      - ``TIMEOUT`` of 60. Timeouts after one and after two responses, a
@@ -204,7 +206,9 @@ the repository root, with ``+period_ns`` added last.
        at least one untracked message is seen. The IDs are then reused
        with the trackers free. Uniformly random lanes follow, one to
        three responses 1 to 20 cycles apart, for information
-       (``+test=random`` runs this part alone).
+       (``+test=random`` runs this part alone). Last, a port's responses
+       for a free lane must pass its response for a lane that a burst of
+       timeouts holds.
      - ``overflow_responses_per_cycle``, ``random_responses_per_cycle``,
        ``random_flits_per_cycle``
    * - ``+test=credit``
@@ -225,9 +229,10 @@ the repository root, with ``+period_ns`` added last.
        reset that lowers ``mbist_mode`` clears the results, and traffic
        runs again.
      - ``bist_cycles``
-   * - ``+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro``
-     - the same without the traffic, and ``BIST_FAIL`` must be exactly
-       bit 11
+   * - ``+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro
+       +sram_fault_kind=bridge``
+     - the same without the traffic, with bits 0 and 1 of word 0 of
+       that macro bridged, and ``BIST_FAIL`` must be exactly bit 11
      - ``bist_cycles``
    * - ``+test=bist +sram_fault=u_macro``
      - the same with all 20 macros faulty, so ``BIST_FAIL`` must be
@@ -270,7 +275,8 @@ Each serious row of the design review maps to the checks below.
        take one response a cycle
      - ``workload``, ``credit``
    * - R2
-     - 8 responses a cycle with evenly spread IDs, random rate reported
+     - 8 responses a cycle with evenly spread IDs, random rate reported,
+       a port's responses for a free lane pass one for a stalled lane
      - ``workload``, ``overflow``
    * - R3
      - 98% of offered responses taken with about 72 open a slice,
@@ -305,7 +311,8 @@ Each serious row of the design review maps to the checks below.
      - ``overflow``
    * - S2
      - request 1,000 cycles after responses on its hash stalled behind
-       withheld credit
+       withheld credit, and 1,000 cycles after a response on its hash that
+       waits in its bank's input FIFO
      - ``order``
    * - S3
      - second request and second timeout on a flushed transaction send
@@ -372,10 +379,10 @@ the last digits (7.53 responses a cycle in ``overflow``).
      - pass
      - 2,577 cycles
      - 0.6 s
-   * - ``bist`` with the fault in one macro
+   * - ``bist`` with the bridge in one macro
      - pass
      - 2,577 cycles, ``BIST_FAIL`` 0x00800
-     - 0.7 s
+     - 0.6 s
    * - ``bist`` with the fault in every macro
      - pass
      - 2,577 cycles, ``BIST_FAIL`` 0xFFFFF
@@ -413,22 +420,43 @@ RTL with 64 trackers with these tests:
 - The BIST compare of ``u_slice1.u_bank0`` never enabled. The run with a
   fault in every macro sets all 20 bits of ``BIST_FAIL``.
 
-Three survivors change nothing at the ports, so no test can catch them:
+``bist_bg`` held at 0 survived at first. Both passes then use the solid
+background, and the macro model's stuck bit (bit 0 of word 0 reads as 1)
+fails the solid background as well. The model now also takes
+``+sram_fault_kind=bridge``, which makes the faulty macro read bits 0 and
+1 of word 0 as their AND. The alternating background writes
+``{32{2'b01}}``, inverted on odd rows and by the element's polarity, so
+bits 0 and 1 of every row differ throughout its pass. The solid
+background always writes them equal. Every read of row 0 in the
+alternating pass therefore fails, and no read in the solid pass does. The
+run with the bridge in ``u_slice2.u_bank1.u_ram_hi.u_macro`` requires
+``BIST_FAIL`` to be exactly bit 11. On a copy of the RTL with ``bist_bg``
+held at 0 it failed in both BIST runs with ``BIST_FAIL`` 0, and on the
+RTL it passes. Sign-off allows twelve bench runs, so the bridge run
+replaced the run with the stuck bit in one macro. The run that faults all
+20 macros still uses the stuck bit.
 
-- ``bist_bg`` held at 0, so both passes use the solid background. The
-  macro model's only fault (bit 0 of word 0 reads as 1) fails the solid
-  background as well, the run length is the same, and no functional read
-  sees what BIST left in a macro, because a core reset follows BIST and
-  every row is written before it is read.
+Two survivors change nothing at the ports, so no test can catch them.
+Each rests on an invariant of the RTL, which an assertion checks
+(``tb/rcp_invariants.sv``). Sign-off's bench may not reach into the
+design, so the assertions are bound into the RTL modules by an own check,
+``make check-invariants``, which repeats every run of the bench in the
+four-state simulator with the binds added and fails on any assertion.
+It runs in CI and in ``make signoff``.
+
 - ``open_if_duplicate`` without its fill term. It only matters when S1
   holds a duplicate of the row at the head while the head misses in the
   tracker. A duplicate needs a slot hit in S1, and that slot is released
   only by a fill without a duplicate or by an early close, which takes
   the read port in place of the head. The head therefore always hits.
+  ``head_hits_behind_duplicate`` requires a hit for a head that issues
+  while S1 holds a duplicate of its row.
 - Bit 1 of the read pointer stuck at 0 in one compare of the lane queue's
   head select. Only the compares for entries 1, 4 and 5 can survive. A
   false match with pointer 3 is overridden by the compare for entry 3,
   and pointers 6 and 7 never occur with six entries.
+  ``read_pointer_in_range`` requires the read pointer to stay within 0
+  to 5.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +568,28 @@ Sign-off found one more control mutant of that draw equivalent (the age
 clock gate of slot 18 always enabled), and the control figures count the
 other 20.
 
-With the new tests, the top's own draw catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic. Its survivors are the three
-described above (the lane queue's read pointer, ``bist_bg`` and
-``open_if_duplicate``). Line coverage stays at 100% (679 of 679) and
-branch coverage at 99.6% (254 of 255), with the same branch left.
+With the new tests, the top's own draw caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic, and left three survivors (the lane
+queue's read pointer, ``bist_bg`` and ``open_if_duplicate``). Line
+coverage stayed at 100% (679 of 679) and branch coverage at 99.6% (254 of
+255), with the same branch left. With the bridge run in the run list, the
+same draw catches ``bist_bg`` in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top draw
+     - before the bridge run
+     - with the bridge run
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - mutants caught, control logic
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - survivors
+     - lane queue read pointer, ``bist_bg``, ``open_if_duplicate``
+     - lane queue read pointer, ``open_if_duplicate``
 
 Fault injection
 ---------------
@@ -664,6 +709,194 @@ These mutants of sign-off's draws failed the new checks:
    * - BIST compare of ``u_slice1.u_bank0`` never enabled
      - ``bist`` with the fault in every macro
      - ``BIST_FAIL``
+   * - ``bist_bg`` held at 0
+     - ``bist`` with the bridge in one macro
+     - ``BIST_FAIL`` 0 against 0x00800
+
+Each invariant assertion fired on a copy of the RTL, kept outside the
+repository, that breaks its invariant, and ``make check-invariants``
+failed on both copies in the runs below. Both assertions pass every run
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - copy of the RTL
+     - runs in which it fired
+   * - ``read_pointer_in_range``
+     - the lane queue's read pointer wraps after 6 instead of 5
+     - ``workload``, ``latency``, ``order``, ``split``, ``overflow``,
+       ``credit``, ``bist``, ``reset``, ``cases``
+   * - ``head_hits_behind_duplicate``
+     - the bank sees a tracker miss whenever S1 holds a duplicate of the
+       head's row
+     - ``duplicate``, ``cases``
+
+Planted faults
+--------------
+
+Each serious row of the design review has a patch in ``tests/cases`` that
+puts its fault back into a copy of the project. Where the fault lives in
+the RTL, the patch is the smallest change that re-creates the row's failing
+case. R9 is a fault of the power grid, so its patch feeds the slice's IR
+analysis only where top M7 straps about 40 um apart would meet the slice's
+M6 straps (every fifth strap, 38.2 um apart). The configuration of each
+level lists its patches with the check or bench run that must fail.
+Sign-off's faults check runs each named check on a clean copy, then
+applies each patch to its own copy and requires its check to fail there. Faults in the
+slice's RTL are listed at the slice level, whose bench is this testbench
+with the slice's RTL in all four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - patch
+     - must fail
+     - result
+   * - R1
+     - ``fault_r1_registered_lane_credit``
+     - ``credit``
+     - caught, far lanes take 320 responses in 400 cycles (``workload``
+       and ``overflow`` fail too)
+   * - R2
+     - ``fault_r2_head_only``
+     - ``overflow``
+     - caught by the stalled-lane test below
+   * - R3
+     - ``fault_r3_full_tracker_stalls``
+     - ``overflow``
+     - caught, 963 of 5,563 offered responses taken and no untracked
+       message (``reset`` reaches the watchdog, ``cases`` fails too)
+   * - R4
+     - ``fault_r4_close_clears_count``
+     - ``split``
+     - caught, a remainder times out holding its last expected response
+       (``order``, ``duplicate``, ``reset`` and ``cases`` fail too)
+   * - R5
+     - ``fault_r5_marker_skips_closes``
+     - ``order``
+     - caught, request flit ahead of an earlier response on its hash
+       (``split`` and ``cases`` fail too)
+   * - R6
+     - ``fault_r6_row_only_lookup``
+     - ``duplicate``
+     - caught (every run but ``latency``, ``split`` and the two BIST fault
+       runs fails too)
+   * - R7
+     - ``fault_r7_core_reset_defaults``
+     - ``reset``
+     - caught, timeout after 524 cycles with ``TIMEOUT`` 200 (``credit``
+       fails too)
+   * - R8
+     - ``fault_r8_duplicate_counted``
+     - ``duplicate``
+     - caught, complete message of two responses with ``received`` 3
+       (``cases`` fails too)
+   * - R9
+     - ``fault_r9_sparse_slice_feeds``
+     - slice ``ir``
+     - caught, drop 2.55% on VDD and 2.54% on VSS against the slice's
+       share of 0.6% (0.47% with every feed point)
+   * - S1
+     - ``fault_s1_untracked_not_counted``
+     - ``overflow``
+     - caught, an untracked message holds the last expected response
+       (``cases`` fails too)
+   * - S2
+     - ``fault_s2_marker_jumps_lane``
+     - ``order``
+     - caught by the queued-response test below
+   * - S3
+     - ``fault_s3_close_keeps_slot``
+     - ``split``
+     - caught, a closed partial times out again with no response waiting
+       (``order``, ``duplicate``, ``overflow``, ``reset`` and ``cases``
+       fail too)
+   * - S4
+     - ``fault_s4_request_one_slot``
+     - ``order``
+     - caught, request flit malformed (``split`` and ``cases`` fail too)
+   * - S5
+     - ``fault_s5_credits_kept``
+     - ``reset``
+     - caught, 10 link credits unused after a core reset (``credit`` and
+       ``cases`` fail too)
+   * - S6
+     - ``fault_s6_duplicate_outcome_ignored``
+     - ``duplicate``
+     - caught, complete message of two responses with ``expected`` 3
+       (``cases`` fails too)
+
+Two faults passed every run at first, and we answered each with a test
+written from the top-level and slice notes.
+
+- R2. Under evenly spread IDs no two skid entries of a port wait for one
+  lane, so a skid buffer that offers only its older entry still takes 8
+  responses a cycle. Only the random rate of ``overflow`` fell, from 5.43
+  to 4.97 responses a cycle, and that rate is for information. The
+  ``overflow`` run now ends with a stalled lane. 76 partials of lane 2
+  time out together, so the bank's S0 serves closes ahead of arrivals for
+  about 100 cycles. Port 1 fills the lane, and port 0 then offers one
+  response for lane 2 followed by 16 for lane 5, which must all be taken
+  before the response for lane 2 leaves. The timeout bound rests in this
+  test, because the closes compete in one bank.
+- S2. The request that ``order`` sends 1,000 cycles into a link stall
+  found its responses long gone from the slice input FIFOs, because the
+  markers leave the top only once the skid buffers are empty. The
+  ``order`` run now stalls the link while port 0 feeds lane 6 alone, and
+  counts the responses the lane holds. On a second stall it sends five
+  fewer, the last on the request's hash. That response then waits in the
+  bank's input FIFO with credit left on the lane, and the request follows
+  1,000 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - RTL
+     - planted fault
+   * - stalled lane (``overflow``)
+     - port 0 takes all 17 responses in 33 cycles while its response for
+       lane 2 waits
+     - port 0 takes 11 of 17 before its response for lane 2 leaves
+   * - queued response (``order``)
+     - lane 6 holds 166 responses, the request flit leaves behind the
+       response
+     - request flit at edge 4,138 ahead of the response accepted at edge
+       2,893
+
+Both tests pass every run of both benches on the RTL, in our Verilator
+runs and in the clean runs of the faults check at both levels. We did not
+run them in the four-state simulator.
+
+We ran the faults check of each level with ``-j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - entries
+     - result
+     - time
+   * - top
+     - 5 bench faults
+     - 5 of 5 caught
+     - 413 s
+   * - slice
+     - 9 bench faults and R9
+     - 10 of 10 caught
+     - 2,484 s
+
+A bench fault rebuilds the testbench in Verilator and runs the twelve
+entries, in two to three minutes. The R3 and S3 faults hang the ``reset``
+run until its watchdog, so theirs take about three. The slice's bench
+faults were done 10 minutes after the start. R9 reruns the slice's
+gate-level activity, power and IR analysis on its copy (1,045 s) and then
+on the clean copy (1,130 s), one after the other, which makes up the rest
+of the slice's time. Its entry could carry ``release = true``. Every
+other entry is short enough for each whole run.
 
 Known misses
 ------------
@@ -696,9 +929,9 @@ Known misses
 - The ready bound after a core reset is checked only when ``presetn``
   stays high. ``CFG_DONE`` is not required to be 0 on the first read after
   a write, because the note gives no lower bound for the transfer.
-- A run can hold one fault path, so faults are injected in one macro or
-  in all 20. The mapping of ``BIST_FAIL`` bits to macros is checked for
-  bit 11 alone.
+- A run can hold one fault path and one fault kind. The stuck bit is
+  injected in all 20 macros and the bridge in one, so the mapping of
+  ``BIST_FAIL`` bits to macros is checked for bit 11 alone.
 - The ``bist`` run raises ``mbist_mode`` outside a core reset, which the
   interface does not allow of a sender, to check that the ready outputs
   fall at the next edge. Its BIST runs then start after a core reset in
@@ -709,9 +942,11 @@ Known misses
   is still in reset and ``pready`` is low for two access cycles. We read
   the note as counting wait states outside reset only, and the bench
   expects two low cycles there.
-- Three mutants cannot be seen at the ports (see Mutants and coverage),
-  and the branch that loads one credit for ``LINK_CREDITS`` of 0 cannot
-  be reached from them.
+- Two mutants cannot be seen at the ports (see Mutants and coverage),
+  and their invariants are checked only by the own check on the RTL,
+  not in sign-off's bench or in netlist runs. The branch that
+  loads one credit for ``LINK_CREDITS`` of 0 cannot be reached from the
+  ports either.
 - ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and
   ``scan_out`` is not checked. Scan has its own shift simulation.
 - The lost-credit check of the far lanes can only see a loss that drops a

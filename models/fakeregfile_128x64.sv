@@ -13,7 +13,9 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
   logic        faulty;
+  logic        bridged;
   string       path;
+  string       kind;
   string       self;
 
   // Instance names are compared name by name, each without its "u_" prefixes, escape character
@@ -41,14 +43,23 @@ module fakeregfile_128x64 (
 
   // FAULT INJECTION
   // +sram_fault=PATH makes the instance whose name ends in PATH read bit 0 of word 0 as 1.
+  // With +sram_fault_kind=bridge it reads bits 0 and 1 of word 0 as their AND instead. Only the
+  // alternating background drives the two bits to different values, so the solid one misses it.
   // The names are declared at module scope, so that %m names the instance and not the block.
   initial begin
     faulty = 1'b0;
+    bridged = 1'b0;
     self = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", path)) begin
       path = plain_path(path);
       if (path.len() <= self.len() && self.substr(self.len() - path.len(), self.len() - 1) == path)
         faulty = 1'b1;
+    end
+    if ($value$plusargs("sram_fault_kind=%s", kind)) begin
+      if (kind == "bridge")
+        bridged = faulty;
+      else if (kind != "stuck")
+        $error("sram_fault_kind %s is neither stuck nor bridge", kind);
     end
   end
 
@@ -58,6 +69,8 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 'x;
+      else if (bridged && raddr_in == 7'd0)
+        rdata_out <= {mem[raddr_in][63:2], {2{&mem[raddr_in][1:0]}}};
       else if (faulty && raddr_in == 7'd0)
         rdata_out <= mem[raddr_in] | 64'd1;
       else

@@ -951,10 +951,67 @@ module rcp_tb;
     drain(2000, "stall before request");
     check_expectations("order");
 
+    request_behind_queued_response();
+
     request_every_slot(0, 1'b0);
     request_every_slot(0, 1'b1);
     request_every_slot(1, 1'b0);
     request_every_slot(1, 1'b1);
+  endtask
+
+  // A response on the request's hash waits in its bank's input FIFO behind a
+  // link stall, and the request follows 1,000 cycles later. A first stall
+  // measures how many responses the lane holds, and the second leaves the
+  // lane five short of that, so the response sits in the slice and the lane
+  // still has credit for the marker.
+  task automatic request_behind_queued_response();
+    localparam bit [2:0] LANE = 3'd6;
+    bit [9:0] hash;
+    bit [9:0] queued_txn;
+    longint   accepted;
+    int       capacity;
+    int       quiet;
+    int       waited;
+    int       row;
+
+    hash = 10'd777;
+    link_stop();
+    accepted = model.responses_accepted;
+    row    = 0;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 40 && waited < 3000) begin
+      if (port_queue[0].size() < 2) begin
+        send(0, txn_at(LANE, 7'(row)), 6'd2, 3'($urandom), 3'd1, hash + 10'd1, $urandom);
+        row = (row + 1) % 128;
+      end
+      tick();
+      waited++;
+      quiet = (ing_ready[0] === 1'b0) ? quiet + 1 : 0;
+    end
+    capacity = int'(model.responses_accepted - accepted);
+    $display("NOTE lane %0d holds %0d responses on a link stall", LANE, capacity);
+    link_release();
+    drain(2000, "queued response, first stall");
+    while (link_returning != 0 || credit_due.size() != 0)
+      tick();
+    tick(20);
+
+    link_stop();
+    for (int k = 0; k < capacity - 6; k++)
+      send(0, txn_at(LANE, 7'(k % 128)), 6'd2, 3'($urandom), 3'd1, hash + 10'd1, $urandom);
+    queued_txn = txn_at(LANE, 7'((capacity - 6) % 128));
+    send(0, queued_txn, 6'd3, 3'd6, 3'd1, hash, 32'h5A5A_0006);
+    waited = 0;
+    while (at_ports[queued_txn] != 0 && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    tick(1000);
+    send_request(hash, 64'h0123_4567_89AB_CDEF);
+    tick(100);
+    link_release();
+    drain(3000, "request behind a queued response");
   endtask
 
   // One bank of every slice opens a partial on each tracker slot, each slot
@@ -1282,6 +1339,47 @@ module rcp_tb;
     tick(400);
     stream_finish(200);
     drain(500, "reuse after overflow");
+
+    stalled_lane_bypass();
+  endtask
+
+  // A burst of timeouts holds the S0 of lane 2's bank. Port 1 fills the lane,
+  // and port 0 then offers one response for lane 2 followed by a run for lane
+  // 5, which must pass through the port's other skid entry while the response
+  // for lane 2 waits.
+  task automatic stalled_lane_bypass();
+    localparam int PARTIALS = 76;
+    localparam int BYPASSED = 16;
+    bit [9:0] blocked_txn;
+    longint   start;
+    longint   offered;
+
+    // The timeouts compete in one bank, so the interface's bound does not apply.
+    model.timeout_bound_resting = 1'b1;
+    start = cycle;
+    for (int k = 0; k < PARTIALS; k++)
+      send(2 + k % 6, txn_at(3'd2, 7'(k)), 6'd1, 3'($urandom), 3'd2, 10'($urandom), $urandom);
+    while (cycle < start + longint'(reg_timeout) + 8)
+      tick();
+
+    for (int k = 0; k < 20; k++)
+      send(1, txn_at(3'd2, 7'(PARTIALS + k)), 6'd1, 3'($urandom), 3'd1, 10'($urandom), $urandom);
+    tick(8);
+    blocked_txn = txn_at(3'd2, 7'(PARTIALS + 20));
+    send(0, blocked_txn, 6'd1, 3'($urandom), 3'd1, 10'($urandom), $urandom);
+    for (int k = 0; k < BYPASSED; k++)
+      send(0, txn_at(3'd5, 7'(k)), 6'd1, 3'($urandom), 3'd1, 10'($urandom), $urandom);
+    offered = cycle;
+
+    while (port_queue[0].size() != 0 && !(at_ports[blocked_txn] == 0 && model.idle(blocked_txn)) &&
+           cycle < offered + 400)
+      tick();
+    $display("NOTE stalled lane: port 0 took %0d of %0d responses in %0d cycles", BYPASSED + 1 - port_queue[0].size(),
+             BYPASSED + 1, cycle - offered);
+    if (port_queue[0].size() != 0)
+      model.fail($sformatf("stalled lane: port 0 took %0d of %0d responses before its response for lane 2 left",
+                           BYPASSED + 1 - port_queue[0].size(), BYPASSED + 1));
+    drain(2000, "stalled lane");
   endtask
 
   // The depths on the path of a lane are the same for every lane, so with one
