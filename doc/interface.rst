@@ -521,8 +521,8 @@ Memory BIST
 
 A March C- test with two data backgrounds (all zeros and a checkerboard)
 runs on all 20 macros at once on ``clk``. It needs ``mbist_mode`` high,
-starts on a write of 1 to ``BIST_CTRL.START``, and takes about 2,700
-``clk`` cycles, at most 6,000. ``mbist_done`` rises when it ends and stays
+starts on a write of 1 to ``BIST_CTRL.START``, and takes 2,577 ``clk``
+cycles, against at most 6,000. ``mbist_done`` rises when it ends and stays
 high until the next start or a core reset. ``mbist_fail`` is high with it
 when a macro failed. The functional contents of every macro are lost.
 

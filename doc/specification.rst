@@ -249,6 +249,26 @@ register arrays that have a common enable: FIFO and queue storage, the
 tracker's slot fields and the per-ID counts. Their test enable is
 ``scan_en``, so every flop is clocked during shift.
 
+Chip supply
+-----------
+
+The block takes ``VDD`` and ``VSS`` from the chip's bumps through its own
+M9 mesh. No chip plan gives the bump positions yet, so the block states
+what it needs, and its IR drop figures hold only for a supply that meets
+this:
+
+- a bump of each net every 40 um in x and in y over the L, the ``VDD``
+  bumps centred at (10 + 40i, 10 + 40j) um and the ``VSS`` bumps at
+  (30 + 40i, 30 + 40j) um in the block's coordinates;
+- a pad of 16 x 16 um on M9 under each bump, which joins every M9 strap of
+  its net that it covers;
+- only bumps whose pad lies wholly on the L count: 43 for ``VDD`` and 36
+  for ``VSS``.
+
+The top level's drop analysis feeds current at three points on each such
+strap under each pad. How the drop grows with fewer bumps is in the
+integration notes (Integration notes, section Power).
+
 Slice pipeline
 --------------
 
