@@ -233,3 +233,74 @@ held for the plan, and the specification was changed for each.
        Planted fault ``fault_s6_duplicate_outcome_ignored`` (S0 always takes
        the outcome of a unique response in S1) must fail ``duplicate``. The
        faults run catches it.
+
+Review of the signed-off layouts
+--------------------------------
+
+Once both levels had passed sign-off (runs slice-16 and top-17), what had
+landed was reviewed again: the README, the run records, the documents,
+the constraints, the flow scripts and the layout picture. No flow was run
+for the review. Its findings, and the limits that were locked at the same
+time, were closed as below. Runs slice-17 and top-18 are the layouts after
+these fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - L0
+     - The locked limits now bound the die area: 10,850 um2 for the slice
+       and 92,700 um2 for the top.
+     - Copied unchanged. Every later run is inside the outlines of
+       slice-16 and top-17.
+     - sign-off ``lock`` and ``goals`` at both levels
+   * - L1
+     - The README gave flat setup as +31.4 ps and the top's SLVT share as
+       6.5%, which are figures of run top-16, beside figures of top-17.
+     - Every figure of the README's table names its run, and each was
+       checked against that run's record.
+     - README, section Status; run records
+   * - L2
+     - The mutant that holds ``bist_bg`` at 0 survived, because the
+       macro model's only fault is found by both backgrounds.
+     - A bridge of bits 0 and 1 of word 0, which only the checkerboard
+       drives apart, in the model and in the one-macro BIST run. The two
+       other survivors keep their reasoning, each backed by an assertion
+       of its invariant.
+     - sign-off ``mutants`` (29 of 30, ``bist_bg`` caught);
+       ``make check-invariants``, each assertion seen to fire on a broken
+       copy
+   * - L3
+     - Flat timing checked setup at SS and hold at FF only.
+     - Setup and hold at both corners in all three modes, with the top's
+       port budgets counted from the top's own reference register.
+     - ``make flat-timing`` (12 results)
+   * - L4
+     - Placed cells grew 64% over synthesis at the top and 21% in the
+       slice, partly for hold margin that no check needs.
+     - Growth recorded by cause. The top's 30 ps input hold margin is
+       gone, and the slice's registered inputs have a minimum input delay
+       of 14 ps, the top's shortest launch.
+     - ``make cell-growth``; flat hold; run record Closure of the layout
+       review
+   * - L5
+     - Nothing showed the BIST collar rule in the final netlists.
+     - A netlist check of all 20 macros. It found two gates on the
+       slice's read address and enable, and the RTL was changed.
+     - ``make check-collar``, seen to fail on the routed slice of
+       slice-16 and on planted extra gates
+   * - L6
+     - The top's IR analysis used bump positions that no chip plan gives.
+     - The bumps are stated as the block's requirement on the chip's
+       supply. The drop with half as many bumps in each direction is
+       recorded as information.
+     - ``make top-supply-study``; integration notes, section Power
+   * - L7
+     - The worst paths of the passing runs were not on record.
+     - The five worst setup and hold paths of every level, mode and
+       corner, and of the flat view, with where the delay goes.
+     - ``make worst-paths``; run record Worst paths

@@ -19,7 +19,7 @@ expected line of output is missing.
      - reads
      - passes when
    * - ``check-scan-slice``
-     - the newer of the slice's routed and placed DEFs, ``rcp_slice_chains.txt``
+     - the slice's routed DEF, or its placed one before routing, ``rcp_slice_chains.txt``
      - every chain shifts its pattern through exactly as many flops as
        listed, with the predicted polarity
    * - ``check-scan-top``
@@ -1118,3 +1118,70 @@ Not checked by the hand-off check:
   by cell names only.
 - The slice's models are read back but not compared with its routed
   netlist.
+
+Cell growth and DRC windows
+---------------------------
+
+``make cell-growth`` (``scripts/cell_growth.py``) counts each level's
+placed cells by the cause that the flow's instance names give (tie cells,
+clock tree, port buffers, hold repair, setup and design-rule repair, and
+the synthesized cells that the layout kept), leaves out macros, blocks,
+endcaps, taps, fill and decap as sign-off does, and prints the inserts and
+removals of each stage's log beside them. It fails when the causes do not
+add up to the components of the DEF, and on a missing DEF, netlist or log.
+Pointed at a results folder that does not exist, it stopped with
+``GROWTH FAIL: /nonexistent/6_final.def is missing``. On slice-16 and
+top-17 its placed counts equal sign-off's (31,471 and 32,187).
+
+``make drc-coverage`` (``scripts/drc_windows.py``) names the windows that
+each sign-off run's drc check drew and counts how many of the die have
+been checked by the sign-off run and by further seeds (``make
+drc-seeds``). The check cuts the die's bounding box into equal columns and
+rows of at most 10 um and writes each drawn window as a GDS of every shape
+that touches it, grown by 0.6 um. The script takes the only window whose
+grown outline touches every via of a file. A window in the top's notch
+holds no via, or only the vias along the die's edge, and is counted as off
+the die. It fails when two files name one window, when no window fits a
+file, and on a run folder without window files: with a seed that had not
+been run it stopped with ``DRC WINDOWS FAIL: no window GDS in
+build/signoff_drc/rcp_slice_seed9/drc``. On the runs of slice-16 and
+top-17 it found the 36 windows of the slice and 171 of the top on the die,
+with 24 of the top's 195 in the notch.
+
+Runs on slice-17 and top-18
+---------------------------
+
+Every check ran on the layouts of runs slice-17 and top-18 and their
+sign-off folders, and every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-scan-slice``, ``check-scan-top``
+     - 8 and 40 chains shift as listed (758 or 759, 926 or 927, 125)
+   * - ``check-four-state``
+     - no control output unknown after reset, RTL and netlists
+   * - ``check-invariants``
+     - 12 runs pass with both assertions bound
+   * - ``check-slvt``
+     - slice 1.17% (351 of 30,114), top 10.08% (3,053 of 30,290)
+   * - ``check-collar``
+     - one gate on every input pin of all 20 macros, comparator and
+       functional register on every read data bit
+   * - ``handoff-sdc``
+     - 18 files, each read back with the figures of the session that
+       wrote it
+   * - ``flat-timing``
+     - all 12 results met, worst setup +48.1 ps (``func``, SS), worst
+       hold +1.7 ps (FF) and +3.5 ps (SS)
+   * - ``check-ir-split``
+     - 1.606% (VDD) and 1.860% (VSS) against 3%
+   * - ``scan-chain-list``
+     - 40 chains, 30,895 flops, equal to the shift checks' traces
+   * - ``top-views``, ``check-handoff``
+     - every view read back; the model within 22.1 ps (setup) and
+       15.0 ps (hold) of the routed top at SS and FF, against 30 ps
+   * - ``cell-growth``
+     - slice 30,114 placed, top 30,290, as sign-off counts

@@ -227,6 +227,18 @@ from its placed database, so they are estimates.
      - 57.9%
      - 1.0%
      - `slice-16 <slice_16_ir.rst>`_
+   * - slice-17
+     - slice
+     - GDS and sign-off, SIGNOFF PASS; inputs' minimum 14 ps; macro read without the BIST select, read collar nets kept
+     - +52.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 3 edges
+     - 0 router markers; sign-off drc passed
+     - 5,851
+     - 56.5%
+     - 1.2%
+     - `closure <closure_slice_17_top_18.rst>`_
    * - top-place-1
      - top
      - detailed placement, first floorplan, density 0.55
@@ -431,6 +443,18 @@ from its placed database, so they are estimates.
      - 53.5% of the core, slices and macros included
      - 10.8%
      - `top-13 <top_13_route.rst>`_
+   * - top-18
+     - top
+     - GDS and sign-off, SIGNOFF PASS; no extra hold margin at the inputs; slice-17 views; chain 39 ends off the synchronizer
+     - +52.6 / +74.7 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 131 edges, all with free tracks
+     - 0 router markers; sign-off drc passed
+     - 4,763
+     - 53.3% of the core, slices and macros included
+     - 10.1%
+     - `closure <closure_slice_17_top_18.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
