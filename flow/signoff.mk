@@ -120,12 +120,14 @@ handoff:
 # Each sign-off run checks a sample of windows, and another seed draws others. The seeds' runs each
 # get their own folder, and the count of windows checked adds the sign-off run's own.
 DRC_SEEDS     ?= 1 2
+DRC_SLICE_SEEDS ?= $(DRC_SEEDS)
+DRC_TOP_SEEDS   ?= $(DRC_SEEDS)
 DRC_SEED_DIR  ?= $(BUILD_DIR)/signoff_drc
 DRC_SEED_JOBS ?= 8
 
-# $(call drc_windows,NAME,WIDTH,HEIGHT,OPTIONS)
+# $(call drc_windows,NAME,WIDTH,HEIGHT,OPTIONS,SEEDS)
 drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 signoff=$(BUILD_DIR)/signoff/$1/drc \
-  $(foreach seed,$(DRC_SEEDS),seed-$(seed)=$(DRC_SEED_DIR)/$1_seed$(seed)/drc) > $(DRC_SEED_DIR)/$1_windows.txt; \
+  $(foreach seed,$5,seed-$(seed)=$(DRC_SEED_DIR)/$1_seed$(seed)/drc) > $(DRC_SEED_DIR)/$1_windows.txt; \
   status=$$?; cat $(DRC_SEED_DIR)/$1_windows.txt; test $$status -eq 0
 
 .PHONY: drc-seeds drc-coverage
@@ -133,7 +135,7 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 sig
 drc-seeds:
 	mkdir -p $(DRC_SEED_DIR)
 	for level in rcp_slice rcp_top; do \
-	  for seed in $(DRC_SEEDS); do \
+	  for seed in $$(if [ $$level = rcp_slice ]; then echo $(DRC_SLICE_SEEDS); else echo $(DRC_TOP_SEEDS); fi); do \
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $(DRC_SEED_DIR)/$${level}_seed$$seed \
 	      > $(DRC_SEED_DIR)/$${level}_seed$$seed.log 2>&1; \
 	    tail -1 $(DRC_SEED_DIR)/$${level}_seed$$seed.log; \
@@ -143,5 +145,5 @@ drc-seeds:
 
 drc-coverage:
 	mkdir -p $(DRC_SEED_DIR)
-	$(call drc_windows,rcp_slice,80,135.5,)
-	$(call drc_windows,rcp_top,264,351,--notch 132$(comma)175.5)
+	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
+	$(call drc_windows,rcp_top,264,351,--notch 132$(comma)175.5,$(DRC_TOP_SEEDS))

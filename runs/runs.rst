@@ -466,3 +466,10 @@ netlist and with the timing sessions of every mode: ``make place-slice``
 Run make-signoff-1 rebuilt slice-16 and top-17 from a clean checkout of
 commit 49da2c5 with ``make signoff`` and passed every step, with the same
 figures (`make-signoff-1 <make_signoff_1.rst>`_).
+
+Runs slice-17 and top-18 came from the sources of commit 4f21584, built in
+a second checkout (`closure <closure_slice_17_top_18.rst>`_). Release 1.0,
+commit 4e08332, rebuilt them from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``: every step passed in 89 min 8 s, with the same
+final DEFs (`release 1.0 <release_1_0.rst>`_). Further drc seeds on these
+layouts are in `DRC coverage <drc_coverage.rst>`_.
