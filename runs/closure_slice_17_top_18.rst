@@ -1,4 +1,4 @@
-slice-17 and top-18: closure of the layout review
+Closure of the layout review: slice-17 and top-18
 =================================================
 
 A review of the signed-off layouts of slice-16 and top-17 found seven
@@ -6,8 +6,9 @@ items (Design review, section Review of the signed-off layouts). Four of
 them changed the layouts: two constraints that bought hold margin nobody
 needed, an RTL change for the BIST collar rule, and a scan stitch fix that
 the rebuilt top called for. Runs slice-17 and top-18 are both levels
-rebuilt from commit 4f21584 with ``make signoff``, and both sign-off runs
-end in SIGNOFF PASS inside the locked outlines.
+built from the sources of commit 4f21584 in a second checkout, and both
+sign-off runs end in SIGNOFF PASS inside the locked outlines. Release 1.0
+rebuilt them from a clean checkout with the same final DEFs.
 
 Where the cells went
 --------------------
