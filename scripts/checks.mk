@@ -19,6 +19,12 @@ CHECK_TOP_DEF   ?= $(call check_layout,$(CHECK_TOP_RESULTS))
 # $(call check_copy,FILE,DIR)
 check_copy = test -f "$1" || { echo "missing input: $1"; exit 1; }; cp "$1" $2/
 
+# A level's scan chain lists in the order of its routed DEF, or of its placed one before routing. The
+# chains are ordered again after the clock tree, and the stitch after placement keeps its own list.
+# $(call check_chains,RESULTS,LIST,DIR) copies RESULTS/LIST.txt, or RESULTS/LIST_placed.txt, to DIR/LIST.txt.
+check_chains = list=$1/$2$(if $(wildcard $1/6_final.def),,_placed).txt; \
+  test -f "$$list" || { echo "missing input: $$list"; exit 1; }; cp "$$list" $3/$2.txt
+
 .PHONY: check-scan-slice check-scan-top check-four-state check-four-state-rtl check-four-state-netlist \
   check-slvt check-slvt-slice check-slvt-top check-ir-split check-collar
 
@@ -56,7 +62,7 @@ check-scan-slice: $(CHECK_CELLS)
 	rm -rf $(CHECK_SCAN_SLICE)
 	mkdir -p $(CHECK_SCAN_SLICE)
 	cp $(CHECK_SLICE_DEF) $(CHECK_SCAN_SLICE)/rcp_slice.def
-	$(call check_copy,$(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt,$(CHECK_SCAN_SLICE))
+	$(call check_chains,$(CHECK_SLICE_RESULTS),rcp_slice_chains,$(CHECK_SCAN_SLICE))
 	$(call scan_netlist,$(CHECK_SCAN_SLICE)/rcp_slice.def,$(CHECK_LEFS),$(CHECK_SCAN_SLICE)/rcp_slice.v)
 	$(call scan_shift,$(CHECK_SCAN_SLICE),rcp_slice,$(CHECK_SCAN_SLICE)/rcp_slice.v, \
 	  --chains $(CHECK_SCAN_SLICE)/rcp_slice_chains.txt)
@@ -73,9 +79,9 @@ check-scan-top: $(CHECK_CELLS)
 	cp $(CHECK_TOP_DEF) $(CHECK_SCAN_TOP)/rcp_top.def
 	cp $(CHECK_SLICE_DEF) $(CHECK_SCAN_TOP)/rcp_slice.def
 	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECK_SCAN_TOP))
-	$(call check_copy,$(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt,$(CHECK_SCAN_TOP))
-	$(call check_copy,$(CHECK_TOP_RESULTS)/rcp_top_core_chains.txt,$(CHECK_SCAN_TOP))
-	$(call check_copy,$(CHECK_TOP_RESULTS)/rcp_top_apb_chain.txt,$(CHECK_SCAN_TOP))
+	$(call check_chains,$(CHECK_SLICE_RESULTS),rcp_slice_chains,$(CHECK_SCAN_TOP))
+	$(call check_chains,$(CHECK_TOP_RESULTS),rcp_top_core_chains,$(CHECK_SCAN_TOP))
+	$(call check_chains,$(CHECK_TOP_RESULTS),rcp_top_apb_chain,$(CHECK_SCAN_TOP))
 	$(call scan_netlist,$(CHECK_SCAN_TOP)/rcp_slice.def,$(CHECK_LEFS),$(CHECK_SCAN_TOP)/rcp_slice.v)
 	$(call scan_netlist,$(CHECK_SCAN_TOP)/rcp_top.def,$(CHECK_LEFS) $(CHECK_SCAN_TOP)/rcp_slice.lef,$(CHECK_SCAN_TOP)/rcp_top.v)
 	$(call scan_shift,$(CHECK_SCAN_TOP),rcp_top,$(CHECK_SCAN_TOP)/rcp_top.v $(CHECK_SCAN_TOP)/rcp_slice.v, \
@@ -199,6 +205,27 @@ cell-growth:
 	  --def $(CHECK_TOP_RESULTS)/6_final.def --logs $(BUILD_DIR)/rcp_top/logs/asap7/rcp_top/base --macros 8 \
 	  > $(CHECK_GROWTH)/rcp_top.txt; status=$$?; cat $(CHECK_GROWTH)/rcp_top.txt; test $$status -eq 0
 
+# REPAIR CLASSES
+# Hold cells by the path that they fix, setup and design-rule cells by the net that they serve.
+# The slice repairs hold once more in its hook after detailed routing, whose log section is read too.
+CHECK_REPAIR_CLASSES = $(CHECKS_DIR)/repair_classes
+CHECK_SLICE_LOGS    ?= $(BUILD_DIR)/rcp_slice/logs
+CHECK_TOP_LOGS      ?= $(BUILD_DIR)/rcp_top/logs/asap7/rcp_top/base
+
+.PHONY: repair-classes
+
+repair-classes:
+	mkdir -p $(CHECK_REPAIR_CLASSES)
+	python3 scripts/repair_classes.py --name rcp_slice --def $(CHECK_SLICE_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --logs $(CHECK_SLICE_LOGS) --hook 5_2_route=$(notdir $(SLICE_ROUTE_HOOKS)) \
+	  --chains $(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt \
+	  > $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; test $$status -eq 0
+	python3 scripts/repair_classes.py --name rcp_top --def $(CHECK_TOP_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_SLICE_LEF)) --logs $(CHECK_TOP_LOGS) \
+	  --chains $(CHECK_TOP_RESULTS)/rcp_top_core_chains.txt --chains $(CHECK_TOP_RESULTS)/rcp_top_apb_chain.txt \
+	  --block rcp_slice --ingress 'ing_*' --skid 'u_ingress.port*.u_skid.*' \
+	  > $(CHECK_REPAIR_CLASSES)/rcp_top.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_top.txt; test $$status -eq 0
+
 # BIST COLLARS
 # The four slice instances of the top share one layout, so the slice's netlist is read once.
 COLLAR_SLICE_NETLIST ?= $(BUILD_DIR)/signoff/rcp_slice/layout/final.v
@@ -286,10 +313,13 @@ handoff: $(SDC_SLICE_FILES) $(SDC_TOP_FILES)
 flat-timing: $(filter %_SS.sdc %_FF.sdc,$(SDC_TOP_FILES))
 
 # WORST PATHS
-# runs/worst_paths.rst, from one session for each view, mode and corner. The levels are opened in
-# OpenROAD as sign-off times them, and the flat view on the router as the flat check opens it.
+# A table of the worst paths, from one session for each view, mode and corner. The levels are opened
+# in OpenROAD as sign-off times them, and the flat view on the router as the flat check opens it.
+# The table stays in the build folder unless WORST_RECORD names the run record to write, so that a
+# release run leaves the checkout as it found it.
 WORST_DIR           ?= $(BUILD_DIR)/worst_paths
 WORST_RUNS          ?=
+WORST_RECORD        ?=
 WORST_LEVEL_REPORTS  = $(foreach level,rcp_slice rcp_top,$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(WORST_DIR)/$(level)_$(mode)_$(corner).txt)))
 WORST_FLAT_REPORTS   = $(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,$(WORST_DIR)/flat_$(mode)_$(corner).txt))
 
@@ -314,8 +344,9 @@ $(WORST_FLAT_REPORTS): $(WORST_DIR)/flat_%.txt: $(filter %_SS.sdc %_FF.sdc,$(SDC
 .PHONY: worst-paths
 
 worst-paths: $(WORST_LEVEL_REPORTS) $(WORST_FLAT_REPORTS)
-	python3 scripts/worst_paths.py --reports $(WORST_DIR) --out runs/worst_paths.rst \
+	python3 scripts/worst_paths.py --reports $(WORST_DIR) --out $(WORST_DIR)/worst_paths.rst \
 	  --signoff rcp_slice=$(SDC_SLICE_SIGNOFF) --signoff rcp_top=$(SDC_TOP_SIGNOFF) $(if $(WORST_RUNS),--runs "$(WORST_RUNS)")
+	$(if $(WORST_RECORD),cp $(WORST_DIR)/worst_paths.rst $(WORST_RECORD))
 
 # INVARIANTS
 # Every run of the testbench again, in the four-state simulator, with assertions bound into the RTL

@@ -1,6 +1,6 @@
 # INPUTS
 set def build/rcp_slice/results/3_place.def
-set chain_lists build/rcp_slice/results/rcp_slice_chains.txt
+set chain_lists build/rcp_slice/results/rcp_slice_chains_placed.txt
 set flow_config flow/rcp_slice/config.mk
 set macro_lefs {}
 

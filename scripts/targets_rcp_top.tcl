@@ -1,8 +1,8 @@
 # INPUTS
 set def build/rcp_top/results/asap7/rcp_top/base/3_place.def
 set chain_lists {
-  build/rcp_top/results/asap7/rcp_top/base/rcp_top_core_chains.txt
-  build/rcp_top/results/asap7/rcp_top/base/rcp_top_apb_chain.txt
+  build/rcp_top/results/asap7/rcp_top/base/rcp_top_core_chains_placed.txt
+  build/rcp_top/results/asap7/rcp_top/base/rcp_top_apb_chain_placed.txt
 }
 set flow_config flow/rcp_top/config.mk
 set macro_lefs build/rcp_slice/views/rcp_slice.lef

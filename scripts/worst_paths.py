@@ -218,11 +218,12 @@ def table(title, rows):
 
 def source_line(level, folder):
     report = json.loads((folder / "report.json").read_text())
-    gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/6_final.gds")]
+    # The GDS carries its write date, so the DEF stands for the layout.
+    layout = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/6_final.def")]
     netlist = hashlib.sha256((folder / "layout" / "final.v").read_bytes()).hexdigest()
     line = f"- ``{level}``: sign-off verdict {report['verdict']}, routed netlist sha256 {netlist[:12]}"
-    if gds:
-        line += f", GDS sha256 {gds[0][:12]}"
+    if layout:
+        line += f", DEF sha256 {layout[0][:12]}"
     return line
 
 

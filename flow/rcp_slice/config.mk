@@ -29,10 +29,13 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# A density of 0.70 in place of 0.62 shortened the wires enough to save 284 repair cells at the same setup
+# slack (slice-19 against its trial at 0.62).
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/slice_scan.tcl
-# Hold inside a partition reads a few ps worse in flat timing than alone, so repair keeps 6 ps (the unit is ps).
-export HOLD_SLACK_MARGIN = 6
+# Hold inside the slice read the same in flat timing as alone (+6.3 ps at FF, slice-17 and top-18), and the
+# flow's extracted hold within 0.2 ps of sign-off's, so repair keeps 1 ps (the unit is ps).
+export HOLD_SLACK_MARGIN = 1
 export TNS_END_PERCENT   = 100
 
 # CLOCK TREE
@@ -43,3 +46,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/slice_cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/slice_cts_post.tcl
+
+# GLOBAL ROUTING
+# Timing repair after global routing may place hold delay cells too, as after the clock tree.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/hold_repair.tcl

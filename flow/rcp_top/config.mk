@@ -63,9 +63,14 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(DESIGN_DIR)/../scripts/top_cts_pre.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/../scripts/top_cts_post.tcl
 
-# Hold is repaired to 5 ps (the unit is ps), because the slice's views come from its placed
-# database and flat timing reads hold a few ps worse than the views do.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 2 ps (the unit is ps) here and after detailed routing. On the extracted
+# layout the flow's hold slack was within 0.2 ps of sign-off's on the ingress paths that bind
+# (top-18), and 2 ps keeps the top at least where release 1.0 left it.
+export HOLD_SLACK_MARGIN = 2
+
+# GLOBAL ROUTING
+# Timing repair after global routing may place hold delay cells too, as after the clock tree.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/hold_repair.tcl
 
 # FINISH
 # The slice's GDS is merged once its own flow has written it. Until then the slice, like the

@@ -57,16 +57,10 @@ proc stitch_scan_chains { chains scan_in scan_out list_file { first 0 } { instan
     puts $list "$chain 0 $scan_in\[$chain\]"
 
     # STAGES
+    set stages [lmap flop $order { lindex $flop 0 }]
+    set previous [link_scan_stages $block $previous $stages]
     set position 0
-    foreach flop $order {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if { $previous == "NULL" } {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $previous
-      }
+    foreach inst $stages {
       incr position
       puts $list "$chain $position [$inst getName]"
     }
@@ -96,4 +90,18 @@ proc stitch_scan_chains { chains scan_in scan_out list_file { first 0 } { instan
   if { $longest > 1000 } {
     error "scan stitch: a chain of $longest flops is over 1000"
   }
+}
+
+# Each stage's SI from the net before it, and its QN net to the next; returns the last QN net
+proc link_scan_stages { block previous insts } {
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+  return $previous
 }

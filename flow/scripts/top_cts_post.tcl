@@ -1,62 +1,47 @@
 # FLIT BUFFER CLOCKS
-# Each macro gets a BUFx12 of its own beside its clock pins, fed from the net one level above the
-# leaf of the nearest core flop, where the leaf and the net above it are both driven by tree buffers
-# and never by a clock gate. Hung on that leaf directly, the two pins' 50 fF slowed the clock of 111
-# flops on four leaves to 96 ps of slew at the typical corner, against sign-off's 60 ps (run top-16).
-set leaves {}
-foreach clock_pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  set net [$iterm getNet]
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-    set feed_driver [$feed getFirstOutput]
-    if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
-      lappend leaves [list [$iterm getInst] $feed]
-    }
-  }
-}
+# The macros hang on the ungated tree at a net that arrives before the registers' mean, so that they
+# clock at about the time of the flops that write them. One level above the leaf of the nearest
+# flop, they clocked up to 50 ps after those flops (run top-19), and a nearest flop behind a clock
+# gate gave one macro a gated clock.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] scan_enable.tcl]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] macro_clocks.tcl]
+hang_macro_clocks clk $::flit_buffer_clock_pins
 
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_nets {}
-foreach iterm $::flit_buffer_clock_pins {
-  set ram [$iterm getInst]
-  if {![dict exists $macro_nets [$ram getName]]} {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    foreach leaf $leaves {
-      lassign [[lindex $leaf 0] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance {*}$leaf]
-      }
-    }
-    lassign $best distance flop feed
-    set suffix [regsub -all {\W+} [$ram getName] _]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$suffix]
-    set net [odb::dbNet_create $block clknet_macro_$suffix]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    dict set macro_nets [$ram getName] $net
-    puts "[$ram getName] clocked by clkbuf_macro_$suffix from [$feed getName], above the leaf of [$flop getName]"
+# INGRESS SKID CLOCKS
+# The skid buffers' gated branches clocked their flops after the reference register, so every
+# ingress input needed hold delay. Each skid buffer's clock gate moves up to the net that feeds its
+# leaf buffer.
+foreach icg [get_cells -quiet {u_ingress.port*.u_skid.slot*.u_gate.u_icg}] {
+  set inst [sta::sta_to_db_inst $icg]
+  set clock_in [$inst findITerm CLK]
+  set leaf [[$clock_in getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    utl::error FLW 933 "[$inst getName] is not fed by a clock buffer."
   }
-  $iterm connect [dict get $macro_nets [$ram getName]]
+  set feed [[[$leaf getInst] findITerm A] getNet]
+  puts "[$inst getName] moved from [[$clock_in getNet] getName] to [$feed getName]"
+  $clock_in connect $feed
 }
-global_connect
+estimate_parasitics -placement
 
 # CONSTRAINTS AND REPAIR
 # Port budgets count from the mean arrival at the registers, so the constraints are read again once
-# the tree exists, and timing is repaired against them here instead of in the tree step. The flow
-# keeps only a flattened copy of the SDC by now, without the sign-off helpers.
-set ::clock_tree_built 1
+# the clocks above have moved, and timing is repaired against them here instead of in the tree step.
+# The flow keeps only a flattened copy of the SDC by now, without the sign-off helpers.
 read_sdc $::env(TOP_SDC_FILE)
-
+source [file join [file dirname [info script]] scan_enable.tcl]
 estimate_parasitics -placement
+
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan_chains $::env(RESULTS_DIR)/rcp_top_core_chains_placed.txt $::env(RESULTS_DIR)/rcp_top_core_chains.txt \
+  {{32 33 34 35 36 37 38}}
+reorder_scan_chains $::env(RESULTS_DIR)/rcp_top_apb_chain_placed.txt $::env(RESULTS_DIR)/rcp_top_apb_chain.txt {39}
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 detailed_placement

@@ -40,8 +40,8 @@ puts "scan stitch: [llength $core_flops] core flops, [llength $apb_flops] APB fl
 
 # CHAINS
 # The stitch appends to its lists, so those of an earlier run are deleted first.
-set core_list $::env(RESULTS_DIR)/rcp_top_core_chains.txt
-set apb_list $::env(RESULTS_DIR)/rcp_top_apb_chain.txt
+set core_list $::env(RESULTS_DIR)/rcp_top_core_chains_placed.txt
+set apb_list $::env(RESULTS_DIR)/rcp_top_apb_chain_placed.txt
 file delete $core_list $apb_list
 stitch_scan_chains 7 scan_in scan_out $core_list 32 $core_flops
 stitch_scan_chains 1 scan_in scan_out $apb_list 39 $apb_flops

@@ -1,2 +1,9 @@
 source [file join [file dirname [info script]] scan_swap.tcl]
 swap_scan_flops scan_en
+
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+# ROUTER SETTINGS
+if {[info exists ::env(TOP_ROUTER_HOOK)]} {
+  source $::env(TOP_ROUTER_HOOK)
+}
