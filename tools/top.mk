@@ -6,8 +6,10 @@ synthesize_top = SYNTH_THREADS=$(TOOL_THREADS) gatesyn --run-record $1/synth.run
 # LAYOUT OF THE TOP
 # The router's own settings, which the top's first hook after placement applies and the database
 # keeps. Its repair would buffer nets into and over the slices against crosstalk, which no sign-off
-# limit asks for: 11,759 buffers after global routing.
-top_layout_vars = TOP_ROUTER_SETTINGS='set_signoff_parts -noise_cures 0'
+# limit asks for: 11,759 buffers after global routing. The floorplan's hook sources the lane layers,
+# and the router's hold repair runs after detailed routing.
+top_layout_vars = TOP_ROUTER_SETTINGS='set_signoff_parts -noise_cures 0' \
+  TOP_ROUTER_HOOK=$(abspath $(TOOLS_DIR))/top_lanes.tcl POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR))/top_route_post.tcl
 
 # FLAT TIMING
 # $(call flat_timing_session,SCRIPT,LOG), with the script's settings in the environment
