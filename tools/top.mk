@@ -8,8 +8,9 @@ synthesize_top = SYNTH_THREADS=$(TOOL_THREADS) gatesyn --run-record $1/synth.run
 # keeps. Its repair would buffer nets into and over the slices against crosstalk, which no sign-off
 # limit asks for: 11,759 buffers after global routing. The floorplan's hook sources the lane layers,
 # and the router's hold repair runs after detailed routing.
+TOP_ROUTE_HOOKS = $(abspath $(TOOLS_DIR))/top_route_post.tcl
 top_layout_vars = TOP_ROUTER_SETTINGS='set_signoff_parts -noise_cures 0' \
-  TOP_ROUTER_HOOK=$(abspath $(TOOLS_DIR))/top_lanes.tcl POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR))/top_route_post.tcl
+  TOP_ROUTER_HOOK=$(abspath $(TOOLS_DIR))/top_lanes.tcl POST_DETAIL_ROUTE_TCL=$(TOP_ROUTE_HOOKS)
 
 # FLAT TIMING
 # $(call flat_timing_session,SCRIPT,LOG), with the script's settings in the environment
