@@ -221,7 +221,7 @@ repair-classes:
 	  --chains $(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt \
 	  > $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; test $$status -eq 0
 	python3 scripts/repair_classes.py --name rcp_top --def $(CHECK_TOP_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_SLICE_LEF)) --logs $(CHECK_TOP_LOGS) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_SLICE_LEF)) --logs $(CHECK_TOP_LOGS) --hook 5_2_route=$(notdir $(TOP_ROUTE_HOOKS)) \
 	  --chains $(CHECK_TOP_RESULTS)/rcp_top_core_chains.txt --chains $(CHECK_TOP_RESULTS)/rcp_top_apb_chain.txt \
 	  --block rcp_slice --ingress 'ing_*' --skid 'u_ingress.port*.u_skid.*' \
 	  > $(CHECK_REPAIR_CLASSES)/rcp_top.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_top.txt; test $$status -eq 0
