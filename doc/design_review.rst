@@ -304,3 +304,81 @@ these fixes.
      - The five worst setup and hold paths of every level, mode and
        corner, and of the flat view, with where the delay goes.
      - ``make worst-paths``; run record Worst paths
+
+Review of the repair cells
+--------------------------
+
+Release 1.0 placed 150,746 cells in the block, about 30,000 above the
+requirements' estimate, and all of the excess was repair. Each level's
+repair was split by the paths it serves (``make repair-classes``), and the
+findings below changed the layouts. Runs slice-19 and top-20 are the
+layouts after these fixes, and release 1.1 is built from them (run record
+Repair at its causes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - A1
+     - The chains were stitched by location before the clock tree, so scan
+       shift paths ran to flops clocked up to 20 ps later and took 1,484
+       of the slice's 1,600 hold cells and 3,007 of the top's 4,934.
+     - The chains are ordered again after the tree, each through its
+       leaves from the latest clock to the earliest, within the old chain
+       rules.
+     - scan shift check and chain list on slice-19 and top-20; shift-class
+       hold cells 146 in the slice and 78 at the top
+   * - A2
+     - The platform's don't-use pattern barred the kit's hold delay cells,
+       so hold repair placed buffers only.
+     - Hold repair alone may place ``HB1xp67`` to ``HB4xp67`` (LVT), at
+       every stage that repairs hold.
+     - sign-off of slice-19 and top-20; a build without them placed 875
+       more cells in the block
+   * - A3
+     - Each flit buffer macro hung one level above the leaf of its nearest
+       flop. On top-19 that clocked ``u_ram3`` 51 ps after the flops that
+       write it, and fed ``u_ram0`` from behind the request unit's clock
+       gate, which gates the macro's clock.
+     - Macros at both levels hang on the ungated tree, at a net that
+       arrives 20 to 40 ps before the registers' mean, moved up while the
+       macro still clocks after it.
+     - flow log of every build (the feed and its arrival); macro-input hold
+       cells 142 at the top and none in the slice; sign-off ``gatesim``
+   * - A4
+     - The ingress skid buffers' gated branches clocked their flops up to
+       40 ps after the reference register, so every ingress input needed
+       hold delay.
+     - Each skid buffer's clock gate hangs one buffer earlier in the tree.
+     - ingress hold cells 636 against 795; sign-off ``clocks`` (port
+       registers within 50 ps of the mean)
+   * - A5
+     - The top's last hold repair ran on global routing's estimates with a
+       5 ps margin, and sign-off read 3.3 ps less. The slice kept 6 ps for
+       a flat-timing loss that flat timing did not show.
+     - The top repairs hold again after detailed routing on extracted
+       parasitics, which read within 0.2 ps of sign-off's, and the margins
+       are 2 ps at the top and 1 ps in the slice.
+     - sign-off hold at FF of top-20; flat timing
+   * - A6
+     - The flow timed ``scan_en`` at the core clock, although every mode
+       that sign-off times holds it by case analysis, and built a fast tree
+       of 289 cells in each slice.
+     - The flow's sessions leave the paths from ``scan_en`` to slew and
+       load repair (a false path in the flow only). The case analysis of
+       every sign-off mode is the proof that no timed path starts there.
+     - sign-off ``electrical`` and ``slack`` of every mode; 119 tree cells
+       in the slice
+   * - A7
+     - The slice was placed at a density of 0.62, wider than its wires
+       needed.
+     - Density 0.70: 284 fewer placed cells at the same setup slack.
+     - sign-off of slice-19
+   * - A8
+     - The top's lanes were routed and buffered on the thin lower layers.
+     - The lanes' nets are kept on M4 to M7.
+     - sign-off of top-20; lane repair 2,042 cells against 2,295

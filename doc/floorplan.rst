@@ -171,11 +171,22 @@ global placement the flops are cut into eight vertical strips of equal
 count. Each chain runs south along the west half of its strip and back
 north along the east half, so both its ends lie near the scan pins in the
 middle of the north edge. ``SDFHx`` has only an inverted output, so every
-stage inverts. The chain list is written to
-``build/rcp_slice/results/rcp_slice_chains.txt``. Timing repair builds
-``scan_en`` into a tree, which in run slice-16 had 266 buffers and
-inverters in eight levels over its 6,327 loads (the flops and the clock
-gates' test enables).
+stage inverts. This first order is written to
+``build/rcp_slice/results/rcp_slice_chains_placed.txt``.
+
+Once the clock tree is built, the chains are ordered again, because a
+flop's successor on another leaf could be clocked up to 20 ps later, and
+the shift paths then took 1,484 hold cells (slice-17). The flops are dealt
+to the chains in strips of whole leaves, west to east, and each chain runs
+through its leaves from the latest clock arrival at the fast corner to the
+earliest, each leaf's flops by nearest neighbour. Every link then stays
+on one leaf or goes to a leaf clocked no later, and the shift paths took
+146 hold cells (slice-19). The final order is written to
+``build/rcp_slice/results/rcp_slice_chains.txt``. ``scan_en`` is
+constant in every mode that sign-off times, so the flow buffers it for
+slew and load only: its tree has 119 cells over its 6,327 loads (the
+flops and the clock gates' test enables), against 266 when the flow timed
+it at the core clock (slice-16).
 
 Clock tree
 ~~~~~~~~~~
@@ -190,15 +201,17 @@ slice, 20 to 35 um from the macros.
 The macros' clock pins are taken off the clock before the tree is built, so
 that the tree builder does not give them a branch of its own, and are joined
 again after it. Each macro then gets its own ``BUFx12`` beside its clock
-pins, fed from the nearest net of the ungated tree one level above the
-leaves. Both clock pins together load 50 fF, on which a ``BUFx4`` gave
-72 ps of slew at the fast corner. The macros are so clocked about one stage
-earlier than the flops that write them. After routing, three macros are
-clocked 19 ps (slow corner) and 12 ps (fast corner) before the registers'
-mean arrival, and ``u_bank0.u_ram_hi``, whose feed is longer, 8 ps and 1 ps
-after it. The earlier clock pays part of the macros' 50 ps of hold time.
-Hanging the macros on the nearest ungated leaf, 20 to 35 um away, took
-4,201 hold buffers against 1,646 (run record slice-12).
+pins. Both clock pins together load 50 fF, on which a ``BUFx4`` gave 72 ps
+of slew at the fast corner. The buffer is fed from the nearest net of the
+ungated tree that arrives 20 to 40 ps before the registers' mean at the fast
+corner, and its feed moves up the tree while the macro still clocks less
+than 5 ps before the mean. The earlier clock pays most of the macros' 50 ps
+of hold time. In slice-19 each of the four feeds moved up one level, and
+the macros' inputs took no hold cell. Fed one level above the leaves, as
+before, the macros clocked after the flops that write them in some builds
+(372 hold cells in one trial). Hanging the macros on the nearest ungated
+leaf, 20 to 35 um away, took 4,201 hold buffers against 1,646 (run record
+slice-12).
 
 Routing
 ~~~~~~~

@@ -310,8 +310,31 @@ Scan
 
 The top has eight chains (``scan_in/out[39:32]``). Chains 32 to 38 hold the
 core flops and chain 39 the APB flops, so every chain has one clock. Flops are
-swapped to scan flops after the floorplan and stitched by location after
-global placement, by the same scripts as the slice. The reset synchronizers
+swapped to scan flops after the floorplan, stitched by location after
+global placement and ordered again by clock arrival after the tree, by the
+same scripts as the slice. The reset synchronizers
 keep their asynchronous flops and stay out of the chains. The top has 6,486
 core flops and 125 APB flops, so its seven core chains hold 926 or 927
 flops each, under the 1,000 that a chain may hold.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's skew is bounded at 30 ps, and its clock wires are estimated on
+M5, on which they are routed. The four flit buffer macros leave the clock
+before the tree is built, as the slice's macros do, and each then gets a
+``BUFx12`` beside its clock pins. Its feed is the nearest net of the
+ungated tree that arrives 20 to 40 ps before the registers' mean at the
+fast corner, moved up the tree while the macro still clocks less than
+5 ps before the mean, so that the macros clock at about the time of the
+flops that write them and their 50 ps of hold time is mostly paid. The
+feed was once one level above the leaf of the nearest flop, which clocked
+``u_ram3`` 51 ps after those flops and could pick a net behind a clock
+gate (run top-19).
+
+The gated branches of the ingress skid buffers clocked their flops up to
+40 ps after the reference register of the port budgets, so every ingress
+input needed hold delay. Each skid buffer's clock gate therefore hangs
+on the net that feeds its leaf buffer, one buffer earlier. The skid flops
+are port registers, and stay within sign-off's 50 ps of the mean arrival
+(20.3 ps of port skew in top-20).

@@ -58,8 +58,8 @@ layout of its level, and ``make check-handoff`` reads each one back.
      - ``make scan-chain-list``
    * - ``rcp_top_core_chains.txt``, ``rcp_top_apb_chain.txt``,
        ``rcp_slice_chains.txt``
-     - the chains as the layout flow stitched them, flop by flop
-     - the flow's scan stitch
+     - the chains as the layout flow ordered them after the clock tree, flop by flop
+     - the flow's scan order
 
 The BIST register map (Japonica-RCP BIST register map) and the
 integration notes go with the views.

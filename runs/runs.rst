@@ -239,6 +239,30 @@ from its placed database, so they are estimates.
      - 56.5%
      - 1.2%
      - `closure <closure_slice_17_top_18.rst>`_
+   * - slice-18
+     - slice
+     - GDS; scan chains ordered after the tree, hold delay cells
+     - +76.6 (route)
+     - 0
+     - +10.1 (route)
+     - not recorded
+     - 0 router markers
+     - 5,769
+     - 56%
+     -
+     - `repair <repair_slice_19_top_20.rst>`_
+   * - slice-19
+     - slice
+     - GDS and sign-off, SIGNOFF PASS; macro clocks from the ungated tree, hold margin 1 ps, scan_en left to slew repair, density 0.70
+     - +83.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 10 edges, tightest 106%
+     - 0 router markers; sign-off drc passed
+     - 5,719
+     - 55.2%
+     - 1.5%
+     - `repair <repair_slice_19_top_20.rst>`_
    * - top-place-1
      - top
      - detailed placement, first floorplan, density 0.55
@@ -456,6 +480,31 @@ from its placed database, so they are estimates.
      - 10.1%
      - `closure <closure_slice_17_top_18.rst>`_
 
+   * - top-19
+     - top
+     - GDS; slice-18 views; scan chains ordered after the tree, hold delay cells; a flit buffer macro on a gated clock net
+     - +0.3 (global route)
+     - 0
+     - +9.6 (global route)
+     - not recorded
+     - 0 router markers
+     -
+     -
+     -
+     - `repair <repair_slice_19_top_20.rst>`_
+   * - top-20
+     - top
+     - GDS and sign-off, SIGNOFF PASS; slice-19 views; macro and skid clocks moved, hold margin 2 ps and repair after routing, lanes on M4 to M7
+     - +27.4 / +80.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 10 edges, 2 without free tracks
+     - 0 router markers; sign-off drc passed
+     - 4,426
+     - 53.0% of the core, slices and macros included
+     - 9.5%
+     - `repair <repair_slice_19_top_20.rst>`_
+
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
 the port synchronizer ``u_rst_ports`` (19,577 cells after synthesis, of
@@ -473,3 +522,9 @@ commit 4e08332, rebuilt them from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``: every step passed in 89 min 8 s, with the same
 final DEFs (`release 1.0 <release_1_0.rst>`_). Further drc seeds on these
 layouts are in `DRC coverage <drc_coverage.rst>`_.
+
+Runs slice-18 and top-19 were the first builds with the scan chains
+ordered after the clock tree and the hold delay cells; trials between them
+and slice-19 and top-20 are in the repair record. Runs slice-19 and
+top-20 were built from commit d7a7cd3 with ``make signoff`` in a second
+checkout, and every step passed (`repair <repair_slice_19_top_20.rst>`_).
