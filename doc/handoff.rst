@@ -1,11 +1,12 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.0 of Japonica-RCP is commit 4e08332. ``make signoff`` builds
+Release 1.1 of Japonica-RCP is commit 9092a69. ``make signoff`` builds
 both levels from that commit to GDS, signs them off and checks them, and
 ``make handoff`` then collects the views below in ``build/handoff``. The
-layouts are those of runs slice-17 and top-18, which the release run
-rebuilt from a clean checkout (run record Release 1.0).
+layouts are those of runs slice-19 and top-20, which the release run
+rebuilt from a clean checkout (run record Release 1.1). Release 1.0 is
+commit 4e08332.
 
 Views
 -----

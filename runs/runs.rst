@@ -528,3 +528,6 @@ ordered after the clock tree and the hold delay cells; trials between them
 and slice-19 and top-20 are in the repair record. Runs slice-19 and
 top-20 were built from commit d7a7cd3 with ``make signoff`` in a second
 checkout, and every step passed (`repair <repair_slice_19_top_20.rst>`_).
+Release 1.1, commit 9092a69, rebuilt them from a clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``: every step passed, with the same
+final DEFs (`release 1.1 <release_1_1.rst>`_).
