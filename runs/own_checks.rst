@@ -1148,6 +1148,28 @@ build/signoff_drc/rcp_slice_seed9/drc``. On the runs of slice-16 and
 top-17 it found the 36 windows of the slice and 171 of the top on the die,
 with 24 of the top's 195 in the notch.
 
+Repair classes
+--------------
+
+``make repair-classes`` (``scripts/repair_classes.py``) follows each hold
+cell of a level through the chain of added buffers to the pins it drives
+and back to its driver, sorts it by the class of path it fixes, and sorts
+each setup and design-rule repair cell by the net it serves (the lanes of
+the top's channels and band, long wires, fanout over 16 pins, other). It
+also counts the hold cells that each stage's log inserted, with the
+section of a hook after detailed routing. It fails when the classes do
+not add up to the counts of ``make cell-growth``, when the logs insert
+fewer hold cells than the layout holds, and on a missing file, an
+unparsed DEF line or a hold repair without a result. It was seen to fail
+on four bad inputs made from slice-17: a DEF cut inside its nets
+(``CLASSES FAIL: ... ends inside its NETS section``), a DEF with the net
+``scan_en`` renamed, a DEF with one hold cell cut off its output net
+(``the hold classes hold 1599 cells, cell growth counts 1600``), and a
+global-route log without its line of inserted hold buffers. With the
+script as released, the cut log (``hold repair without a result``) and a
+DEF cut inside its components failed again. On slice-17 and top-18, and on
+slice-19 and top-20, every cell landed in one class.
+
 Runs on slice-17 and top-18
 ---------------------------
 
@@ -1185,3 +1207,16 @@ sign-off folders, and every one passed.
        15.0 ps (hold) of the routed top at SS and FF, against 30 ps
    * - ``cell-growth``
      - slice 30,114 placed, top 30,290, as sign-off counts
+
+Runs on slice-19 and top-20
+---------------------------
+
+Every check ran again in the release run of release 1.1 (run record
+Release 1.1), on the layouts of runs slice-19 and top-20, and every one
+passed: the scan shift checks on the chains as ordered after the clock
+tree (758 or 759, 926 or 927, 125 flops), SLVT 1.52% and 9.52%, the
+collars, 18 resolved SDCs read back, flat timing with all 12 results met
+(worst setup +27.5 ps, worst hold +6.7 ps at FF and +22.8 ps at SS), IR
+split 1.574% and 1.860%, the chain list of 40 chains, the hand-off
+read-back with the top's model within 21.7 ps (setup) and 18.9 ps (hold)
+of its routed netlist, and the cell growth (28,434 and 26,145 placed).
