@@ -153,14 +153,16 @@ capturing flops through nothing but their load enable.
      - ``u_sync_mode``
 
 The toggle synchronizers are never reset, so each side always sees the
-other side's real state, even during and right after its own reset. The
-rules for a reset of either side are these:
+other side's real state, even during and right after its own reset. Nor is
+``u_sync_mode``, so the first transfer after an APB reset sees the strap.
+The rules for a reset of either side are these:
 
 - A sending side resets its request to 0 and keeps its held data, since the
   receiver may still be capturing it.
 - A receiving side in reset keeps its acknowledge equal to the synchronized
   request, so it answers without capturing. The other side never waits on
-  a domain in reset.
+  a domain in reset. The BIST start is the exception: its acknowledge
+  follows a falling request in reset, and a rising one only out of reset.
 - The APB side skips the first status answer after its reset, because that
   answer may be older than the reset.
 
@@ -187,8 +189,10 @@ The APB side keeps a pending flag. It is set by every write to one of the
 three registers and by the APB reset. When the previous transfer has been
 acknowledged and the flag is set, or ``CORE_READY`` is low, the APB side
 loads the bundle from the registers, toggles the request and clears the
-flag. A write in that same edge sets the flag again, so its value follows
-in the next transfer.
+flag. No transfer starts at the edge that ends a write to one of the three
+registers, since the bundle would still take the old value there. The
+transfer starts at the next edge, so every transfer carries each write that
+ended before it started.
 
 The core lands a transfer at the first edge at which the synchronized
 request differs from its acknowledge. That edge loads ``cfg_timeout``,
@@ -206,7 +210,7 @@ the next access.
 Each event leads to a transfer as follows:
 
 - After a write, the APB side may have to wait for a transfer that started
-  at the same edge with the old values. That transfer lands, its
+  at an earlier edge with the old values. That transfer lands, its
   acknowledge returns, and the new one lands.
 - After an APB reset, the registers and the flag return to their defaults.
   If the reset cut a transfer short, the core answers that first. The
@@ -244,9 +248,12 @@ that we get the worst cases below. The limit in the interface note
      - 44 ns
 
 When both domains are in reset, the transfer starts once the later one is
-released. A ``LINK_CREDITS`` write that is still in flight when the first
-transfer after a core reset lands reaches the core as a later update, so
-the credit count is loaded with the previous value.
+released. A transfer lands within 4 ``clk`` cycles of its start, which is
+less than one ``pclk`` cycle, so the first transfer to land after a core
+reset carries every write that ended before the ingress ports opened, and
+the credit count is loaded with it. A ``LINK_CREDITS`` write that ends
+later reaches the core as an update, and the count takes it at the next
+core reset.
 
 Memory BIST
 -----------
@@ -345,8 +352,11 @@ start in flight. An accepted start raises the start request and, in the
 APB view, sets ``BUSY`` and hides ``DONE`` and ``FAIL`` at once, so the
 previous run's result is never read after a new start. The core starts a
 run on the rising edge of the synchronized request if it is idle, out of
-reset and in ``mbist_mode``. It acknowledges every request, so a start that
-meets a core reset or a busy controller is dropped.
+reset and in ``mbist_mode``. It acknowledges a rising request only out of
+reset, so a start that arrives during a core reset is held until the first
+edge out of reset, and ``BUSY`` stays set meanwhile. A start that meets a
+busy controller, or a core that has left ``mbist_mode`` in the reset, is
+acknowledged and dropped.
 
 The APB side polls the core without a break. Each poll makes the core load
 one snapshot of its acknowledge, busy, done, fail, the 20 fail bits and the

@@ -398,8 +398,10 @@ returns. ``credit_valid`` is ignored while ``rst_n`` is low.
 
 ``rst_n`` resets the link layer's receive buffers and credit returns too.
 At the end of every core reset, once the configuration has landed, the
-count is loaded with ``LINK_CREDITS``. A link layer that keeps its state
-through a core reset loses the flits it holds.
+count is loaded with ``LINK_CREDITS``. The value loaded is that of the last
+write to ``LINK_CREDITS`` that ended before the ingress ports opened after
+the reset. A later write takes effect at the next core reset. A link layer
+that keeps its state through a core reset loses the flits it holds.
 
 Resets
 ------
@@ -422,7 +424,10 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
   from the APB domain; ``ing_ready`` and ``req_ready`` stay low until that
   transfer has landed, which takes at most 40 ``clk`` cycles plus 6
   ``pclk`` cycles;
-- the link credit count is then loaded with ``LINK_CREDITS``.
+- the link credit count is then loaded with ``LINK_CREDITS``, as written
+  before ``ing_ready`` rose;
+- a write of 1 to ``BIST_CTRL.START`` in BIST mode is held, and the run
+  starts when the core leaves reset.
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
@@ -488,7 +493,8 @@ changes nothing.
      - [0] ``START``
      - 0
      - writing 1 starts a BIST run (ignored while one runs or while
-       ``mbist_mode`` is low); reads as 0
+       ``mbist_mode`` is low); during a core reset the run starts when
+       the core leaves reset; reads as 0
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -522,7 +528,14 @@ Memory BIST
 A March C- test with two data backgrounds (all zeros and a checkerboard)
 runs on all 20 macros at once on ``clk``. It needs ``mbist_mode`` high,
 starts on a write of 1 to ``BIST_CTRL.START``, and takes 2,577 ``clk``
-cycles, against at most 6,000. ``mbist_done`` rises when it ends and stays
+cycles, against at most 6,000. Any transfer may carry the start, the first
+one after a reset of either domain included. A start written while the
+core is in reset is held, with ``BUSY`` set, and the run begins at the
+first ``clk`` edge out of reset if ``mbist_mode`` is still high. The start
+is held rather than refused because the APB side sees a core reset only as
+a low ``STATUS.CORE_READY``, which after power-up stays low until the first
+configuration has landed, so a refusal would also drop a start in the
+first transfer after power-up. ``mbist_done`` rises when it ends and stays
 high until the next start or a core reset. ``mbist_fail`` is high with it
 when a macro failed. The functional contents of every macro are lost.
 

@@ -136,9 +136,9 @@ top-views:
 
 # TOP POWER SOURCES
 # The top's IR analysis is fed at the chip's bumps over the M9 mesh, as derived in the floorplan
-# note. This rewrites the [power] section, the last of the top's sign-off configuration, from the
-# final DEF.
-TOP_POWER_CONFIG = signoff/rcp_top.toml
+# note. This rewrites the [power] section, the last of the part of the top's sign-off configuration
+# that release 1.1 and its ECO share, from the final DEF.
+TOP_POWER_CONFIG = signoff/rcp_top_common.toml
 TOP_BUMP_PITCH   = 40
 TOP_BUMP_PAD     = 16
 
@@ -160,9 +160,10 @@ TOP_STUDY_OUT   = $(BUILD_DIR)/signoff_supply_study
 top-supply-study:
 	rm -rf $(TOP_STUDY_DIR)
 	mkdir -p $(TOP_STUDY_DIR)
-	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top.toml
+	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top_common.toml
 	tclsh flow/scripts/top_power_sources.tcl $(TOP_RESULTS)/6_final.def $(TOP_STUDY_PITCH) $(TOP_BUMP_PAD) \
-	  >> $(TOP_STUDY_DIR)/rcp_top.toml
+	  >> $(TOP_STUDY_DIR)/rcp_top_common.toml
+	sed 's|signoff/rcp_top_common.toml|$(TOP_STUDY_DIR)/rcp_top_common.toml|' signoff/rcp_top.toml > $(TOP_STUDY_DIR)/rcp_top.toml
 	signoff run $(TOP_STUDY_DIR)/rcp_top.toml --only ir -j 4 --out $(TOP_STUDY_OUT) > $(TOP_STUDY_DIR)/ir.log 2>&1; \
 	  grep -E 'ir|SIGNOFF' $(TOP_STUDY_DIR)/ir.log | tail -8
 	grep -h -E '^(Worstcase IR drop|Percentage drop)' $(TOP_STUDY_OUT)/ir/VDD.log $(TOP_STUDY_OUT)/ir/VSS.log
