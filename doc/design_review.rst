@@ -382,3 +382,53 @@ Repair at its causes).
      - The top's lanes were routed and buffered on the thin lower layers.
      - The lanes' nets are kept on M4 to M7.
      - sign-off of top-20; lane repair 2,042 cells against 2,295
+
+Review of the control block's crossings
+---------------------------------------
+
+A read of the control block's crossings against the interface note, after
+release 1.1, found three cases that the RTL got wrong and that no test
+drove. Each is now a directed test, seen failing on release 1.1's RTL and
+on its synthesized and routed netlists, and passing on the ECO's. The fixes
+are release 1.2, an ECO on release 1.1's routed top (run record ECO of
+release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - A write of 1 to ``BIST_CTRL.START`` in the first APB transfer after
+       an APB reset, in BIST mode, completed and was lost, because the
+       ``mbist_mode`` synchronizer took the APB reset and still read 0.
+       This held for an APB reset alone and at power-up, with the setup
+       phase held by the reset or after it.
+     - The synchronizer is no longer reset. In the layout the reset input
+       of each stage's NOR2 joins its data input, in metal alone.
+     - test ``start_after_reset``, called from the three ``bist`` runs;
+       failing on release 1.1 with "mbist_done never rose"
+   * - C2
+     - A ``LINK_CREDITS`` write whose last edge was the one that started
+       the first transfer to land after a core reset went into the next
+       transfer, which landed with ``cfg_valid`` already high, so the credit
+       count kept the old value (16 flits sent on 4 credits).
+     - No transfer starts at the edge of a configuration write. A new
+       AOI21 of the write strobe and the APB reset gates the transfer's
+       enable.
+     - test ``credit_release``, called from the ``credit`` run, which moves
+       the write across nine ``pclk`` edges of the release; failing on
+       release 1.1 at edge 3 alone
+   * - C3
+     - A START written during a core reset was acknowledged in reset and
+       dropped, although the interface note did not list a core reset
+       among START's ignore cases.
+     - The start is held and the run starts when the core leaves reset
+       (interface note, section Memory BIST, gives the reason). A new OA21
+       lets the start acknowledge follow a rising request only out of
+       reset.
+     - test ``start_in_reset``, called from the three ``bist`` runs;
+       failing on release 1.1 with "mbist_done never rose"

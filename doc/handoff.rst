@@ -1,12 +1,46 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.1 of Japonica-RCP is commit 9092a69. ``make signoff`` builds
-both levels from that commit to GDS, signs them off and checks them, and
-``make handoff`` then collects the views below in ``build/handoff``. The
-layouts are those of runs slice-19 and top-20, which the release run
-rebuilt from a clean checkout (run record Release 1.1). Release 1.0 is
-commit 4e08332.
+Release 1.2 of Japonica-RCP is release 1.1 with an ECO of the control
+block's crossings on its routed top. ``make signoff`` builds both levels
+of release 1.1 to GDS, applies the ECO to the routed top, signs off the
+slice and the ECO's top and checks them, and ``make handoff`` then
+collects the views below in ``build/handoff``. The layouts are those of
+runs slice-19 and top-eco-4 (run record ECO of release 1.2). Release 1.1
+is commit 9092a69 and release 1.0 commit 4e08332.
+
+What the ECO changed
+--------------------
+
+The ECO added two gates at the top, each in the place of a decap cell
+beside the control block, and rewired twelve nets. No cell moved, and
+ports, pins, pin order, outline and the clock tree are those of release
+1.1. The slice did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - ``rcp_top.gds``, ``rcp_top.v``, ``rcp_top_*.spef``
+     - written again from the ECO's database
+   * - ``rcp_top_slow.lib``, ``_typ``, ``_fast``
+     - written again from the ECO's database (``make eco-views``). The
+       APB inputs' setup arcs grew by up to 106 ps at SS (``paddr``, to
+       about 400 ps of the 10 ns ``pclk`` period), because the address
+       decode now also holds the configuration transfer; the hold arc of
+       ``mbist_mode`` by 13 ps, its synchronizer's first stage now taking
+       it through a NOR2 with both inputs joined; ``pclk``'s minimum
+       period by 37 ps; the other arcs by under 4 ps
+   * - ``rcp_top_*.sdc``
+     - resolved again on the ECO's sign-off folder; the constraints did
+       not change
+   * - ``rcp_top.lef``, ``rcp_top_overlap.lef``
+     - release 1.1's, since pins and outline are frozen
+   * - scan chain files
+     - release 1.1's chains, traced again in the ECO's layout
+   * - every view of the slice
+     - release 1.1's
 
 Views
 -----
@@ -38,7 +72,7 @@ layout of its level, and ``make check-handoff`` reads each one back.
    * - ``rcp_top_slow.lib``, ``_typ``, ``_fast``
      - the top's timing model at SS, TT and FF, from the routed top with
        the slices' views, one corner a session
-     - ``make top-views``
+     - ``make eco-views``
    * - ``rcp_slice_slow.lib``, ``_typ``, ``_fast``
      - the slice's timing model at each corner
      - ``make slice-views``

@@ -151,7 +151,9 @@ Runs
 ----
 
 Sign-off runs the bench once for each of the twelve entries below, from
-the repository root, with ``+period_ns`` added last.
+the repository root, with ``+period_ns`` added last. The tests of the
+control block's crossings came with release 1.2, whose testbench is
+release 1.1's with the ECO's patch.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +220,11 @@ the repository root, with ``+period_ns`` added last.
        under traffic, six stalls with 5 credits, four stalls of the two
        lanes of ``u_slice3`` fed by two ports each, a rate check of those
        lanes, a final stall that must use every credit, and
-       ``LINK_CREDITS`` of 0, which must send exactly one flit on a stall
+       ``LINK_CREDITS`` of 0, which must send exactly one flit on a stall.
+       Last, ``LINK_CREDITS`` of 4 is written as a core reset ends, its
+       last edge moved over nine ``pclk`` edges around the release, and a
+       stall must use the value of the last write that ended before the
+       ports opened (``+test=credit_release`` runs this part alone)
      -
    * - ``+test=bist``
      - START outside BIST mode is ignored. ``mbist_mode`` rises with every
@@ -227,7 +233,12 @@ the repository root, with ``+period_ns`` added last.
        first with a second START that is ignored, each checked for
        ``BIST_STATUS``, ``BIST_FAIL``, ``BIST_CYCLES`` and the pins. A core
        reset that lowers ``mbist_mode`` clears the results, and traffic
-       runs again.
+       runs again. Before that, START is the first transfer after an APB
+       reset alone and after a power-up reset, with its setup phase held
+       by the reset and after it (``+test=start_after_reset``), and START
+       is written during a core reset, which must start a run once the
+       core leaves reset, and none if ``mbist_mode`` falls in that reset
+       (``+test=start_in_reset``).
      - ``bist_cycles``
    * - ``+test=bist +sram_fault=u_slice2.u_bank1.u_ram_hi.u_macro
        +sram_fault_kind=bridge``

@@ -183,15 +183,16 @@ slice-power-sources:
 	cat $(TOP_RESULTS)/rcp_slice_power.toml >> $(SLICE_POWER_CONFIG)
 
 # PICTURE
-# OpenROAD draws the routed top wide enough for every cell to show, and KLayout scales it down.
+# OpenROAD draws the routed top of the release wide enough for every cell to show, and KLayout
+# scales it down.
 TOP_PICTURE = doc/images/rcp_top_routed.png
 
 picture-top:
-	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
-	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_RESULTS))/6_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_FINAL_RESULTS)/6_final.def \
+	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_FINAL_RESULTS))/6_final.png \
 	  openroad -exit -no_init flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_FINAL_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
 	  PICTURE_NOTE="rcp_top after routing, drawn by make picture-top" \
 	  klayout -zz -r flow/scripts/picture_shrink.py
 

@@ -504,6 +504,54 @@ from its placed database, so they are estimates.
      - 53.0% of the core, slices and macros included
      - 9.5%
      - `repair <repair_slice_19_top_20.rst>`_
+   * - top-eco-1
+     - top
+     - ECO on top-20; C1 tied 107 um away, edited nets routed again; 93 untouched nets moved by the router
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     -
+     -
+     -
+     - `ECO <eco_1_2.rst>`_
+   * - top-eco-2
+     - top
+     - as top-eco-1, the router's layer setting dropped first; 15 nets with other wires, 22 DRC windows; its sign-off run was stopped
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     -
+     -
+     -
+     - `ECO <eco_1_2.rst>`_
+   * - top-eco-3
+     - top
+     - as top-eco-2, edited nets keep their wires; 14 nets, 15 DRC windows
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     -
+     -
+     -
+     - `ECO <eco_1_2.rst>`_
+   * - top-eco-4
+     - top
+     - GDS and sign-off, SIGNOFF PASS; release 1.2: C1 in metal alone, two new gates; 14 nets, 4 DRC windows
+     - +27.4 / +80.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - not recorded
+     - 0 router markers; sign-off drc passed
+     - 4,426
+     - 53.0% of the core, slices and macros included
+     - 9.5%
+     - `ECO <eco_1_2.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
@@ -531,3 +579,7 @@ checkout, and every step passed (`repair <repair_slice_19_top_20.rst>`_).
 Release 1.1, commit 9092a69, rebuilt them from a clean checkout with
 ``make signoff SIGNOFF_FLAGS=--release``: every step passed, with the same
 final DEFs (`release 1.1 <release_1_1.rst>`_).
+
+Runs top-eco-1 to 4 are ECOs of release 1.1's routed top, the last of
+which is release 1.2 (`ECO <eco_1_2.rst>`_). The ECO's incremental global
+route reported no overflow figure.
