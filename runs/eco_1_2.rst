@@ -254,9 +254,13 @@ with 30 checks passed (``lock`` had nothing to compare in that checkout).
      - 29 of 30 / 19 of 20
      - 29 of 30 / 19 of 20
 
-No worst path of any mode or corner went through the edited logic. The
-paths through the new cells, timed by the flow's extraction of the ECO's
-database in the functional mode:
+The worst path of every mode and corner is that of release 1.1. In the
+shift mode, where the APB paths are the longest after the reset's, the
+paths from ``paddr`` into the configuration bundle now pass the new AOI21
+and are third to fifth worst at every corner (+5,347 ps at SS, where
+release 1.1's third was +5,404 ps from ``penable`` to ``prdata``; run
+record Worst paths). The paths through the new cells, timed by the flow's
+extraction of the ECO's database in the functional mode:
 
 .. list-table::
    :header-rows: 1

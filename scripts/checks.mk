@@ -346,7 +346,9 @@ $(WORST_FLAT_REPORTS): $(WORST_DIR)/flat_%.txt: $(filter %_SS.sdc %_FF.sdc,$(SDC
 
 worst-paths: $(WORST_LEVEL_REPORTS) $(WORST_FLAT_REPORTS)
 	python3 scripts/worst_paths.py --reports $(WORST_DIR) --out $(WORST_DIR)/worst_paths.rst \
-	  --signoff rcp_slice=$(SDC_SLICE_SIGNOFF) --signoff rcp_top=$(SDC_TOP_SIGNOFF) $(if $(WORST_RUNS),--runs "$(WORST_RUNS)")
+	  --signoff rcp_slice=$(SDC_SLICE_SIGNOFF) --signoff rcp_top=$(SDC_TOP_SIGNOFF) \
+	  --layout rcp_slice=$(CHECK_SLICE_RESULTS)/6_final.def --layout rcp_top=$(CHECK_TOP_RESULTS)/6_final.def \
+	  $(if $(WORST_RUNS),--runs "$(WORST_RUNS)")
 	$(if $(WORST_RECORD),cp $(WORST_DIR)/worst_paths.rst $(WORST_RECORD))
 
 # INVARIANTS

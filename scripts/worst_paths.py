@@ -216,21 +216,23 @@ def table(title, rows):
     return [f".. csv-table:: {title}", f"   :header: {line(HEADINGS)}", ""] + [f"   {line(cells)}" for cells in rows]
 
 
-def source_line(level, folder):
+def source_line(level, folder, layout):
     report = json.loads((folder / "report.json").read_text())
-    # The GDS carries its write date, so the DEF stands for the layout.
-    layout = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("/6_final.def")]
+    # The GDS carries its write date, so the DEF stands for the layout. An ECO's run reads its start
+    # DEF too, so the level's own DEF is named and must be one that the run read.
+    digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
+    if digest not in report.get("inputs", {}).values():
+        raise ValueError(f"{layout} is not a DEF that the sign-off run in {folder} read")
     netlist = hashlib.sha256((folder / "layout" / "final.v").read_bytes()).hexdigest()
-    line = f"- ``{level}``: sign-off verdict {report['verdict']}, routed netlist sha256 {netlist[:12]}"
-    if layout:
-        line += f", DEF sha256 {layout[0][:12]}"
-    return line
+    return (f"- ``{level}``: sign-off verdict {report['verdict']}, routed netlist sha256 {netlist[:12]}, "
+            f"DEF sha256 {digest[:12]}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, type=Path)
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=FOLDER")
+    parser.add_argument("--layout", action="append", default=[], help="LEVEL=DEF")
     parser.add_argument("--runs", default="")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
@@ -239,7 +241,8 @@ def main():
              ("flat", FLAT_CORNERS, "Flat view")]
     try:
         folders = dict(entry.split("=", 1) for entry in args.signoff)
-        sources = [source_line(level, Path(folders[level])) for level in ("rcp_slice", "rcp_top")]
+        layouts = dict(entry.split("=", 1) for entry in args.layout)
+        sources = [source_line(level, Path(folders[level]), layouts[level]) for level in ("rcp_slice", "rcp_top")]
         sections = []
         for view, corners, heading in views:
             sections += ["", heading, "-" * len(heading)]
