@@ -1,8 +1,8 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.2 of Japonica-RCP is release 1.1 with an ECO of the control
-block's crossings on its routed top. ``make signoff`` builds both levels
+Release 1.2 of Japonica-RCP is commit 2b50343, release 1.1 with an ECO
+of the control block's crossings on its routed top. ``make signoff`` builds both levels
 of release 1.1 to GDS, applies the ECO to the routed top, signs off the
 slice and the ECO's top and checks them, and ``make handoff`` then
 collects the views below in ``build/handoff``. The layouts are those of

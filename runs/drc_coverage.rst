@@ -223,3 +223,23 @@ The windows of each run, as column and row from the southwest corner::
      18,15 18,16 18,17 19,14 19,15 19,16 20,1 20,8 20,13 21,13 21,14 22,11 22,14 25,1
      25,14 25,16 26,3 26,4 26,5 26,15
    DRC WINDOWS: 293 of the 738 windows on the die checked (39.7%), of 972 in 27 columns of 9.78 um and 36 rows of 9.75 um
+
+Release 1.2
+-----------
+
+The ECO of release 1.2 changed 4 of the top's windows: the new cells and
+every new wire and via lie in columns 15, 17 and 18 of row 14 and column
+17 of row 15 (``make eco-changes``, 86 boxes). The drc check of release
+1.2's sign-off run drew all 4 among its 195 windows, and found them
+clean. ``make drc-coverage`` on that run, with no further seed, read:
+
+.. code-block:: text
+
+   signoff: 195 windows, 24 of them off the die; 171 on the die not checked before, 171 checked so far
+   DRC WINDOWS: 171 of the 738 windows on the die checked (23.2%), of 972 in 27 columns of 9.78 um and 36 rows of 9.75 um
+   changed: 4 windows hold a new cell or a rerouted wire: 15,14 17,14 17,15 18,14
+   DRC WINDOWS: every one of the 4 changed windows checked
+
+The rest of the top is release 1.1's layout, whose windows were checked
+as above.
+

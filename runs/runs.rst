@@ -582,4 +582,7 @@ final DEFs (`release 1.1 <release_1_1.rst>`_).
 
 Runs top-eco-1 to 4 are ECOs of release 1.1's routed top, the last of
 which is release 1.2 (`ECO <eco_1_2.rst>`_). The ECO's incremental global
-route reported no overflow figure.
+route reported no overflow figure. Release 1.2, commit 2b50343, rebuilt
+slice-19 and top-20 from a clean checkout and applied the ECO with ``make
+signoff SIGNOFF_FLAGS=--release``: every step passed, with the final DEFs
+of slice-19, top-20 and top-eco-4 (`release 1.2 <release_1_2.rst>`_).
