@@ -136,9 +136,9 @@ top-views:
 
 # TOP POWER SOURCES
 # The top's IR analysis is fed at the chip's bumps over the M9 mesh, as derived in the floorplan
-# note. This rewrites the [power] section, the last of the part of the top's sign-off configuration
-# that release 1.1 and its ECO share, from the final DEF.
-TOP_POWER_CONFIG = signoff/rcp_top_common.toml
+# note. This rewrites the [power] section, the last of the top's sign-off configuration, from the
+# final DEF.
+TOP_POWER_CONFIG = signoff/rcp_top.toml
 TOP_BUMP_PITCH   = 40
 TOP_BUMP_PAD     = 16
 
@@ -160,10 +160,9 @@ TOP_STUDY_OUT   = $(BUILD_DIR)/signoff_supply_study
 top-supply-study:
 	rm -rf $(TOP_STUDY_DIR)
 	mkdir -p $(TOP_STUDY_DIR)
-	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top_common.toml
+	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top.toml
 	tclsh flow/scripts/top_power_sources.tcl $(TOP_RESULTS)/6_final.def $(TOP_STUDY_PITCH) $(TOP_BUMP_PAD) \
-	  >> $(TOP_STUDY_DIR)/rcp_top_common.toml
-	sed 's|signoff/rcp_top_common.toml|$(TOP_STUDY_DIR)/rcp_top_common.toml|' signoff/rcp_top.toml > $(TOP_STUDY_DIR)/rcp_top.toml
+	  >> $(TOP_STUDY_DIR)/rcp_top.toml
 	signoff run $(TOP_STUDY_DIR)/rcp_top.toml --only ir -j 4 --out $(TOP_STUDY_OUT) > $(TOP_STUDY_DIR)/ir.log 2>&1; \
 	  grep -E 'ir|SIGNOFF' $(TOP_STUDY_DIR)/ir.log | tail -8
 	grep -h -E '^(Worstcase IR drop|Percentage drop)' $(TOP_STUDY_OUT)/ir/VDD.log $(TOP_STUDY_OUT)/ir/VSS.log
@@ -188,11 +187,11 @@ slice-power-sources:
 TOP_PICTURE = doc/images/rcp_top_routed.png
 
 picture-top:
-	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_FINAL_RESULTS)/6_final.def \
-	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_FINAL_RESULTS))/6_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_RESULTS))/6_final.png \
 	  openroad -exit -no_init flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_FINAL_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
 	  PICTURE_NOTE="rcp_top after routing, drawn by make picture-top" \
 	  klayout -zz -r flow/scripts/picture_shrink.py
 

@@ -1,6 +1,5 @@
 # SIGN-OFF RUN
-# Both levels of release 1.1 from the sources to GDS, the ECO of release 1.2 on its routed top, the
-# sign-off command on the slice and on the ECO's top, then the project's own checks.
+# Both levels from the sources to GDS, the sign-off command on each, then the project's own checks.
 # A build step that fails stops the run. Every check runs, and the run fails at the end if any did.
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff_run
 
@@ -47,12 +46,9 @@ signoff:
 	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
 	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
 	@$(call signoff_build,top-views,$(SIGNOFF_MAKE) top-views)
-	@$(call signoff_build,eco-synth,$(SIGNOFF_MAKE) eco-synth)
-	@$(call signoff_build,eco-top,$(SIGNOFF_MAKE) eco-top)
-	@$(call signoff_build,eco-views,$(SIGNOFF_MAKE) eco-views)
 
 	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
-	@$(call signoff_verdict,signoff-top-eco,signoff/$(TOP_SIGNOFF_NAME).toml)
+	@$(call signoff_verdict,signoff-top,signoff/rcp_top.toml)
 
 	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
 	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
@@ -79,7 +75,7 @@ signoff:
 # Pairs of source and name in the hand-off folder.
 HANDOFF_DIR           ?= $(BUILD_DIR)/handoff
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD_DIR)/signoff/rcp_slice
-HANDOFF_TOP_SIGNOFF   ?= $(TOP_FINAL_SIGNOFF)
+HANDOFF_TOP_SIGNOFF   ?= $(BUILD_DIR)/signoff/rcp_top
 HANDOFF_CORNERS        = SS TT FF
 HANDOFF_MODES          = func bist shift
 
@@ -94,16 +90,16 @@ HANDOFF_SLICE = \
   $(SLICE_RESULTS)/rcp_slice_chains.txt rcp_slice_chains.txt
 
 HANDOFF_TOP = \
-  $(TOP_FINAL_RESULTS)/6_final.gds rcp_top.gds \
-  $(TOP_FINAL_VIEWS)/rcp_top.lef rcp_top.lef \
-  $(TOP_FINAL_VIEWS)/rcp_top_overlap.lef rcp_top_overlap.lef \
-  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/rcp_top_$(corner).lib rcp_top_$(corner).lib) \
+  $(TOP_RESULTS)/6_final.gds rcp_top.gds \
+  $(TOP_VIEWS)/rcp_top.lef rcp_top.lef \
+  $(TOP_VIEWS)/rcp_top_overlap.lef rcp_top_overlap.lef \
+  $(foreach corner,slow typ fast,$(TOP_VIEWS)/rcp_top_$(corner).lib rcp_top_$(corner).lib) \
   $(HANDOFF_TOP_SIGNOFF)/layout/final.v rcp_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef rcp_top_$(corner).spef) \
   $(foreach sdc,$(addprefix rcp_top_,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS), \
     $(SDC_RESOLVED_DIR)/rcp_top/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
-  $(TOP_FINAL_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
-  $(TOP_FINAL_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
+  $(TOP_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
+  $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
   $(SCAN_CHAIN_LIST) rcp_top_scan_chains.txt
 
 # $(call handoff_missing,PAIRS)
@@ -122,8 +118,7 @@ handoff:
 
 # DRC COVERAGE
 # Each sign-off run checks a sample of windows, and another seed draws others. The seeds' runs each
-# get their own folder, and the count of windows checked adds the sign-off run's own. At the top,
-# every window that holds a new cell or wire of the ECO must be among them.
+# get their own folder, and the count of windows checked adds the sign-off run's own.
 DRC_SEEDS     ?= 1 2
 DRC_SLICE_SEEDS ?= $(DRC_SEEDS)
 DRC_TOP_SEEDS   ?= $(DRC_SEEDS)
@@ -139,7 +134,7 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 sig
 
 drc-seeds:
 	mkdir -p $(DRC_SEED_DIR)
-	for level in rcp_slice $(TOP_SIGNOFF_NAME); do \
+	for level in rcp_slice rcp_top; do \
 	  for seed in $$(if [ $$level = rcp_slice ]; then echo $(DRC_SLICE_SEEDS); else echo $(DRC_TOP_SEEDS); fi); do \
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $(DRC_SEED_DIR)/$${level}_seed$$seed \
 	      > $(DRC_SEED_DIR)/$${level}_seed$$seed.log 2>&1; \
@@ -148,7 +143,7 @@ drc-seeds:
 	  done; \
 	done
 
-drc-coverage: eco-changes
+drc-coverage:
 	mkdir -p $(DRC_SEED_DIR)
 	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
-	$(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5 --changed $(ECO_CHANGES),$(DRC_TOP_SEEDS))
+	$(call drc_windows,rcp_top,264,351,--notch 132$(comma)175.5,$(DRC_TOP_SEEDS))

@@ -113,6 +113,7 @@ module rcp_ctrl (
     .status_fail_bits (status_fail_bits),
     .status_cycles    (status_cycles),
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .run_busy         (run_busy),
     .run_done         (mbist_done),
     .run_failed       (mbist_fail),

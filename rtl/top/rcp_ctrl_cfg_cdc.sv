@@ -46,8 +46,10 @@ module rcp_ctrl_cfg_cdc (
     .q     (core_ready)
   );
 
+  // No transfer starts at the edge of a configuration write, so each one carries every write that
+  // ended before it.
   assign idle = (request == acknowledge_sync);
-  assign send = idle && (pending || !core_ready);
+  assign send = idle && (pending || !core_ready) && !cfg_write;
 
   assign cfg_done = idle && !pending && core_ready;
 
