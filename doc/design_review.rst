@@ -28,7 +28,7 @@ First review
        0.67 responses a cycle on each lane and caps input at 6.4 or 5.3.
      - serious
      - A credit is usable in the cycle it arrives, each credited FIFO is
-       at least as deep as its loop (6 entries for loops of 4 and 5
+       at least as deep as its loop (6 entries for loops of 4
        cycles), and no register sits
        inside a loop beyond the two boundary registers.
      - ``workload`` (8 responses and 1 flit a cycle); ``credit`` (longest
@@ -432,3 +432,58 @@ release 1.2).
        reset.
      - test ``start_in_reset``, called from the three ``bist`` runs;
        failing on release 1.1 with "mbist_done never rose"
+
+Review of the datapath at its limits
+------------------------------------
+
+After release 1.2 the slice's tracker, same-ID bypass, timeout and
+request order, and the top's crossbar, packer, flit buffer and link
+credits were read against the interface note at their limits: a full
+tracker with both banks opening, ``TIMEOUT`` of 0, 1 and 1023 with the age
+at its ceiling, a last response, a timeout and a request on one hash in one
+cycle, credits at zero with a return in the same cycle, every slice
+back-pressured, and a core reset or BIST entry with traffic in flight.
+The read found no functional fault in these units, and nothing was
+simulated for it. Its one finding is in the documents, and
+release 1.3 corrects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - D1
+     - The top note (section Credits and queues) gave 8 credits, 8-entry
+       lane queues and two credit loops of four edges. The RTL
+       (``LANE_DEPTH`` of 6) and the slice note (section Lanes and credit
+       loops) gave 6 credits and a message loop of five edges. A trace of
+       the RTL gives four edges for both loops, because the lane queue
+       presents its input register as its head and the packer can pop a
+       beat in the cycle after it arrives.
+     - Both notes follow the RTL: 6 credits and 6 entries on each side of
+       every lane, loops of four edges, and two spare credits on each
+       lane. The design figures of the model note (lane FIFO, output queue
+       and reservations) are 6 as well, and its tracker slots 80, the
+       slice's ``OPEN_PARTIALS`` (it gave 64, the plan's default).
+     - ``workload`` (8 responses and 1 flit a cycle); ``credit`` (every
+       lane takes the same number of responses on a link stall, the lanes
+       of ``u_slice3`` take one response a cycle after stalls, every
+       credit used after each stall)
+
+       Planted fault ``fault_r1_registered_lane_credit`` (four lane
+       credits, each usable a cycle after it returns) must fail
+       ``credit``.
+
+       The limits of the read are driven by ``overflow`` (full tracker,
+       untracked messages), ``split`` (timeouts on every slot of a bank,
+       ``TIMEOUT`` 0), ``order`` (a fill and a request in one cycle),
+       ``cases`` (``model_timeout_at_fill``, a merge in the cycle its slot
+       expires), ``credit`` (credit withheld until every port stalls,
+       ``LINK_CREDITS`` of 0 and 5), ``reset`` (core reset alone in
+       mid-traffic) and ``bist`` (``mbist_mode`` raised with every port
+       offering). No run programs ``TIMEOUT`` 1 or 1023 for traffic, none
+       puts a fill, a timeout and a request of one slot in one cycle, and
+       ``bist`` enters BIST mode with nothing in flight inside the block.

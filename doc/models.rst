@@ -60,13 +60,13 @@ nothing about pipeline timing.
      - 0 to 7
    * - tracker slots
      - 1
-     - 64
+     - 80
    * - lanes
      - 2 (lane 1 carries only markers)
      - 8
    * - lane FIFO and output queue depth
      - 2 each
-     - 8 each
+     - 6 each
    * - requests
      - 1, on hash 0 or 1, at any step
      - one at a time, unbounded
@@ -112,13 +112,13 @@ message credit, and which tracker slot, if any, reaches its timeout.
      - unbounded
    * - tracker slots
      - 2, one of them possibly held by the other bank
-     - 64, shared by two banks
+     - 80, shared by two banks
    * - input FIFO depth
      - 2, head register included
-     - 8 and the head register
+     - 6 and the head register
    * - output reservations and FIFO depth
      - 2
-     - 8
+     - 6
    * - markers
      - 1, on hash 0 or 1
      - one request at a time

@@ -351,9 +351,11 @@ Response lane (edges counted from the top loading its lane register):
    * - 4
      - top can load its lane register with the returned credit
 
-The loop is 4 cycles, so 4 credits would carry one beat per cycle, and we
-have 6. The credit is returned when a beat leaves FIFO storage, so the
-storage holds at most 6 beats and the head register is outside the count.
+The credit is returned when a beat enters the head register, from the
+input register or from the FIFO. A beat holds its credit until then, so
+the lane register, the input register and the FIFO together hold at most
+6 beats, and the 6-entry FIFO cannot overflow. The head register is
+outside the count.
 
 Message lane (edges counted from the slice loading ``msg_valid``):
 
@@ -365,18 +367,38 @@ Message lane (edges counted from the slice loading ``msg_valid``):
    * - 0
      - slice spends a credit and loads the message register
    * - 1
-     - top lane input register
+     - top lane input register, which heads the lane queue while the
+       queue is empty
    * - 2
-     - top lane queue write
+     - beat popped into the flit register, ``msg_credit`` register set
    * - 3
-     - earliest queue read, ``msg_credit`` register set
-   * - 4
      - slice credit input register
-   * - 5
+   * - 4
      - slice can load the message register with the returned credit
 
-The loop is 5 cycles, so 6 credits carry one message per cycle with one
-to spare. The lane queue at the top must hold 6 entries.
+The top pops a beat at the earliest in the cycle after it reaches the top
+input register. A beat that is not popped then waits in the lane queue,
+which holds 6 entries, and returns its credit when it is popped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - edges
+     - credits
+     - spare credits
+   * - response lane
+     - 4
+     - 6
+     - 2
+   * - message lane
+     - 4
+     - 6
+     - 2
+
+Both loops are 4 cycles, so 4 credits carry one beat per cycle. With 6, a
+receiver can keep two beats in storage after a short stall of its reader
+while the sender goes on at one beat per cycle.
 
 Inside the bank, every S0 issue reserves one output entry, because a fill
 is not final until S1. The reservation returns when the message is sent,

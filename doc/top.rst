@@ -163,23 +163,33 @@ spent in the cycle in which it sits in the receiving boundary register.
    * - loop
      - edges
      - credits
+     - storage at the receiver
    * - response lane: lane register, slice input register, slice head
        register and ``rsp_credit``, top ``rsp_credit`` register, next
        lane register
      - 4
-     - 8
+     - 6
+     - slice input FIFO, 6 entries
    * - message lane: slice message register, top input register, pop and
        ``msg_credit`` register, slice credit register, next slice message
        register
      - 4
-     - 8
+     - 6
+     - top lane queue, 6 entries
 
-Each loop is four edges long, so one beat a cycle needs four credits and
-the remaining four cover packer stalls. The top lane queue holds eight
-entries. A beat holds its credit from the slice message register until it
-is popped, so the input register and the queue together never hold more
-than eight beats, and the queue cannot overflow. The slice input FIFO is
-sized in the same way on its side.
+Each loop is four edges long, so one beat a cycle needs four credits. The
+two spare credits let a receiver keep up to two beats in storage after a
+short stall of its reader (a close that takes the bank's read port, or a
+cycle in which the flit register is not free) while the sender goes on at
+one beat a cycle. The lane queue presents its input register as its head,
+so the packer can pop a beat in the cycle after it arrives, and the queue
+adds no edge to the message loop.
+
+A beat holds its credit from the slice message register until it is
+popped, so the slice message register, the top input register and the
+queue together never hold more than six beats, and the six-entry queue
+cannot overflow. The slice input FIFO is sized in the same way on its
+side, where a beat holds its credit until it enters the head register.
 
 Each queue entry is written on its own gated clock, including an entry
 that is popped straight from the input register in the same cycle. Both

@@ -41,7 +41,7 @@ package rcp_pkg;
   localparam int TIMEOUT_BITS = 10;
   localparam int CREDIT_BITS = 8;
 
-  // Depth of every credited lane FIFO, one more than the longest loop (5 cycles)
+  // Depth of every credited lane FIFO, two more than its credit loop (4 cycles)
   localparam int LANE_DEPTH  = 6;
 
   // Home of a transaction: row and lane (lane = {slice, bank})
