@@ -60,9 +60,9 @@ read as 0 and writes to them are ignored. The reset values are those after
      - ``ID``
      - RO
      - [31:0]
-     -
+     - ``BLOCK`` [31:8], ``REVISION`` [7:0]
      - 0x52435001
-     - block identifier
+     - block identifier and revision
    * - 0x004
      - ``CTRL``
      - RW

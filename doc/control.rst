@@ -56,9 +56,9 @@ read of ``BIST_CTRL`` returns 0 without an error.
    * - 0x000
      - ``ID``
      - RO
-     - [31:0]
+     - [31:8] ``BLOCK``, [7:0] ``REVISION``
      - 0x52435001
-     - block identifier
+     - block identifier and revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -112,6 +112,28 @@ read of ``BIST_CTRL`` returns 0 without an error.
 
 Unused bits read as 0. A zero in ``TIMEOUT`` or ``LINK_CREDITS`` reads back
 as 0, and the core is sent 1 instead.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID.REVISION`` (bits [7:0]) is built for a change of metal alone.
+``rcp_revision`` instantiates one tie cell for each bit (``TIEHIx1`` for a
+1, ``TIELOx1`` for a 0) under ``u_ctrl.u_apb.u_revision``, and the read
+decode takes each bit from its cell as a signal, never as a constant. The
+cells are kept through synthesis, and the floorplan marks them dont_touch
+ahead of the tie repair, which would otherwise move their loads onto new
+cells. After global placement, the spare cell step places a tie of the
+other polarity (``revision_alt_0`` to ``revision_alt_7``, outputs open)
+beside each of them.
+
+To move the field, a metal ECO changes ``ID_REVISION`` in
+``rcp_ctrl_apb`` and, for each bit that changes, moves the one input pin
+of the read decode that the bit's tie drives onto the output of the
+neighbouring ``revision_alt`` cell. The old tie is left with its output
+open. No cell is added, moved or resized, and the bits' pins and ties are
+listed by ``make check-spares`` for each build. Release 1.3 keeps
+``REVISION`` at 0x01, which the testbench reads, so releases 1.1 to 1.3
+read alike.
 
 Clock-domain crossings
 ----------------------

@@ -459,9 +459,10 @@ changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - [31:0]
+     - [31:8] ``BLOCK``, [7:0] ``REVISION``
      - 0x52435001
-     - block identifier
+     - ``BLOCK``: 0x524350 ("RCP" in ASCII);
+       ``REVISION``: the design revision, 0x01 in releases 1.1 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -513,6 +514,12 @@ changes nothing.
      - [15:0]
      - 0
      - ``clk`` cycles of the last run, from start to done
+
+``ID.REVISION`` tells software the revision of the silicon. Each of its
+eight bits comes from a tie cell of its own, with a tie cell of the other
+polarity placed beside it, so a revision made by a change of metal alone
+moves the field as well (control note, section Revision field). Software
+must read the whole field and must not assume that it only grows by one.
 
 Unused bits read as 0 and writes to them are ignored. Bits of RO
 registers are held stable while they change in the core domain, so a read

@@ -30,16 +30,16 @@ check_chains = list=$1/$2$(if $(wildcard $1/6_final.def),,_placed).txt; \
 
 # CELL MODELS
 # The kit models its cells in RVT only, so the LVT and SLVT names are made from them. The
-# project's clock gate model takes the place of the kit's.
+# project's models of the clock gate and the tie cells take the place of the kit's.
 CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_CELL_SOURCES = $(addprefix $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v \
   INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
-CHECK_MODELS = models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_L.sv
+CHECK_MODELS = models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_L.sv models/asap7_tie_cells.sv
 
 $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 	mkdir -p $(@D)
 	for flavour in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done \
-	  | awk '/^module ICGx1_ASAP7_75t_L / {skip = 1} !skip {print} /^endmodule/ {skip = 0}' > $@.tmp
+	  | awk '/^module (ICGx1|TIEHIx1|TIELOx1)_ASAP7_75t_L / {skip = 1} !skip {print} /^endmodule/ {skip = 0}' > $@.tmp
 	mv $@.tmp $@
 
 # SCAN SHIFT

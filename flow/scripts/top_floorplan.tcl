@@ -109,3 +109,22 @@ dict for {index inst} $rams {
 foreach inst [concat [dict values $slices] [dict values $rams]] {
   $inst setPlacementStatus FIRM
 }
+
+# REVISION TIES
+# The tie repair that follows would put each tie's load on a new tie cell of another name, and repair
+# may rebuild the gate that reads it. The revision field's ties and their loads keep their cells,
+# so that each bit stays one pin on a tie of its own that the spare cell step can pair.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match *u_revision*u_tie [$inst getName]]} {
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    $net setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties != 8} {
+  utl::error FLW 904 "Expected eight revision ties, found $revision_ties."
+}

@@ -30,7 +30,9 @@ module rcp_ctrl_apb (
   input  logic [15:0] status_cycles
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5243_5001;
+  // The identifier is "RCP" in ASCII above the revision, which release 1.3 keeps at 0x01.
+  localparam logic [23:0] ID_BLOCK    = 24'h52_4350;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
@@ -43,6 +45,11 @@ module rcp_ctrl_apb (
   localparam logic [11:0] ADDR_BIST_CYCLES  = 12'h02C;
 
   logic [9:0] word;
+  logic [7:0] revision;
+
+  rcp_revision #(.VALUE(ID_REVISION)) u_revision (
+    .revision (revision)
+  );
 
   assign word = paddr[11:2];
 
@@ -57,7 +64,7 @@ module rcp_ctrl_apb (
     writable  = 1'b0;
     case (word)
       ADDR_ID[11:2]: begin
-        read_data = ID_VALUE;
+        read_data = {ID_BLOCK, revision};
       end
       ADDR_CTRL[11:2]: begin
         read_data[0] = timeout_en;
