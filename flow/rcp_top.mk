@@ -61,7 +61,7 @@ synth-top: $(TOP_RESULTS)/1_synth.odb
 
 # FLOORPLAN AND PLACEMENT
 # As for the slice, a changed configuration, hook or slice abstract starts the layout again from the floorplan.
-TOP_LAYOUT_INPUTS = flow/rcp_top/config.mk $(TOP_SLICE_VIEWS)/rcp_slice.lef \
+TOP_LAYOUT_INPUTS = flow/rcp_top/config.mk flow/scripts/spare_cells.tcl $(TOP_SLICE_VIEWS)/rcp_slice.lef \
   $(addprefix flow/scripts/,top_floorplan.tcl top_pdn.tcl top_post_pdn.tcl top_pins.tcl top_query.tcl \
   top_scan_swap.tcl top_scan_stitch.tcl) $(wildcard flow/scripts/scan_*.tcl) tools/top_lanes.tcl
 

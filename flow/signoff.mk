@@ -56,6 +56,7 @@ signoff:
 	@$(call signoff_check,check-invariants,$(SIGNOFF_MAKE) check-invariants)
 	@$(call signoff_check,check-slvt,$(SIGNOFF_MAKE) check-slvt)
 	@$(call signoff_check,check-collar,$(SIGNOFF_MAKE) check-collar)
+	@$(call signoff_check,check-spares,$(SIGNOFF_MAKE) check-spares)
 	@$(call signoff_check,targets-slice,$(call signoff_targets,scripts/targets_rcp_slice.tcl,$(SLICE_RESULTS)/3_place.def))
 	@$(call signoff_check,targets-top,$(call signoff_targets,scripts/targets_rcp_top.tcl,$(TOP_RESULTS)/3_place.def))
 	@$(call signoff_check,flat-timing,$(SIGNOFF_MAKE) flat-timing)

@@ -11,6 +11,8 @@ from pathlib import Path
 CAUSES = (
     ("fill", "fill and decap", lambda name, master: master.startswith(("FILLER", "DECAP"))),
     ("physical", "endcaps and taps", lambda name, master: master.startswith("TAPCELL")),
+    ("spare", "spare cells and their ties",
+     lambda name, master: name.startswith(("spare_", "revision_alt_"))),
     ("tie", "tie cells", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("clock", "clock tree", lambda name, master: name.startswith(("clkbuf", "clkload", "clone_clk"))),
     ("ports", "port buffers", lambda name, master: re.match(r"(input|output)\d+$", name) is not None),

@@ -375,3 +375,42 @@ check-invariants:
 	  fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "INVARIANTS PASS"; else echo "INVARIANTS FAIL"; fi; exit $$status
+
+# SPARE CELLS
+# Every group of the mix on its own tie net and within reach of every cell, at both levels, and at
+# the top the revision ties with their alternates. The mix, tie and clock are read from each level's
+# flow settings, so the check follows them.
+CHECK_SPARES               = $(CHECKS_DIR)/spares
+CHECK_SPARE_SLICE_DISTANCE ?= 20
+CHECK_SPARE_TOP_DISTANCE   ?= 35
+CHECK_SPARE_SLICE_GROUPS   ?= 35
+CHECK_SPARE_TOP_GROUPS     ?= 39
+
+# $(call spare_setting,LEVEL,NAME): an exported setting of flow/LEVEL/config.mk, continuation lines joined
+spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e '}' flow/$1/config.mk \
+  | sed -n 's/^export $2 *= *//p'))
+
+# $(call check_spares,LEVEL,LEFS,DISTANCE,GROUPS,OPTIONS) on the copy CHECK_SPARES/LEVEL/LEVEL.def
+check_spares = python3 scripts/check_spares.py --name $1 --def $(CHECK_SPARES)/$1/$1.def $(addprefix --lef ,$2) \
+  --mix "$(call spare_setting,$1,SPARE_CELLS)" --tie "$(call spare_setting,$1,SPARE_TIE)" \
+  --clock "$(call spare_setting,$1,SPARE_CLOCK)" --max-distance $3 --groups "$4" $5 --out $(CHECK_SPARES)/$1/spares.txt \
+  > $(CHECK_SPARES)/$1/check.log 2>&1; status=$$?; cat $(CHECK_SPARES)/$1/check.log; test $$status -eq 0
+
+.PHONY: check-spares check-spares-slice check-spares-top
+
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice:
+	@test -n "$(CHECK_SLICE_DEF)" || { echo "SPARES FAIL: no placed or routed DEF in $(CHECK_SLICE_RESULTS)"; exit 1; }
+	rm -rf $(CHECK_SPARES)/rcp_slice
+	mkdir -p $(CHECK_SPARES)/rcp_slice
+	cp $(CHECK_SLICE_DEF) $(CHECK_SPARES)/rcp_slice/rcp_slice.def
+	$(call check_spares,rcp_slice,$(CHECK_LEFS),$(CHECK_SPARE_SLICE_DISTANCE),$(CHECK_SPARE_SLICE_GROUPS))
+
+check-spares-top:
+	@test -n "$(CHECK_TOP_DEF)" || { echo "SPARES FAIL: no placed or routed DEF in $(CHECK_TOP_RESULTS)"; exit 1; }
+	rm -rf $(CHECK_SPARES)/rcp_top
+	mkdir -p $(CHECK_SPARES)/rcp_top
+	cp $(CHECK_TOP_DEF) $(CHECK_SPARES)/rcp_top/rcp_top.def
+	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECK_SPARES)/rcp_top)
+	$(call check_spares,rcp_top,$(CHECK_LEFS) $(CHECK_SPARES)/rcp_top/rcp_slice.lef,$(CHECK_SPARE_TOP_DISTANCE),$(CHECK_SPARE_TOP_GROUPS),--revision)

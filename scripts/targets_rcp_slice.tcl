@@ -43,4 +43,4 @@ set scan_first_chain 0
 set scan_chains_total 8
 set scan_chain_max_flops 1000
 set storage_masters {^(DFF|SDF|ASYNC_DFF|DHL|DLL)}
-set scan_exempt {}
+set scan_exempt {^spare_}

@@ -70,4 +70,4 @@ set partition_chain_ports {u_slice0 0 u_slice1 8 u_slice2 16 u_slice3 24}
 set scan_chains_total 40
 set scan_chain_max_flops 1000
 set storage_masters {^(DFF|SDF|ASYNC_DFF|DHL|DLL)}
-set scan_exempt {^u_rst_(core|ports|apb)\.}
+set scan_exempt {^(u_rst_(core|ports|apb)\.|spare_)}

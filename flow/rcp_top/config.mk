@@ -54,6 +54,18 @@ export PLACE_DENSITY     = 0.45
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SPARE CELLS
+# As in the slice, on a checkerboard of about 30 um over the top's logic. The same step pairs each
+# tie of the ID register's revision field with a tie of the other polarity.
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/../scripts/spare_cells.tcl
+export SPARE_CELLS = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 \
+  OA21x2_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
+  SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE   = TIELOx1_ASAP7_75t_L L
+export SPARE_PITCH = 30 30
+export SPARE_CLOCK = clk
+export REVISION_TIES = *u_revision*u_tie
+
 # CLOCK TREE
 # The tree's skew is bounded, or the builder spends it on timing. The constraints are read again
 # after the tree, from the file that the flow no longer names by then.
