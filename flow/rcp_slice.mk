@@ -73,7 +73,7 @@ place-slice: floorplan-slice
 
 # The later stages call the flow for their own result only; its rules redo any older stage whose
 # result is out of date. Edited hooks of the clock tree or routing clear their stage and those after it.
-slice_clear_cts = if [ -n "$$(find flow/scripts/slice_cts_*.tcl flow/scripts/spare_clocks.tcl flow/scripts/hold_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/macro_clocks.tcl -newer $(SLICE_RESULTS)/4_cts.odb 2>/dev/null)" ]; then \
+slice_clear_cts = if [ -n "$$(find flow/scripts/slice_cts_*.tcl flow/scripts/hold_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/macro_clocks.tcl -newer $(SLICE_RESULTS)/4_cts.odb 2>/dev/null)" ]; then \
 	  $(SLICE_FLOW) clean_cts clean_route clean_finish; \
 	fi
 slice_clear_route = if [ -n "$$(find $(SLICE_ROUTE_HOOKS) flow/scripts/hold_repair.tcl -newer $(SLICE_RESULTS)/5_2_route.odb 2>/dev/null)" ]; then \

@@ -63,6 +63,7 @@ signoff:
 	@$(call signoff_check,check-ir-split,$(SIGNOFF_MAKE) check-ir-split)
 	@$(call signoff_check,scan-chain-list,$(SIGNOFF_MAKE) scan-chain-list)
 	@$(call signoff_check,handoff-sdc,$(SIGNOFF_MAKE) handoff-sdc)
+	@$(call signoff_check,unchecked-endpoints,$(SIGNOFF_MAKE) unchecked-endpoints)
 	@$(call signoff_check,handoff,$(SIGNOFF_MAKE) handoff)
 	@$(call signoff_check,check-handoff,$(SIGNOFF_MAKE) check-handoff)
 	@$(call signoff_check,cell-growth,$(SIGNOFF_MAKE) cell-growth)
@@ -88,7 +89,8 @@ HANDOFF_SLICE = \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_SIGNOFF)/parasitics/$(corner).spef rcp_slice_$(corner).spef) \
   $(foreach sdc,$(addprefix rcp_slice_,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS), \
     $(SDC_RESOLVED_DIR)/rcp_slice/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
-  $(SLICE_RESULTS)/rcp_slice_chains.txt rcp_slice_chains.txt
+  $(SLICE_RESULTS)/rcp_slice_chains.txt rcp_slice_chains.txt \
+  $(CHECK_SPARES)/rcp_slice/spares.txt rcp_slice_spares.txt
 
 HANDOFF_TOP = \
   $(TOP_RESULTS)/6_final.gds rcp_top.gds \
@@ -101,7 +103,8 @@ HANDOFF_TOP = \
     $(SDC_RESOLVED_DIR)/rcp_top/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
   $(TOP_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
   $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
-  $(SCAN_CHAIN_LIST) rcp_top_scan_chains.txt
+  $(SCAN_CHAIN_LIST) rcp_top_scan_chains.txt \
+  $(CHECK_SPARES)/rcp_top/spares.txt rcp_top_spares.txt
 
 # $(call handoff_missing,PAIRS)
 handoff_missing = set -- $1; while [ $$\# -gt 0 ]; do test -f "$$1" || { echo "hand-off: missing $$1"; missing=1; }; shift 2; done

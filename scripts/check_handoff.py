@@ -26,6 +26,7 @@ def level_files(level):
     files += [f"{level}_{view}.lib" for view in CORNERS.values()]
     files += [f"{level}_{corner}.spef" for corner in CORNERS]
     files += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    files += [f"{level}_spares.txt"]
     if level == "rcp_top":
         files += ["rcp_top_overlap.lef", "rcp_top_core_chains.txt", "rcp_top_apb_chain.txt"]
     else:
@@ -290,7 +291,7 @@ def main():
         if not complete[level] or (level == "rcp_top" and not complete["rcp_slice"]):
             check.item(False, level, "read-back", "not run, files missing")
             continue
-        chains = [name for name in level_files(level) if name.endswith(".txt")]
+        chains = [name for name in level_files(level) if name.endswith("_chains.txt") or name.endswith("_chain.txt")]
         check_views(check, args, level, pins_of)
         masters = check_timing(check, args, level, chains)
         check_gds(check, args, level, masters)

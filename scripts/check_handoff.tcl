@@ -137,6 +137,11 @@ switch $session {
     set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
     foreach {line name} $listed {
       set driver [get_pins -quiet $name]
+      if {[llength $driver] && [$driver net] eq "NULL"} {
+        # An open output of a spare cell has no net at all.
+        incr dangling
+        continue
+      }
       if {![llength $driver]} {
         set driver [get_ports -quiet $name]
       }

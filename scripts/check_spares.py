@@ -7,12 +7,10 @@ from pathlib import Path
 
 from cell_growth import Unreadable
 from repair_classes import Layout, plain, read_lefs
-from scan_shift import BUFFER, INVERTER
 
 SPARE = re.compile(r"spare_(\d+)_(\d+)_(\w+)_(\d+)")
 SPARE_TIE = re.compile(r"spare_(\d+)_(\d+)_tie")
 PHYSICAL = ("TAPCELL", "FILLER", "FILLCELL", "DECAP", "ENDCAP", "WELLTAP")
-CLOCK_GATE = re.compile(r"^ICG")
 
 # ID register's revision field (rtl/top/rcp_revision.sv)
 REVISION_BITS = 8
@@ -43,36 +41,6 @@ def pins_of(layout, instance, direction):
             if data["direction"] == direction and data["use"] not in ("POWER", "GROUND")]
 
 
-def is_clock_pin(layout, instance, pin):
-    return pin == "CLK" or layout.masters[layout.instances[instance][0]]["pins"][pin]["use"] == "CLOCK"
-
-
-# CLOCK OF A SPARE FLOP
-# The net on CLK must lead back to the clock port through the tree's buffers, inverters and gates.
-def clock_fault(layout, net, port):
-    for _ in range(1000):
-        driver = layout.driver.get(net)
-        if driver is None:
-            return f"net {plain(net)} has no driver"
-        instance, pin = driver
-        if instance == "PIN":
-            return None if pin == port else f"net {plain(net)} comes from port {pin}, not {port}"
-        master = layout.instances[instance][0]
-        if CLOCK_GATE.match(master):
-            source = "CLK"
-        elif BUFFER.match(master) or INVERTER.match(master):
-            inputs = pins_of(layout, instance, "INPUT")
-            source = inputs[0] if len(inputs) == 1 else None
-        else:
-            source = None
-        if source is None:
-            return f"net {plain(net)} is driven by {plain(instance)} ({master}), not by the clock tree"
-        net = layout.net_of.get((instance, source))
-        if net is None:
-            return f"{plain(instance)}/{source} on the clock path is floating"
-    return f"the clock path from net {plain(net)} does not end"
-
-
 # GROUPS
 def read_groups(layout):
     groups = {}
@@ -94,7 +62,7 @@ def read_groups(layout):
     return groups, strays
 
 
-def check_group(layout, key, group, mix, tie_master, tie_pin, clock, faults, listing):
+def check_group(layout, key, group, mix, tie_master, tie_pin, faults, listing):
     label = "spare_{}_{}".format(*key)
     tie_net = None
     tie = group["tie"]
@@ -127,10 +95,6 @@ def check_group(layout, key, group, mix, tie_master, tie_pin, clock, faults, lis
             connections.append(f"{pin}={plain(net) if net else '(floating)'}")
             if net is None:
                 faults.append(f"{name}/{pin} is floating")
-            elif is_clock_pin(layout, instance, pin):
-                fault = clock_fault(layout, net, clock)
-                if fault:
-                    faults.append(f"{name}/{pin}: {fault}")
             elif tie_net is not None and net != tie_net:
                 faults.append(f"{name}/{pin} is on {plain(net)}, not on {plain(tie_net)}")
         outputs = [pin for pin in pins_of(layout, instance, "OUTPUT") if (instance, pin) in layout.net_of]
@@ -246,7 +210,6 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", required=True)
     parser.add_argument("--mix", required=True, help="MASTER COUNT pairs of a group")
     parser.add_argument("--tie", required=True, help="tie master and its output pin")
-    parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
     parser.add_argument("--max-distance", type=float, required=True, help="um from any cell to a group")
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--revision", action="store_true", help="check the revision ties and their alternates")
@@ -256,8 +219,8 @@ def main():
 
     try:
         mix = read_mix(args.mix)
-        if len(args.tie.split()) != 2 or not args.clock:
-            raise Unreadable(f"unparsed tie '{args.tie}' or clock '{args.clock}'")
+        if len(args.tie.split()) != 2:
+            raise Unreadable(f"unparsed tie '{args.tie}'")
         tie_master, tie_pin = args.tie.split()
         masters = read_lefs(args.lef)
         for master, count in mix + [(tie_master, 1)]:
@@ -281,7 +244,7 @@ def main():
     listing = [f"{'spare':40} {'master':22} {'x um':>9} {'y um':>9}  {'outputs':14} inputs"]
     used = 0
     for key, group in sorted(groups.items(), key=lambda item: (int(item[0][0]), int(item[0][1]))):
-        used += check_group(layout, key, group, mix, tie_master, tie_pin, args.clock, faults, listing)
+        used += check_group(layout, key, group, mix, tie_master, tie_pin, faults, listing)
 
     # AREA
     members = {instance for group in groups.values()

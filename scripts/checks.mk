@@ -381,10 +381,10 @@ check-invariants:
 # the top the revision ties with their alternates. The mix, tie and clock are read from each level's
 # flow settings, so the check follows them.
 CHECK_SPARES               = $(CHECKS_DIR)/spares
-CHECK_SPARE_SLICE_DISTANCE ?= 20
+CHECK_SPARE_SLICE_DISTANCE ?= 27
 CHECK_SPARE_TOP_DISTANCE   ?= 35
-CHECK_SPARE_SLICE_GROUPS   ?= 35
-CHECK_SPARE_TOP_GROUPS     ?= 39
+CHECK_SPARE_SLICE_GROUPS   ?= 23
+CHECK_SPARE_TOP_GROUPS     ?= 41
 
 # $(call spare_setting,LEVEL,NAME): an exported setting of flow/LEVEL/config.mk, continuation lines joined
 spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e '}' flow/$1/config.mk \
@@ -393,7 +393,7 @@ spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e
 # $(call check_spares,LEVEL,LEFS,DISTANCE,GROUPS,OPTIONS) on the copy CHECK_SPARES/LEVEL/LEVEL.def
 check_spares = python3 scripts/check_spares.py --name $1 --def $(CHECK_SPARES)/$1/$1.def $(addprefix --lef ,$2) \
   --mix "$(call spare_setting,$1,SPARE_CELLS)" --tie "$(call spare_setting,$1,SPARE_TIE)" \
-  --clock "$(call spare_setting,$1,SPARE_CLOCK)" --max-distance $3 --groups "$4" $5 --out $(CHECK_SPARES)/$1/spares.txt \
+  --max-distance $3 --groups "$4" $5 --out $(CHECK_SPARES)/$1/spares.txt \
   > $(CHECK_SPARES)/$1/check.log 2>&1; status=$$?; cat $(CHECK_SPARES)/$1/check.log; test $$status -eq 0
 
 .PHONY: check-spares check-spares-slice check-spares-top
@@ -414,3 +414,36 @@ check-spares-top:
 	cp $(CHECK_TOP_DEF) $(CHECK_SPARES)/rcp_top/rcp_top.def
 	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECK_SPARES)/rcp_top)
 	$(call check_spares,rcp_top,$(CHECK_LEFS) $(CHECK_SPARES)/rcp_top/rcp_slice.lef,$(CHECK_SPARE_TOP_DISTANCE),$(CHECK_SPARE_TOP_GROUPS),--revision)
+
+# ENDPOINTS WITHOUT A CHECK
+# Each level is opened as sign-off times it, with its hand-off SDC of the mode and corner, and every
+# endpoint without a setup or a hold check is put in a class by its reason: setup and hold at SS,
+# hold at FF. An endpoint that fits no class fails the session. Each session writes a table of the
+# endpoints, and its log the count of each class.
+UNCHECKED_DIR   ?= $(CHECKS_DIR)/unchecked
+UNCHECKED_SLICE  = $(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,$(UNCHECKED_DIR)/rcp_slice_$(mode)_$(corner).tsv))
+UNCHECKED_TOP    = $(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,$(UNCHECKED_DIR)/rcp_top_$(mode)_$(corner).tsv))
+
+# $(call unchecked_session,LEVEL,STEM,SIGNOFF_DIR), where STEM is LEVEL_MODE_CORNER
+unchecked_session = mkdir -p $(@D); rm -f $@; \
+  env UNCHECKED_LEVEL=$1 UNCHECKED_MODE=$(word 3,$(subst _, ,$2)) UNCHECKED_CORNER=$(word 4,$(subst _, ,$2)) \
+  UNCHECKED_CHECKS="$(if $(filter %_SS,$2),setup hold,hold)" UNCHECKED_SDC=$(abspath $(SDC_RESOLVED_DIR))/$1/$2.sdc \
+  UNCHECKED_SIGNOFF_DIR=$(abspath $3) UNCHECKED_SLICE_VIEWS=$(abspath $(SDC_SLICE_VIEWS)) \
+  UNCHECKED_WORK_DIR=$(abspath $(UNCHECKED_DIR))/libraries/$(word 4,$(subst _, ,$2)) UNCHECKED_TABLE=$(abspath $@).tmp \
+  openroad -exit -no_init -threads 1 scripts/unchecked_endpoints.tcl > $(@:.tsv=.log) 2>&1; status=$$?; \
+  grep '^UNCHECKED' $(@:.tsv=.log) || tail -5 $(@:.tsv=.log); grep -m 10 '^UNCLASSIFIED' $(@:.tsv=.log); \
+  test $$status -eq 0 && mv $@.tmp $@
+
+$(UNCHECKED_SLICE): $(UNCHECKED_DIR)/%.tsv: $(SDC_RESOLVED_DIR)/rcp_slice/%.sdc $(SDC_SLICE_SIGNOFF)/layout/final.odb \
+  scripts/unchecked_endpoints.tcl scripts/sdc_resolve_session.tcl
+	@$(call unchecked_session,rcp_slice,$*,$(SDC_SLICE_SIGNOFF))
+
+$(UNCHECKED_TOP): $(UNCHECKED_DIR)/%.tsv: $(SDC_RESOLVED_DIR)/rcp_top/%.sdc $(SDC_TOP_SIGNOFF)/layout/final.odb \
+  $(foreach view,slow fast,$(SDC_SLICE_VIEWS)/rcp_slice_$(view).lib) scripts/unchecked_endpoints.tcl scripts/sdc_resolve_session.tcl
+	@$(call unchecked_session,rcp_top,$*,$(SDC_TOP_SIGNOFF))
+
+.PHONY: unchecked-endpoints
+
+unchecked-endpoints: $(UNCHECKED_SLICE) $(UNCHECKED_TOP)
+	@grep -h '^UNCHECKED' $(patsubst %.tsv,%.log,$^) > $(UNCHECKED_DIR)/summary.txt
+	@cat $(UNCHECKED_DIR)/summary.txt

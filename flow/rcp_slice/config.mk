@@ -40,15 +40,14 @@ export TNS_END_PERCENT   = 100
 
 # SPARE CELLS
 # Groups of spare gates and a scan flop go in after global placement, on a checkerboard of about
-# 15 um, so that a metal-only ECO finds each gate within about 15 um of any cell. The floorplan note
+# 18 um, so that a metal-only ECO finds each gate within 27 um of any cell. The floorplan note
 # derives the mix and the pitch.
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/../scripts/spare_cells.tcl
 export SPARE_CELLS = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 \
   OA21x2_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
   SDFHx1_ASAP7_75t_L 1
 export SPARE_TIE   = TIELOx1_ASAP7_75t_L L
-export SPARE_PITCH = 15 15
-export SPARE_CLOCK = clk
+export SPARE_PITCH = 18 18
 
 # CLOCK TREE
 # A BUFx12 tree with a bound on skew, since registers on port paths must stay within 30 ps of the

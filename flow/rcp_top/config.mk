@@ -63,7 +63,6 @@ export SPARE_CELLS = INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_
   SDFHx1_ASAP7_75t_L 1
 export SPARE_TIE   = TIELOx1_ASAP7_75t_L L
 export SPARE_PITCH = 30 30
-export SPARE_CLOCK = clk
 export REVISION_TIES = *u_revision*u_tie
 
 # CLOCK TREE

@@ -15,8 +15,6 @@ foreach pin $::macro_clock_pins {
   lappend clock_pins [[$block findInst $inst_name] findITerm $pin_name]
 }
 hang_macro_clocks clk $clock_pins
-source [file join [file dirname [info script]] spare_clocks.tcl]
-hang_spare_clocks clk
 
 # REPAIR AGAINST THE TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again

@@ -1,10 +1,6 @@
 # Clock nets are estimated as M5 wires, on which the tree is routed, in place of the platform's mean.
 set_wire_rc -clock -layer M5
 
-# SPARE FLOP CLOCKS
-source [file join [file dirname [info script]] spare_clocks.tcl]
-detach_spare_clocks
-
 # MACRO CLOCK PINS
 # The tree builder would give the four macros a branch of their own, clocked apart from the flops
 # that feed and read them. Their clock pins leave the clock here and join the register tree after it.

@@ -4,7 +4,9 @@ set dbu [$block getDefUnits]
 
 # GROUP MIX
 # SPARE_CELLS lists masters and counts, SPARE_PITCH the grid in um. Every input of a group is tied
-# to the group's own tie cell, and the outputs stay open.
+# to the group's own tie cell, and the outputs stay open. The flop's clock pin is tied too, so that
+# it draws no clock power and the tree builder never sees it; an ECO that uses it wires its clock to
+# the leaf that its register needs.
 set mix {}
 foreach {name count} $::env(SPARE_CELLS) {
   set master [$db findMaster $name]
@@ -16,8 +18,6 @@ foreach {name count} $::env(SPARE_CELLS) {
 set tie_master [$db findMaster [lindex $::env(SPARE_TIE) 0]]
 set tie_pin [lindex $::env(SPARE_TIE) 1]
 lassign $::env(SPARE_PITCH) pitch_x pitch_y
-
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 
 # ROWS
 set rows {}
@@ -132,18 +132,13 @@ for {set column 0} {$column < $columns} {incr column} {
         set inst [odb::dbInst_create $block $master ${group}_[$master getName]_$index]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getIoType] ne "INPUT"} {
-            continue
-          }
-          if {[$mterm getSigType] eq "CLOCK"} {
-            $iterm connect $clock_net
-          } elseif {[$mterm getSigType] eq "SIGNAL"} {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
             $iterm connect $tie_net
           }
         }
         $inst setLocation $place_x $row_y
         $inst setPlacementStatus PLACED
-        # Flops stay free of dont_touch, which would stop the clock tree builder.
+        # Flops stay free of dont_touch, which would stop the tree builder once an ECO clocks them.
         if {![$master isSequential]} {
           $inst setDoNotTouch 1
         }

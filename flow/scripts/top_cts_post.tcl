@@ -9,8 +9,6 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] macro_clocks.tcl]
 hang_macro_clocks clk $::flit_buffer_clock_pins
-source [file join [file dirname [info script]] spare_clocks.tcl]
-hang_spare_clocks clk
 
 # INGRESS SKID CLOCKS
 # The skid buffers' gated branches clocked their flops after the reference register, so every

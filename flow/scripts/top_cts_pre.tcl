@@ -37,10 +37,6 @@ foreach corner {slow fast} {
   puts "Slice insertion delay, $corner corner, sharpest clock edge: $latency ps"
 }
 
-# SPARE FLOP CLOCKS
-source [file join [file dirname [info script]] spare_clocks.tcl]
-detach_spare_clocks
-
 # FLIT BUFFER CLOCKS
 # Left on the clock net, the four macros would go on one macro tree with the slices, away from the
 # packer's flops that launch and capture their data. Their clock pins come off the net here and join
