@@ -268,3 +268,109 @@ hold checks are removed. These exceptions are true for three reasons:
 No clock group or full false path is used, so every crossing keeps a
 bound. The synchronizer structure itself is checked on the netlist by the
 sign-off crossing check.
+
+Endpoints without a check
+-------------------------
+
+Some endpoints of each level have no setup check, no hold check, or
+neither, and each needs a reason. ``make unchecked-endpoints`` opens each
+level as sign-off times it, with the hand-off SDC of the mode, and sorts
+these endpoints by reason (``scripts/unchecked_endpoints.tcl``). Setup and
+hold are taken at SS and hold again at FF, where the counts are the same.
+The run fails on an endpoint that fits no class, and when
+``check_setup`` calls an endpoint unconstrained that the run found with a
+check. Its totals equal those that the hand-off SDC sessions print when
+the files are read back.
+
+Two kinds are counted. The timer's own endpoints are register data,
+enable, scan and asynchronous pins, macro inputs and output ports. Pins
+that case analysis or a tie cell holds constant are dropped from the
+timer's endpoints and lack both checks; they are counted apart.
+
+.. list-table:: Top, endpoints of the timer without setup, hold
+   :header-rows: 1
+
+   * - class
+     - func, shift
+     - bist
+     - why no check is needed, or what bounds them
+   * - revision ties
+     - 7, 7
+     - 7, 7
+     - the other input of each read-decode term that a revision bit at 0
+       holds low; the read data bit is constant, and a metal change of the
+       revision turns the cut pin into a timed path of the same kind
+   * - macro write clocks
+     - 4, 4
+     - 4, 4
+     - ``wclk`` of each flit buffer macro has no arc to an output and is the
+       reference of the write pins' checks, which are timed
+   * - cut off by case analysis
+     - 5, 5
+     - 645, 645
+     - inputs of cells whose output is held by ``mbist_mode``: in func and
+       shift the BIST controller's start and cycle logic, which
+       ``mbist_mode`` low keeps idle; in bist mainly the packer's bypass
+       into the flit output register, which then takes only the flit
+       buffer's read data
+   * - clock stopped
+     - 0, 0
+     - 2,272, 2,272
+     - D and SI of the 1,136 ingress skid and request registers whose clock
+       gates ``mbist_mode`` closes; they keep their value through a BIST
+       run, and func and shift time them
+   * - launched by stopped registers
+     - 0, 0
+     - 69, 69
+     - pins whose every startpoint is one of those registers
+   * - reset synchronizers
+     - 0, 6
+     - 0, 6
+     - ``RESETN`` of ``u_rst_core``, ``u_rst_ports`` and ``u_rst_apb``:
+       removal is a false path and recovery is bounded by the maximum delay
+       of the reset (section Resets)
+   * - clock domain crossings
+     - 0, 5
+     - 0, 5
+     - D of each synchronizer's first stage: hold is a false path and
+       setup is bounded by one core period (section Clock domain
+       crossings)
+   * - total
+     - 16, 27
+     - 2,997, 3,008
+     -
+
+.. list-table:: Top, pins held constant, without setup or hold
+   :header-rows: 1
+
+   * - held by
+     - func, shift
+     - bist
+   * - ``scan_en``, held in every mode
+     - 6,681
+     - 6,681
+   * - ``mbist_mode``
+     - 1
+     - 39
+   * - tie cells (macro write masks, the reset synchronizers' SETN and D,
+       D of ``prdata`` bits that every register reads as 0)
+     - 273
+     - 273
+   * - the spare flops' ties (D, SI and SE)
+     - 123
+     - 123
+
+The slice has ``scan_en`` only, so its three modes give the same counts:
+its four macros' ``wclk`` pins (4 without setup, 4 without hold), and held
+pins of ``scan_en`` (6,327), tie cells (256, the macros' write masks) and
+the spare flops' ties (69). ``scan_en`` is held in all three modes, so the
+scan enable tree is timed in none of them; the flow's SDC leaves it free,
+where the crossing bound of one core period limits it (section Top
+ports).
+
+Release 1.2's hand-off SDCs left 7 endpoints without setup and 18 without
+hold in func, and 2,989 and 3,000 in bist. The revision ties add 7 of each
+in release 1.3, and the spare flops add only held pins, since their clock
+pins are tied. Two further endpoints in func and one in bist could not be
+traced, because release 1.2's layouts were not kept. The figures are those
+of runs slice-20 and top-21.

@@ -487,3 +487,44 @@ release 1.3 corrects them.
        offering). No run programs ``TIMEOUT`` 1 or 1023 for traffic, none
        puts a fill, a timeout and a request of one slot in one cycle, and
        ``bist`` enters BIST mode with nothing in flight inside the block.
+
+Review of the tape-out base
+---------------------------
+
+Release 1.2 fixed three faults with two new gates in the base layers,
+which only a full mask set could have placed. The base had no spare cells
+and no revision that a metal change could move, so the next fix after
+tape-out would cost every mask and software could not tell the revisions
+apart. Release 1.3 adds both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - D2
+     - Neither level had spare cells, so a fix after tape-out needed new
+       base layers.
+     - Groups of spare gates and a scan flop at both levels, inserted after
+       global placement with their inputs tied and outputs open, every
+       standard cell within 27 um of a group in the slice and 35 um at the
+       top (Japonica-RCP floorplan, section Spare cells).
+     - ``make check-spares``, which lists every spare with its place and
+       tie and fails on a spare removed or an input left floating (run
+       record Own checks, section Spare cells); sign-off's structure,
+       equivalence and rtl checks of both levels with the spares in place
+   * - D3
+     - ``ID`` carried no revision, and its value was folded into the read
+       decode as constants, so no metal change could move it.
+     - ``ID[7:0]`` is a revision field. Each bit comes from a kept tie cell
+       of its own, read by the decode as a signal, with a tie of the other
+       polarity placed beside it (Japonica-RCP control, section Revision
+       field). ``ID`` still reads 0x52435001.
+     - ``make check-spares``, which lists each bit's tie, its load pins and
+       its alternate, and fails on a bit without a tie, a tie whose loads
+       span cells, or an alternate more than 2 um away; the ``reset`` run
+       reads ``ID`` after power-up, after a write and after an APB reset,
+       on the RTL and both netlists

@@ -188,6 +188,122 @@ slew and load only: its tree has 119 cells over its 6,327 loads (the
 flops and the clock gates' test enables), against 266 when the flow timed
 it at the core clock (slice-16).
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO needs gates that already stand in the base layers near
+the logic it mends. The flow inserts groups of spare cells after global
+placement (``flow/scripts/spare_cells.tcl``, ahead of the placement
+repair), and detailed placement then legalizes them with the rest. Both
+levels use the same group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``AOI21x1``
+     - 1
+     - the gate that the ECO of release 1.2 added to hold the
+       configuration transfer at a write's edge
+   * - ``OA21x2``
+     - 1
+     - the gate that the same ECO added to hold the start acknowledge in
+       a core reset
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - the common two-input gates, at the drive that most of the netlist
+       uses; with the inverters they make any function of two inputs
+   * - ``INVx2``
+     - 2
+     - an inversion, and the select of the mux below; x2 drives an ECO
+       wire across the group's reach
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - wider AND-OR and OR-AND logic, inverted
+   * - ``AO22x1``
+     - 1
+     - with one ``INVx2`` on its select, a 2:1 mux, since the library has
+       no mux cell
+   * - ``BUFx4``
+     - 1
+     - a buffer for a longer ECO wire or a hold fix, between the ``BUFx3``
+       and ``BUFx6f`` that repair uses most
+   * - ``SDFHx1``
+     - 1
+     - a register, the scan flop that every register of the design uses
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+A group is 5.35 um of row (1.44 um2). Its inputs are tied to the group's
+own tie cell and its outputs are left open. The gates, the tie cell and
+the tie net are dont_touch, so repair neither sizes nor removes them. The
+flop is left free, because a dont_touch flop would stop the clock tree
+builder once an ECO clocks it.
+
+The flop's clock pin is tied low with its other inputs. On the clock it
+cost power that the release could not spare: with the spare flops as sinks
+of the tree the slice drew 43.26 mW in the workload, over release 1.0's
+43.2 mW, and hung on the leaves after the tree, the far ones at the top
+broke the 60 ps limit on clock slew (105 ps). An ECO that makes it a
+register wires its clock pin to the leaf that the register needs, gated
+or not, which it would have to choose in any case. D, SI and SE are tied
+low, and it is not stitched into a chain, so the chains keep their lengths
+and the scan tests their patterns. An ECO that uses it can stitch it by
+metal at the place of a neighbouring flop. The floorplan targets check
+lists spare flops as exempt from the chains.
+
+The core is cut into cells of about the pitch, and the groups take the
+centres of a checkerboard of them and every cell of the outer ring. Any
+point then lies within one pitch of a centre, measured along x plus y,
+with half the groups of a full grid of the same reach. A centre that no
+logic has as its nearest gets no group, and a group stands at the row
+point nearest the mean place of the logic that has its centre as the
+nearest. The distance that the table gives is measured by ``make
+check-spares`` from the centre of every standard cell to the centre of the
+nearest group, along x plus y, on the routed layout. It is the wire that
+an ECO must route in the worst case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - groups
+     - spare cells and ties
+     - area
+     - largest distance
+   * - slice
+     - 18 um (4 x 7 cells of 19.5 x 19.0 um)
+     - 23
+     - 253 and 23
+     - 33.2 um2, 0.7% of the cell area
+     - 26.9 um (a port buffer at the north edge)
+   * - top
+     - 30 um (9 x 12 cells of 29.3 x 29.3 um)
+     - 41
+     - 451 and 41, and 8 revision ties
+     - 59.2 um2, 1.3% of the cell area
+     - 34.4 um (a lane queue flop in the band)
+
+We first sized the slice's pitch for 1% of its cell area. At 15 um (35
+groups, 1.1%) every cell lay within 19 um of a group, but the slice drew
+43.23 mW in the workload, over release 1.0's 43.2 mW, where the slice
+without spares draws 43.12 mW. At 18 um (23 groups, 0.7%) it draws 43.12
+mW again, with every cell within 27 um of a group, so the slice keeps that
+pitch. The top's logic is spread thin over the band, the channels and the
+strip beside the flit buffer, and its rows are under a quarter full, so
+the same share reaches less far. A pitch of 30 um puts every cell within
+35 um of a group for 1.3% of the top's cell area, and a full grid of 28 um
+took 2.0% for 28 um. The trials are in the run record Release 1.3, and
+the table gives runs slice-20 and top-21. The spares take free row space, which
+legalization makes by moving the cells around each group, and the placed
+utilization of the slice rose from 54.2% to 54.5%, within the targets
+check's band of 52% to 56%. Those moves cost the slice 172 repair cells
+(run record Release 1.3).
+
 Clock tree
 ~~~~~~~~~~
 

@@ -317,6 +317,18 @@ keep their asynchronous flops and stay out of the chains. The top has 6,486
 core flops and 125 APB flops, so its seven core chains hold 926 or 927
 flops each, under the 1,000 that a chain may hold.
 
+Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top takes the slice's group of spare cells on a checkerboard of
+30 um over its logic: 39 groups in the band, the channels, the strip
+beside the flit buffer and along the L's edges (Japonica-RCP floorplan,
+section Spare cells, gives the mix, the pitch and the distances). The same
+step places a tie of the other polarity, ``revision_alt_0`` to
+``revision_alt_7``, beside each of the eight tie cells of the ``ID``
+register's revision field, whose loads the floorplan keeps on those ties
+(Japonica-RCP control, section Revision field).
+
 Clock tree
 ~~~~~~~~~~
 

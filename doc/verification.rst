@@ -152,8 +152,9 @@ Runs
 
 Sign-off runs the bench once for each of the twelve entries below, from
 the repository root, with ``+period_ns`` added last. The tests of the
-control block's crossings came with release 1.2, whose testbench is
-release 1.1's with the ECO's patch.
+control block's crossings came with release 1.2, as a patch to the
+testbench of release 1.1, and have been part of the testbench since
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +602,15 @@ same draw catches ``bist_bg`` in that run.
    * - survivors
      - lane queue read pointer, ``bist_bg``, ``open_if_duplicate``
      - lane queue read pointer, ``open_if_duplicate``
+
+Release 1.3 folds the ECO's patches into the RTL and the testbench and
+adds the revision ties of ``ID``. Coverage and the mutants were run again
+on it: the slice keeps 100% of 247 lines and 98 branches, and the top
+reaches 100% of 680 lines and 99.6% of 257 branches (the branch left is
+the same, ``rcp_link_credit.sv`` line 31). Both draws catch 29 of 30
+mutants over all modules and 19 of 20 in control logic, with the
+survivors answered above (sign-off runs of slice-20, and of the top's
+sources of release 1.3 with lock, design, bench, coverage and mutants).
 
 Fault injection
 ---------------

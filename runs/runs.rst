@@ -552,6 +552,30 @@ from its placed database, so they are estimates.
      - 53.0% of the core, slices and macros included
      - 9.5%
      - `ECO <eco_1_2.rst>`_
+   * - slice-20
+     - slice
+     - GDS and sign-off, SIGNOFF PASS; release 1.3: folded RTL, 23 spare groups
+     - +85.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - not recorded
+     - 0 router markers; sign-off drc passed
+     - 5,709
+     - 55.7%
+     - 1.5%
+     - `release 1.3 <release_1_3.rst>`_
+   * - top-21
+     - top
+     - GDS and sign-off, SIGNOFF PASS; release 1.3: folded RTL, revision ties, 41 spare groups
+     - +9.6 / +54.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - not recorded
+     - 0 router markers; sign-off drc passed
+     - 4,480
+     - 53.0% of the core, slices and macros included
+     - 7.8%
+     - `release 1.3 <release_1_3.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
@@ -586,3 +610,8 @@ route reported no overflow figure. Release 1.2, commit 2b50343, rebuilt
 slice-19 and top-20 from a clean checkout and applied the ECO with ``make
 signoff SIGNOFF_FLAGS=--release``: every step passed, with the final DEFs
 of slice-19, top-20 and top-eco-4 (`release 1.2 <release_1_2.rst>`_).
+
+Runs slice-20 and top-21 are release 1.3, built from the folded RTL with
+the spare cells and the revision ties. The trials of the spare cells
+before them (pitches, the spare flops' clock, a slice without spares) are
+in the release record (`release 1.3 <release_1_3.rst>`_).
