@@ -1,7 +1,7 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.3 of Japonica-RCP (tag v1.3) is the base that goes to
+Release 1.3 of Japonica-RCP is commit 9dc41e2 (tag v1.3), the base that goes to
 tape-out. ``make signoff`` builds both levels from ``rtl/`` to GDS, signs
 them off and checks them, and ``make handoff`` then collects the views
 below in ``build/handoff``. The layouts are those of runs slice-20 and

@@ -243,3 +243,36 @@ clean. ``make drc-coverage`` on that run, with no further seed, read:
 The rest of the top is release 1.1's layout, whose windows were checked
 as above.
 
+
+Release 1.3
+-----------
+
+Release 1.3 has new layouts at both levels (runs slice-20 and top-21).
+``make drc-seeds`` ran seeds 1 and 2 at each level on the layouts of the
+development build, whose final DEFs are byte for byte those of the
+release run, and ``make drc-coverage`` counted them together with the
+release run's own sample. Every run passed its drc check, with no
+marker outside the classes that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - on the die
+     - runs
+     - checked
+   * - ``rcp_slice``
+     - 112 (8 x 14)
+     - 112
+     - release run, seeds 1 and 2
+     - 62 (55.4%)
+   * - ``rcp_top``
+     - 972 (27 x 36)
+     - 738, the notch left out
+     - release run, seeds 1 and 2
+     - 290 (39.3%)
+
+The remaining 50 windows of the slice and 448 of the top were not
+checked. The seed runs took 6 to 8 minutes at the slice and 33 to 38 at the
+top, beside the release run.

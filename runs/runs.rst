@@ -614,4 +614,7 @@ of slice-19, top-20 and top-eco-4 (`release 1.2 <release_1_2.rst>`_).
 Runs slice-20 and top-21 are release 1.3, built from the folded RTL with
 the spare cells and the revision ties. The trials of the spare cells
 before them (pitches, the spare flops' clock, a slice without spares) are
-in the release record (`release 1.3 <release_1_3.rst>`_).
+in the release record (`release 1.3 <release_1_3.rst>`_). Release 1.3,
+commit 9dc41e2, rebuilt them from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``: every step passed in 113 min 4 s, with the same
+final DEFs.
