@@ -15,3 +15,7 @@ top_layout_vars = TOP_ROUTER_SETTINGS='set_signoff_parts -noise_cures 0' \
 # FLAT TIMING
 # $(call flat_timing_session,SCRIPT,LOG), with the script's settings in the environment
 flat_timing_session = laypnr -exit -no_init -threads $(TOOL_THREADS) $1 > $2 2>&1
+
+# ECO OF THE TOP
+# The ECO's detailed route drops the router's own layer setting on the routed nets first.
+top_eco_vars = ECO_ROUTER_HOOK=$(abspath $(TOOLS_DIR))/top_eco_route.tcl
