@@ -2,7 +2,7 @@
 # Both levels are timed as one netlist from their sign-off folders, with the top's resolved SDC of
 # each mode and corner, for setup and hold at SS and FF. The target fails when an input is missing
 # or any session misses.
-FLAT_TOP_OUT   ?= $(BUILD_DIR)/signoff/rcp_top
+FLAT_TOP_OUT   ?= $(TOP_FINAL_SIGNOFF)
 FLAT_SLICE_OUT ?= $(BUILD_DIR)/signoff/rcp_slice
 FLAT_SDC_DIR   ?= $(SDC_RESOLVED_DIR)/rcp_top
 FLAT_DIR       ?= $(BUILD_DIR)/flat

@@ -119,26 +119,32 @@ top_views = $(TOP_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/
   VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_VIEWS))/rcp_top_views.sdc \
   VIEW_TECH_LEF=$(abspath $(TOP_VIEWS))/rcp_top_overlap.lef
 
+# $(call top_timing_views,SESSION,DIR): the timing views of each corner, then the read-back, where
+# SESSION is the macro that runs a script in the flow with the folder's settings
+define top_timing_views
+	$(call $1,top_views) CORNERS=slow VIEW_LIB=$(abspath $2)/rcp_top_slow.lib RUN_LOG_NAME_STEM=views_slow
+	$(call $1,top_views) CORNERS=fast VIEW_LIB=$(abspath $2)/rcp_top_fast.lib RUN_LOG_NAME_STEM=views_fast
+	$(call $1,top_views) CORNERS=typ TYP_LIB_FILES='$(TOP_VIEWS_TYP_LIBS)' \
+	  VIEW_LIB=$(abspath $2)/rcp_top_typ.lib RUN_LOG_NAME_STEM=views_typ
+	$(call $1,top_views_check) VIEW_LEF=$(abspath $2)/rcp_top.lef \
+	  VIEW_WRAPPER=$(abspath $2)/rcp_top_wrapper.v RUN_LOG_NAME_STEM=views_check
+	grep -E '^views:' $2/views_check.log
+	! grep -E '^(\[ERROR|\[WARNING)' $2/views_check.log
+endef
+
 top-views:
 	test -f $(TOP_RESULTS)/6_final.odb
 	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/rcp_top_views.sdc
 	$(call top_views,top_views_lef) VIEW_LEF=$(abspath $(TOP_VIEWS))/rcp_top.lef RUN_LOG_NAME_STEM=views_lef
-	$(call top_views,top_views) CORNERS=slow VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_slow.lib RUN_LOG_NAME_STEM=views_slow
-	$(call top_views,top_views) CORNERS=fast VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_fast.lib RUN_LOG_NAME_STEM=views_fast
-	$(call top_views,top_views) CORNERS=typ TYP_LIB_FILES='$(TOP_VIEWS_TYP_LIBS)' \
-	  VIEW_LIB=$(abspath $(TOP_VIEWS))/rcp_top_typ.lib RUN_LOG_NAME_STEM=views_typ
-	$(call top_views,top_views_check) VIEW_LEF=$(abspath $(TOP_VIEWS))/rcp_top.lef \
-	  VIEW_WRAPPER=$(abspath $(TOP_VIEWS))/rcp_top_wrapper.v RUN_LOG_NAME_STEM=views_check
-	grep -E '^views:' $(TOP_VIEWS)/views_check.log
-	! grep -E '^(\[ERROR|\[WARNING)' $(TOP_VIEWS)/views_check.log
+	$(call top_timing_views,top_views,$(TOP_VIEWS))
 
 # TOP POWER SOURCES
 # The top's IR analysis is fed at the chip's bumps over the M9 mesh, as derived in the floorplan
-# note. This rewrites the [power] section, the last of the top's sign-off configuration, from the
-# final DEF.
-TOP_POWER_CONFIG = signoff/rcp_top.toml
+# note. This rewrites the [power] section, the last of the part of the top's sign-off configuration
+# that release 1.3 and its ECO share, from the final DEF.
+TOP_POWER_CONFIG = signoff/rcp_top_common.toml
 TOP_BUMP_PITCH   = 40
 TOP_BUMP_PAD     = 16
 
@@ -160,9 +166,10 @@ TOP_STUDY_OUT   = $(BUILD_DIR)/signoff_supply_study
 top-supply-study:
 	rm -rf $(TOP_STUDY_DIR)
 	mkdir -p $(TOP_STUDY_DIR)
-	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top.toml
+	sed '/^\[power\]/,$$d' $(TOP_POWER_CONFIG) > $(TOP_STUDY_DIR)/rcp_top_common.toml
 	tclsh flow/scripts/top_power_sources.tcl $(TOP_RESULTS)/6_final.def $(TOP_STUDY_PITCH) $(TOP_BUMP_PAD) \
-	  >> $(TOP_STUDY_DIR)/rcp_top.toml
+	  >> $(TOP_STUDY_DIR)/rcp_top_common.toml
+	sed 's|signoff/rcp_top_common.toml|$(TOP_STUDY_DIR)/rcp_top_common.toml|' signoff/rcp_top.toml > $(TOP_STUDY_DIR)/rcp_top.toml
 	signoff run $(TOP_STUDY_DIR)/rcp_top.toml --only ir -j 4 --out $(TOP_STUDY_OUT) > $(TOP_STUDY_DIR)/ir.log 2>&1; \
 	  grep -E 'ir|SIGNOFF' $(TOP_STUDY_DIR)/ir.log | tail -8
 	grep -h -E '^(Worstcase IR drop|Percentage drop)' $(TOP_STUDY_OUT)/ir/VDD.log $(TOP_STUDY_OUT)/ir/VSS.log
@@ -187,11 +194,11 @@ slice-power-sources:
 TOP_PICTURE = doc/images/rcp_top_routed.png
 
 picture-top:
-	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
-	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_RESULTS))/6_final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_SLICE_LEF=$(TOP_SLICE_VIEWS)/rcp_slice.lef PICTURE_DEF=$(TOP_FINAL_RESULTS)/6_final.def \
+	  PICTURE_WIDTH=1400 PICTURE_FILE=$(abspath $(TOP_FINAL_RESULTS))/6_final.png \
 	  openroad -exit -no_init flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_IN=$(TOP_FINAL_RESULTS)/6_final.png PICTURE_WIDTH=900 PICTURE_OUT=$(TOP_PICTURE) \
 	  PICTURE_NOTE="rcp_top after routing, drawn by make picture-top" \
 	  klayout -zz -r flow/scripts/picture_shrink.py
 

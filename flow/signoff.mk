@@ -1,5 +1,6 @@
 # SIGN-OFF RUN
-# Both levels from the sources to GDS, the sign-off command on each, then the project's own checks.
+# Both levels of release 1.3 from the sources to GDS, the ECO of release 1.4 on its routed top, the
+# sign-off command on the slice, on release 1.3's top and on the ECO's, then the project's own checks.
 # A build step that fails stops the run. Every check runs, and the run fails at the end if any did.
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff_run
 
@@ -46,9 +47,13 @@ signoff:
 	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
 	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
 	@$(call signoff_build,top-views,$(SIGNOFF_MAKE) top-views)
+	@$(call signoff_build,eco-synth,$(SIGNOFF_MAKE) eco-synth)
+	@$(call signoff_build,eco-top,$(SIGNOFF_MAKE) eco-top)
+	@$(call signoff_build,eco-views,$(SIGNOFF_MAKE) eco-views)
 
 	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
 	@$(call signoff_verdict,signoff-top,signoff/rcp_top.toml)
+	@$(call signoff_verdict,signoff-top-eco,signoff/$(TOP_SIGNOFF_NAME).toml)
 
 	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
 	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
@@ -68,6 +73,7 @@ signoff:
 	@$(call signoff_check,check-handoff,$(SIGNOFF_MAKE) check-handoff)
 	@$(call signoff_check,cell-growth,$(SIGNOFF_MAKE) cell-growth)
 	@$(call signoff_check,worst-paths,$(SIGNOFF_MAKE) worst-paths)
+	@$(call signoff_check,drc-changed,$(SIGNOFF_MAKE) drc-changed)
 
 	@$(signoff_summary)
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
@@ -77,7 +83,7 @@ signoff:
 # Pairs of source and name in the hand-off folder.
 HANDOFF_DIR           ?= $(BUILD_DIR)/handoff
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD_DIR)/signoff/rcp_slice
-HANDOFF_TOP_SIGNOFF   ?= $(BUILD_DIR)/signoff/rcp_top
+HANDOFF_TOP_SIGNOFF   ?= $(TOP_FINAL_SIGNOFF)
 HANDOFF_CORNERS        = SS TT FF
 HANDOFF_MODES          = func bist shift
 
@@ -93,16 +99,16 @@ HANDOFF_SLICE = \
   $(CHECK_SPARES)/rcp_slice/spares.txt rcp_slice_spares.txt
 
 HANDOFF_TOP = \
-  $(TOP_RESULTS)/6_final.gds rcp_top.gds \
-  $(TOP_VIEWS)/rcp_top.lef rcp_top.lef \
-  $(TOP_VIEWS)/rcp_top_overlap.lef rcp_top_overlap.lef \
-  $(foreach corner,slow typ fast,$(TOP_VIEWS)/rcp_top_$(corner).lib rcp_top_$(corner).lib) \
+  $(TOP_FINAL_RESULTS)/6_final.gds rcp_top.gds \
+  $(TOP_FINAL_VIEWS)/rcp_top.lef rcp_top.lef \
+  $(TOP_FINAL_VIEWS)/rcp_top_overlap.lef rcp_top_overlap.lef \
+  $(foreach corner,slow typ fast,$(TOP_FINAL_VIEWS)/rcp_top_$(corner).lib rcp_top_$(corner).lib) \
   $(HANDOFF_TOP_SIGNOFF)/layout/final.v rcp_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef rcp_top_$(corner).spef) \
   $(foreach sdc,$(addprefix rcp_top_,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS), \
     $(SDC_RESOLVED_DIR)/rcp_top/$(sdc)_$(corner).sdc $(sdc)_$(corner).sdc)) \
-  $(TOP_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
-  $(TOP_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
+  $(TOP_FINAL_RESULTS)/rcp_top_core_chains.txt rcp_top_core_chains.txt \
+  $(TOP_FINAL_RESULTS)/rcp_top_apb_chain.txt rcp_top_apb_chain.txt \
   $(SCAN_CHAIN_LIST) rcp_top_scan_chains.txt \
   $(CHECK_SPARES)/rcp_top/spares.txt rcp_top_spares.txt
 
@@ -122,7 +128,8 @@ handoff:
 
 # DRC COVERAGE
 # Each sign-off run checks a sample of windows, and another seed draws others. The seeds' runs each
-# get their own folder, and the count of windows checked adds the sign-off run's own.
+# get their own folder, and the count of windows checked adds the sign-off run's own. At the top,
+# every window that holds a wire or via that the ECO changed must be among them.
 DRC_SEEDS     ?= 1 2
 DRC_SLICE_SEEDS ?= $(DRC_SEEDS)
 DRC_TOP_SEEDS   ?= $(DRC_SEEDS)
@@ -134,11 +141,11 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 sig
   $(foreach seed,$5,seed-$(seed)=$(DRC_SEED_DIR)/$1_seed$(seed)/drc) > $(DRC_SEED_DIR)/$1_windows.txt; \
   status=$$?; cat $(DRC_SEED_DIR)/$1_windows.txt; test $$status -eq 0
 
-.PHONY: drc-seeds drc-coverage
+.PHONY: drc-seeds drc-coverage drc-changed
 
 drc-seeds:
 	mkdir -p $(DRC_SEED_DIR)
-	for level in rcp_slice rcp_top; do \
+	for level in rcp_slice $(TOP_SIGNOFF_NAME); do \
 	  for seed in $$(if [ $$level = rcp_slice ]; then echo $(DRC_SLICE_SEEDS); else echo $(DRC_TOP_SEEDS); fi); do \
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $(DRC_SEED_DIR)/$${level}_seed$$seed \
 	      > $(DRC_SEED_DIR)/$${level}_seed$$seed.log 2>&1; \
@@ -147,7 +154,15 @@ drc-seeds:
 	  done; \
 	done
 
-drc-coverage:
+# $(call drc_top_windows,SEEDS)
+drc_top_windows = $(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5 --changed $(ECO_CHANGES),$1)
+
+drc-coverage: eco-changes
 	mkdir -p $(DRC_SEED_DIR)
 	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
-	$(call drc_windows,rcp_top,264,351,--notch 132$(comma)175.5,$(DRC_TOP_SEEDS))
+	$(call drc_top_windows,$(DRC_TOP_SEEDS))
+
+# The ECO's changed windows against the sign-off run's own sample alone, which needs no other run.
+drc-changed: eco-changes
+	mkdir -p $(DRC_SEED_DIR)
+	$(call drc_top_windows,)

@@ -38,3 +38,23 @@ rcp_top,setup_slack_ns,0.009623
 rcp_top,synth_cells,19635
 rcp_top,timed_endpoints,41475
 rcp_top,wire_length_um,445955
+rcp_top_eco,bench_bist_cycles,2577
+rcp_top_eco,bench_flits_per_cycle,1
+rcp_top_eco,bench_latency_cycles,9
+rcp_top_eco,bench_overflow_responses_per_cycle,7.5957
+rcp_top_eco,bench_random_flits_per_cycle,0.9685
+rcp_top_eco,bench_random_responses_per_cycle,5.389
+rcp_top_eco,bench_responses_per_cycle,8
+rcp_top_eco,cell_area_um2,4480.13
+rcp_top_eco,core_area_um2,92647.2
+rcp_top_eco,die_area_um2,92664
+rcp_top_eco,excepted_endpoints,426
+rcp_top_eco,exceptions,17
+rcp_top_eco,hold_slack_ns,0.009347
+rcp_top_eco,max_delays_ns,16
+rcp_top_eco,period_ns,1
+rcp_top_eco,power_mw,223.544
+rcp_top_eco,setup_slack_ns,0.009623
+rcp_top_eco,synth_cells,19670
+rcp_top_eco,timed_endpoints,41475
+rcp_top_eco,wire_length_um,445967

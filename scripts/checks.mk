@@ -6,7 +6,8 @@ CHECK_KIT           = $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS          = $(addprefix $(CHECK_KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                         asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 CHECK_SLICE_RESULTS = $(BUILD_DIR)/rcp_slice/results
-CHECK_TOP_RESULTS   = $(BUILD_DIR)/rcp_top/results/asap7/rcp_top/base
+CHECK_TOP_RESULTS   = $(TOP_FINAL_RESULTS)
+CHECK_TOP_FLOW      = $(BUILD_DIR)/rcp_top/results/asap7/rcp_top/base
 CHECK_SLICE_LEF     = $(BUILD_DIR)/rcp_slice/views/rcp_slice.lef
 
 # A level's routed DEF, or its placed one before routing. A placement run after routing leaves the
@@ -126,8 +127,8 @@ scan-chain-list: $(CHECK_CELLS)
 # FOUR-STATE POWER-UP
 # The synthesized top holds each slice as a cell, so the slice's synthesized netlist is read with it.
 CHECK_FOUR_STATE = $(CHECKS_DIR)/four_state
-CHECK_RTL = rtl/common/rcp_pkg.sv $(filter-out rtl/common/rcp_pkg.sv,$(wildcard rtl/common/*.sv)) \
-  $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+CHECK_RTL = $(addprefix $(ECO_SRC)/,rtl/common/rcp_pkg.sv $(filter-out rtl/common/rcp_pkg.sv,$(wildcard rtl/common/*.sv)) \
+  $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv))
 
 # $(call four_state,FILES,LOG)
 four_state = $(call check_simulation,$1 scripts/four_state/rcp_top_reset_tb.sv,rcp_top_reset_tb,$2); status=$$?; \
@@ -136,14 +137,14 @@ four_state = $(call check_simulation,$1 scripts/four_state/rcp_top_reset_tb.sv,r
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
-check-four-state-rtl:
+check-four-state-rtl: eco-src
 	mkdir -p $(CHECK_FOUR_STATE)
 	$(call four_state,$(CHECK_RTL) $(CHECK_MODELS),$(CHECK_FOUR_STATE)/rtl.log)
 
-check-four-state-netlist: $(CHECK_CELLS)
+check-four-state-netlist: $(CHECK_CELLS) $(ECO_NETLIST)
 	rm -rf $(CHECK_FOUR_STATE)/netlist
 	mkdir -p $(CHECK_FOUR_STATE)/netlist
-	$(call check_copy,$(BUILD_DIR)/rcp_top/synth/rcp_top.v,$(CHECK_FOUR_STATE)/netlist)
+	$(call check_copy,$(ECO_NETLIST),$(CHECK_FOUR_STATE)/netlist)
 	$(call check_copy,$(BUILD_DIR)/rcp_slice/synth/rcp_slice.v,$(CHECK_FOUR_STATE)/netlist)
 	$(call four_state,$(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_FOUR_STATE)/netlist/rcp_top.v \
 	  $(CHECK_FOUR_STATE)/netlist/rcp_slice.v,$(CHECK_FOUR_STATE)/netlist.log)
@@ -177,7 +178,7 @@ check-slvt-top:
 # Sign-off holds each level to its own share of the drop limit. The drops of the levels add, so
 # their sum on each rail is held to the whole limit here.
 IR_SLICE_OUT ?= $(BUILD_DIR)/signoff/rcp_slice
-IR_TOP_OUT   ?= $(BUILD_DIR)/signoff/rcp_top
+IR_TOP_OUT   ?= $(TOP_FINAL_SIGNOFF)
 IR_LIMIT_PCT  = 3.0
 CHECK_IR_SPLIT = $(CHECKS_DIR)/ir_split
 
@@ -202,7 +203,7 @@ cell-growth:
 	  --def $(CHECK_SLICE_RESULTS)/6_final.def --logs $(BUILD_DIR)/rcp_slice/logs --macros 4 \
 	  > $(CHECK_GROWTH)/rcp_slice.txt; status=$$?; cat $(CHECK_GROWTH)/rcp_slice.txt; test $$status -eq 0
 	python3 scripts/cell_growth.py --name rcp_top --netlist $(BUILD_DIR)/rcp_top/synth/rcp_top.v \
-	  --def $(CHECK_TOP_RESULTS)/6_final.def --logs $(BUILD_DIR)/rcp_top/logs/asap7/rcp_top/base --macros 8 \
+	  --def $(CHECK_TOP_FLOW)/6_final.def --logs $(BUILD_DIR)/rcp_top/logs/asap7/rcp_top/base --macros 8 \
 	  > $(CHECK_GROWTH)/rcp_top.txt; status=$$?; cat $(CHECK_GROWTH)/rcp_top.txt; test $$status -eq 0
 
 # REPAIR CLASSES
@@ -220,16 +221,16 @@ repair-classes:
 	  $(addprefix --lef ,$(CHECK_LEFS)) --logs $(CHECK_SLICE_LOGS) --hook 5_2_route=$(notdir $(SLICE_ROUTE_HOOKS)) \
 	  --chains $(CHECK_SLICE_RESULTS)/rcp_slice_chains.txt \
 	  > $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_slice.txt; test $$status -eq 0
-	python3 scripts/repair_classes.py --name rcp_top --def $(CHECK_TOP_RESULTS)/6_final.def \
+	python3 scripts/repair_classes.py --name rcp_top --def $(CHECK_TOP_FLOW)/6_final.def \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_SLICE_LEF)) --logs $(CHECK_TOP_LOGS) --hook 5_2_route=$(notdir $(TOP_ROUTE_HOOKS)) \
-	  --chains $(CHECK_TOP_RESULTS)/rcp_top_core_chains.txt --chains $(CHECK_TOP_RESULTS)/rcp_top_apb_chain.txt \
+	  --chains $(CHECK_TOP_FLOW)/rcp_top_core_chains.txt --chains $(CHECK_TOP_FLOW)/rcp_top_apb_chain.txt \
 	  --block rcp_slice --ingress 'ing_*' --skid 'u_ingress.port*.u_skid.*' \
 	  > $(CHECK_REPAIR_CLASSES)/rcp_top.txt; status=$$?; cat $(CHECK_REPAIR_CLASSES)/rcp_top.txt; test $$status -eq 0
 
 # BIST COLLARS
 # The four slice instances of the top share one layout, so the slice's netlist is read once.
 COLLAR_SLICE_NETLIST ?= $(BUILD_DIR)/signoff/rcp_slice/layout/final.v
-COLLAR_TOP_NETLIST   ?= $(BUILD_DIR)/signoff/rcp_top/layout/final.v
+COLLAR_TOP_NETLIST   ?= $(TOP_FINAL_SIGNOFF)/layout/final.v
 CHECK_COLLAR = $(CHECKS_DIR)/collar
 
 check-collar:
@@ -267,7 +268,7 @@ check-handoff:
 # reference register differs by corner, so each corner has its own file.
 SDC_RESOLVED_DIR  ?= $(BUILD_DIR)/resolved_sdc
 SDC_SLICE_SIGNOFF ?= $(BUILD_DIR)/signoff/rcp_slice
-SDC_TOP_SIGNOFF   ?= $(BUILD_DIR)/signoff/rcp_top
+SDC_TOP_SIGNOFF   ?= $(TOP_FINAL_SIGNOFF)
 SDC_SLICE_VIEWS   ?= $(BUILD_DIR)/rcp_slice/views
 SDC_MODES          = func bist shift
 SDC_CORNERS        = SS TT FF
@@ -355,15 +356,15 @@ worst-paths: $(WORST_LEVEL_REPORTS) $(WORST_FLAT_REPORTS)
 # on the invariants that the surviving mutants rest on. Sign-off's bench may not reach into the
 # design, so these runs stay outside it.
 CHECK_INVARIANTS = $(CHECKS_DIR)/invariants
-INVARIANT_FILES  = $(CHECK_MODELS) $(CHECK_RTL) tb/rcp_model.sv tb/rcp_tb.sv tb/rcp_invariants.sv
-INVARIANT_RUNS   = $(shell python3 -c "import json; print('\n'.join(json.load(open('designs/rcp_top.json'))['bench']['plusargs']))" | tr ' ' ',')
+INVARIANT_FILES  = $(CHECK_MODELS) $(CHECK_RTL) $(addprefix $(ECO_SRC)/,tb/rcp_model.sv tb/rcp_tb.sv tb/rcp_invariants.sv)
+INVARIANT_RUNS   = $(shell python3 -c "import json; print('\n'.join(json.load(open('designs/rcp_top_eco.json'))['bench']['plusargs']))" | tr ' ' ',')
 
 .PHONY: check-invariants
 
-check-invariants:
+check-invariants: eco-src
 	rm -rf $(CHECK_INVARIANTS)
 	mkdir -p $(CHECK_INVARIANTS)
-	@test -n "$(INVARIANT_RUNS)" || { echo "INVARIANTS FAIL: no bench runs in designs/rcp_top.json"; exit 1; }
+	@test -n "$(INVARIANT_RUNS)" || { echo "INVARIANTS FAIL: no bench runs in designs/rcp_top_eco.json"; exit 1; }
 	@status=0; number=0; \
 	for run in $(INVARIANT_RUNS); do \
 	  number=$$((number + 1)); log=$(CHECK_INVARIANTS)/run$$number.log; \
@@ -385,6 +386,12 @@ CHECK_SPARE_SLICE_DISTANCE ?= 27
 CHECK_SPARE_TOP_DISTANCE   ?= 35
 CHECK_SPARE_SLICE_GROUPS   ?= 23
 CHECK_SPARE_TOP_GROUPS     ?= 41
+
+# The ECO's top connects the spares and ties in its list and reads ID 0x52435002. Release 1.3's top
+# connects none and reads 0x52435001.
+check_spares_eco  = $(and $(ECO_RESULTS),$(filter $(ECO_RESULTS)/%,$(CHECK_TOP_DEF)))
+CHECK_SPARES_USED ?= $(if $(check_spares_eco),eco/spares_used.txt)
+CHECK_SPARES_ID   ?= $(if $(check_spares_eco),0x52435002,0x52435001)
 
 # $(call spare_setting,LEVEL,NAME): an exported setting of flow/LEVEL/config.mk, continuation lines joined
 spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e '}' flow/$1/config.mk \
@@ -413,7 +420,9 @@ check-spares-top:
 	mkdir -p $(CHECK_SPARES)/rcp_top
 	cp $(CHECK_TOP_DEF) $(CHECK_SPARES)/rcp_top/rcp_top.def
 	$(call check_copy,$(CHECK_SLICE_LEF),$(CHECK_SPARES)/rcp_top)
-	$(call check_spares,rcp_top,$(CHECK_LEFS) $(CHECK_SPARES)/rcp_top/rcp_slice.lef,$(CHECK_SPARE_TOP_DISTANCE),$(CHECK_SPARE_TOP_GROUPS),--revision)
+	$(if $(CHECK_SPARES_USED),$(call check_copy,$(CHECK_SPARES_USED),$(CHECK_SPARES)/rcp_top))
+	$(call check_spares,rcp_top,$(CHECK_LEFS) $(CHECK_SPARES)/rcp_top/rcp_slice.lef,$(CHECK_SPARE_TOP_DISTANCE),$(CHECK_SPARE_TOP_GROUPS),\
+	  --revision --id $(CHECK_SPARES_ID) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES)/rcp_top/$(notdir $(CHECK_SPARES_USED))))
 
 # ENDPOINTS WITHOUT A CHECK
 # Each level is opened as sign-off times it, with its hand-off SDC of the mode and corner, and every

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--notch", help="X,Y: lower left corner of a notch at the northeast, in um")
+    parser.add_argument("--changed", help="file of boxes in um that an ECO changed, each of whose windows must be checked")
     parser.add_argument("runs", nargs="+", help="NAME=DRC_FOLDER of each sign-off run")
     args = parser.parse_args()
 
@@ -92,6 +93,34 @@ def main():
         return 1
     print(f"DRC WINDOWS: {len(covered)} of the {on_die} windows on the die checked ({100.0 * len(covered) / on_die:.1f}%), "
           f"of {total} in {columns} columns of {pitch_x:.2f} um and {rows} rows of {pitch_y:.2f} um")
+    if not args.changed:
+        return 0
+
+    # WINDOWS OF AN ECO
+    changed = set()
+    for line in open(args.changed):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            left, bottom, right, top = (float(value) for value in words[:4])
+        except ValueError:
+            print(f"DRC WINDOWS FAIL: unreadable line in {args.changed}: {line.strip()}")
+            return 1
+        for i in range(int(left // pitch_x), int(right // pitch_x) + 1):
+            for j in range(int(bottom // pitch_y), int(top // pitch_y) + 1):
+                if 0 <= i < columns and 0 <= j < rows:
+                    changed.add((i, j))
+    if not changed:
+        print(f"DRC WINDOWS FAIL: no changed box in {args.changed}")
+        return 1
+    missing = sorted(changed - covered)
+    print(f"changed: {len(changed)} windows hold a new cell or a rerouted wire: "
+          + " ".join(f"{x},{y}" for x, y in sorted(changed)))
+    if missing:
+        print(f"DRC WINDOWS FAIL: {len(missing)} changed windows not checked: " + " ".join(f"{x},{y}" for x, y in missing))
+        return 1
+    print(f"DRC WINDOWS: every one of the {len(changed)} changed windows checked")
     return 0
 
 
