@@ -61,8 +61,9 @@ read as 0 and writes to them are ignored. The reset values are those after
      - RO
      - [31:0]
      - ``BLOCK`` [31:8], ``REVISION`` [7:0]
-     - 0x52435001
-     - block identifier and revision
+     - 0x52435002
+     - block identifier and revision; 0x52435001 in releases 1.0 to
+       1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -104,8 +105,8 @@ read as 0 and writes to them are ignored. The reset values are those after
      - [0]
      - ``START``
      - 0
-     - writing 1 starts a run, ignored while one runs or while
-       ``mbist_mode`` is low; a read returns 0 without an error
+     - writing 1 starts a run (see Running BIST for when it does not);
+       a read returns 0 without an error
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -171,9 +172,26 @@ are lost.
 #. Assert ``rst_n``, lower ``mbist_mode`` and release ``rst_n`` before
    traffic is sent. The core reset clears the results and the pins.
 
-A start is ignored while a run is in flight, while ``mbist_mode`` is low
-(as seen through its ``pclk`` synchronizer), and while a core reset is
-asserted. A core reset stops a run at once.
+A write of 1 to ``START`` always completes without ``pslverr``. From
+release 1.4 the APB side takes the start whatever its polled copy of the
+controller's busy flag says, and the start is treated as follows:
+
+- With ``mbist_mode`` low, as seen through its ``pclk`` synchronizer, the
+  start is ignored.
+- During a core reset the start is held, with ``BUSY`` set, and the run
+  begins at the first ``clk`` edge out of reset if ``mbist_mode`` is still
+  high.
+- A start that reaches the controller during a run is acknowledged and
+  dropped, and the run goes on. The start reaches the controller three
+  ``clk`` edges after its write, so a start written as a run ends may be
+  dropped or may start a new run. Once ``mbist_done`` has risen, a start
+  always begins a new run.
+- A start written within about 110 ns of an accepted one is dropped if a
+  core reset stops the first run in between, and no run follows (design
+  review, row F2, open in release 1.4). Software should not write
+  ``START`` twice within 200 ns.
+
+A core reset stops a run at once.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +218,46 @@ asserted. A core reset stops a run at once.
 In the testbench (``clk`` at 1.0 ns, ``pclk`` at 10.03 ns) the first run
 took 2.72 us from the end of the ``START`` write to the read of
 ``BIST_CYCLES``, and ``mbist_done`` rose 2,579.7 ns after that write.
+
+Start in earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Earlier releases drop a start in more cases. Releases 1.0 to 1.3
+refuse a start while the APB side's copy of the core's busy flag is high.
+That copy lags the controller by up to one poll round (the step from
+``mbist_done`` to ``DONE`` above), so a start written within that time
+after ``mbist_done`` rises, or after a core reset that cut a run short,
+is lost (design review, row F1). A start lost after ``mbist_done`` leaves
+``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` showing the previous run
+as if it were the new one. One lost after a core reset leaves ``DONE``
+clear, so a program that polls for it waits forever. Releases 1.0 and 1.1
+also drop a start in the first transfer after an APB reset and one written
+during a core reset (rows C1 and C3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - write of 1 to ``START``
+     - releases 1.0, 1.1
+     - releases 1.2, 1.3
+     - release 1.4
+   * - in the first transfer after an APB reset
+     - dropped
+     - taken
+     - taken
+   * - during a core reset
+     - dropped
+     - held
+     - held
+   * - within one poll round of ``mbist_done`` rising, or of a core
+       reset that cut a run short
+     - dropped
+     - dropped
+     - taken, and held while the core is in reset
+   * - reaching the controller during a run
+     - dropped
+     - dropped
+     - dropped
 
 Macros
 ------
@@ -366,6 +424,10 @@ Every other figure was checked as follows.
    * - addresses, fields, access and reset values
      - the register block's RTL; testbench ``+test=reset``, which reads
        every register after reset and writes every writable one
+   * - start rules by release
+     - the status crossing's RTL of releases 1.0, 1.3 and 1.4 (release
+       1.3's with the ECO's RTL patch), by reading; the directed tests of
+       the design review, rows C1, C3 and F1
    * - 2,577 cycles
      - the controller's RTL (1 + 2 x 1,280 + 16); ``FIGURE bist_cycles
        2577`` in testbench ``+test=bist`` on the RTL and on the final

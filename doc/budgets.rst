@@ -202,13 +202,12 @@ controller in the band and reach the south edge over at most 164 um, which
 is the reach of an ingress port, so they take the ingress budget. They
 change once at the end of a run and are then held. The test inputs are
 constant in every sign-off mode, and their budget serves only the flow,
-which leaves them free. They are timed from ``apb_clk``, because
-``test_mode`` reaches ``pready`` through the reset bypass, and from
-``core_clk`` that path would have to fit the 4 ns output budget of
-``pready`` into one core period. Their paths into the core then fall under
-the crossing bounds, which leave 900 ps for the buffer trees of
-``scan_en`` and ``test_mode``. Chain 39 holds the APB flops and shifts on
-``pclk``, so its ports are timed against ``apb_clk``.
+which leaves them free. They are timed from ``apb_clk``. ``test_mode``
+drives no logic and has no load in the routed netlist. ``scan_en`` and
+``mbist_mode`` reach registers of both clocks, and their paths into the
+core fall under the crossing bounds, which leave 900 ps for the buffer
+trees of ``scan_en`` and ``mbist_mode``. Chain 39 holds the APB flops and
+shifts on ``pclk``, so its ports are timed against ``apb_clk``.
 
 Timing exceptions
 -----------------
@@ -234,11 +233,11 @@ clock latency ignored, and its hold check is removed.
   synchronizer, and forces ``ing_ready``, ``req_ready`` and ``flit_valid``
   low as soon as it falls. Release is resynchronized by the two stages of
   ``reset_sync``, so a hold or removal check against ``clk`` has no
-  meaning there. One ``core_clk`` period bounds the wire to the
-  synchronizer and the gating of the ready outputs. In shift mode
-  ``test_mode`` passes ``rst_n`` past the synchronizer, and the bound is
-  then the 10 ns shift period, which the tester respects by holding the
-  reset steady around shift edges.
+  meaning there. One ``core_clk`` period (10 ns in shift mode) bounds the
+  wire to the synchronizer and the gating of the ready outputs. ``rst_n``
+  goes through the synchronizer in every mode, because the design has no
+  test bypass of its resets (Japonica-RCP specification, section Clocks,
+  modes and resets).
 - ``presetn`` reaches the APB reset synchronizer and forces ``pready`` low.
   The timer counts ``pready``'s output delay of 4 ns inside a maximum
   delay to that port, so the bound is half an APB period (5 ns), which

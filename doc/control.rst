@@ -57,8 +57,8 @@ read of ``BIST_CTRL`` returns 0 without an error.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435001
-     - block identifier and revision
+     - 0x52435002
+     - block identifier and revision; 0x52435001 in releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -89,8 +89,9 @@ read of ``BIST_CTRL`` returns 0 without an error.
      - WO
      - [0] ``START``
      - 0
-     - writing 1 starts a BIST run (ignored while one runs or while
-       ``mbist_mode`` is low); reads as 0
+     - writing 1 starts a BIST run (ignored while ``mbist_mode`` is low,
+       held during a core reset, dropped by the controller during a run);
+       reads as 0
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -131,9 +132,11 @@ To move the field, a metal ECO changes ``ID_REVISION`` in
 of the read decode that the bit's tie drives onto the output of the
 neighbouring ``revision_alt`` cell. The old tie is left with its output
 open. No cell is added, moved or resized, and the bits' pins and ties are
-listed by ``make check-spares`` for each build. Release 1.3 keeps
-``REVISION`` at 0x01, which the testbench reads, so releases 1.1 to 1.3
-read alike.
+listed by ``make check-spares`` for each build. Releases 1.0 to 1.3 read
+``REVISION`` 0x01. Release 1.4, the first metal revision, moved bits 0 and
+1 to ``revision_alt_0`` and ``revision_alt_1`` and reads 0x02 (ECO record
+of release 1.4). A bit's net keeps its name and its loads, and only its
+driver changes.
 
 Clock-domain crossings
 ----------------------
@@ -369,8 +372,15 @@ Start and status
 ~~~~~~~~~~~~~~~~
 
 A write of 1 to ``BIST_CTRL.START`` is accepted when ``mbist_mode``
-(synchronized into ``pclk``) is high and the APB side shows no run and no
-start in flight. An accepted start raises the start request and, in the
+(synchronized into ``pclk``) is high and no start is in flight: the start
+request is low and the last copy of the core's acknowledge is low. The
+copy of the core's busy flag is not consulted, because it lags the core by
+up to a poll round. Releases 1.0 to 1.3 also required it low, and so
+dropped a start written just after ``mbist_done`` rose or a core reset
+began (design review, row F1). A start written after the request has
+fallen but before the copy of the acknowledge falls is still dropped, even
+where a core reset stopped the first run in between (row F2, open). An
+accepted start raises the start request and, in the
 APB view, sets ``BUSY`` and hides ``DONE`` and ``FAIL`` at once, so the
 previous run's result is never read after a new start. The core starts a
 run on the rising edge of the synchronized request if it is idle, out of

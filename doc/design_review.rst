@@ -528,3 +528,83 @@ apart. Release 1.3 adds both.
        span cells, or an alternate more than 2 um away; the ``reset`` run
        reads ``ID`` after power-up, after a write and after an APB reset,
        on the RTL and both netlists
+
+Review of the BIST start, the registers and test mode
+-----------------------------------------------------
+
+A read of release 1.3's APB decode, configuration and status crossings,
+BIST controller and collars, test-mode inputs and revision field against
+the interface note and the BIST register map found one serious fault and
+two contradictions in the notes. Nothing was simulated for the read.
+Release 1.4 fixes F1 by a metal-only ECO on release 1.3's routed top and
+corrects the notes for M1 and M2. The tests written for F1 found F2, which
+release 1.4 leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The APB side takes a start only while its polled copy of the core's
+       busy flag is low, and that copy lags the core by up to one poll
+       round (38 to 48 ns in the testbench). (a) START written within that
+       round after ``mbist_done`` rises completes without ``pslverr``, but
+       no run starts, and the results of the previous run read as the new
+       one. (b) START written in the first poll round of a core reset that
+       cut a run short is dropped instead of held, and ``DONE`` is never
+       set.
+     - serious
+     - The copy of busy leaves the start's accept term, because the
+       controller already drops a start that meets a run. In the layout
+       the OR4 input that carried it moves to the tie-low of the nearest
+       spare group, and two revision bits move to their alternate ties
+       (``ID`` 0x52435002). No cell is added, removed or moved.
+     - ``+test=start_after_done`` (a) and ``+test=start_in_core_reset``
+       (b), inside ``+test=bist``, which fail on release 1.3's RTL and
+       netlist and pass on release 1.4's; the old term planted again by
+       fault F1 of the ECO's faults check, which ``+test=bist`` catches;
+       ECO record of release 1.4
+   * - M1
+     - The BIST register map said that a start written while a core reset
+       is asserted is ignored. The interface note (sections Resets and
+       Memory BIST) and the RTL hold it until the core leaves reset.
+     - minor
+     - The register map gives the start rule of release 1.4 and, where
+       earlier releases differ, what each release does. The interface
+       note's section Registers gives the same rule and ``ID`` by release.
+     - a read of both notes against the RTL of release 1.4
+   * - M2
+     - The timing budgets note (sections Top ports and Resets) and the
+       comments of the top's common, func and shift constraints described
+       a ``test_mode`` bypass of the reset synchronizers. The RTL has
+       none, and ``test_mode`` has no load in release 1.3's routed
+       netlist.
+     - minor
+     - The note and the comments follow the specification (no test
+       bypass, ``test_mode`` drives no logic). No constraint command
+       changed.
+     - both levels built again to the final DEF with the new comments:
+       the final DEFs and the flow's final SDCs are those of release 1.3
+       byte for byte (DEF sha256 ``aea066e6aa17...`` for the slice and
+       ``36957cfb0922...`` for the top)
+   * - F2
+     - A START that arrives after ``start_request`` has cleared, but before
+       the polled copy of ``start_seen`` falls again, is dropped. When a
+       core reset stopped the run of the first START in between, the
+       second START is written in a core reset, where the interface note
+       holds it, and no run follows: ``DONE`` is never set. Release 1.4
+       loses a second START that ends 30 to 110 ns after the first.
+     - serious, open
+     - None in release 1.4: a fix needs the answering side to take a
+       request raised again, or the APB side to raise it again after a
+       core reset, which is more than a pin of the present gates. Left to
+       the next revision; software should not write START twice within
+       200 ns.
+     - ``+test=restart_in_core_reset``, which fails on release 1.3 and on
+       release 1.4 and runs outside sign-off's list; ECO record of
+       release 1.4, section F2, left open

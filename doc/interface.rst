@@ -460,9 +460,10 @@ changes nothing.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435001
+     - 0x52435002
      - ``BLOCK``: 0x524350 ("RCP" in ASCII);
-       ``REVISION``: the design revision, 0x01 in releases 1.1 to 1.3
+       ``REVISION``: the design revision, 0x02 in release 1.4 and 0x01
+       in releases 1.0 to 1.3 (``ID`` 0x52435001)
    * - 0x004
      - ``CTRL``
      - RW
@@ -493,9 +494,7 @@ changes nothing.
      - WO
      - [0] ``START``
      - 0
-     - writing 1 starts a BIST run (ignored while one runs or while
-       ``mbist_mode`` is low); during a core reset the run starts when
-       the core leaves reset; reads as 0
+     - writing 1 starts a BIST run (rules below); reads as 0
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -528,6 +527,22 @@ never returns a mix of old and new bits.
 A write to ``CTRL``, ``TIMEOUT`` or ``LINK_CREDITS`` clears
 ``STATUS.CFG_DONE`` until the new values have landed in the core, which
 takes at most 40 ``clk`` cycles plus 6 ``pclk`` cycles.
+
+A write of 1 to ``BIST_CTRL.START`` always completes without ``pslverr``.
+It is taken whatever the APB side's polled copy of the core's busy flag
+says, which lags the core by up to 8 ``clk`` plus 8 ``pclk`` cycles. A
+start is ignored while ``mbist_mode`` is low, and held during a core reset
+(section Memory BIST). The BIST controller acknowledges and drops a start
+that meets a run in progress, so a start written as a run ends may be
+dropped or may start a new run. A start written within about 110 ns of
+an accepted one, with a core reset that stops the first run in between,
+is dropped too, and no run follows (design review, row F2, open), so
+software should not write ``START`` twice within 200 ns. This is the rule
+of release 1.4.
+Releases 1.0 to 1.3 also drop a start written within that lag of
+``mbist_done`` rising or of a core reset that cut a run short (design
+review, row F1). Releases 1.0 and 1.1 also drop every start written during
+a core reset or in the first transfer after an APB reset.
 
 Memory BIST
 -----------

@@ -77,8 +77,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # APB CLOCK: TEST INPUTS
 # Sign-off holds these by case analysis in every mode, so the budget serves only the flow, which leaves them free.
-# They are timed from apb_clk because from core_clk their path to pready could never fit its 4 ns budget into one
-# core period. Their paths into the core then fall under the crossing bounds below.
+# test_mode has no load. scan_en and mbist_mode reach registers of both clocks, and their paths into the core fall
+# under the crossing bounds below.
 set strap_delay [expr {0.1 * $core_period_ps}]
 set straps [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$apb_outside -max $strap_delay $straps

@@ -1,5 +1,5 @@
 # CASE ANALYSIS
-# Functional mode holds every test input low, which leaves scan muxes, clock-gate test enables and the reset bypass out of every path.
+# Functional mode holds every test input low, which leaves scan muxes and clock-gate test enables out of every path.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]

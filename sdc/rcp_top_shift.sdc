@@ -1,5 +1,5 @@
 # CASE ANALYSIS
-# Shift mode selects the scan muxes, opens the clock gates and lets the tester drive both resets past their synchronizers.
+# Shift mode selects the scan muxes and opens the clock gates. Both resets still pass through their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports mbist_mode]
