@@ -1,26 +1,37 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.3 of Japonica-RCP is commit 9dc41e2 (tag v1.3), the base that goes to
-tape-out. ``make signoff`` builds both levels from ``rtl/`` to GDS, signs
-them off and checks them, and ``make handoff`` then collects the views
-below in ``build/handoff``. The layouts are those of runs slice-20 and
-top-21 (run record Release 1.3). Release 1.2 is commit 2b50343, release
-1.1 commit 9092a69 and release 1.0 commit 4e08332, and each builds from a
-checkout of its own commit.
+Release 1.4 of Japonica-RCP (tag v1.4) is the first metal
+revision of release 1.3 (commit 9dc41e2, tag v1.3), the base that goes to
+tape-out. ``make signoff`` builds both levels of release 1.3 from ``rtl/``
+to GDS, applies the metal ECO of release 1.4 to the routed top, signs off
+the slice, release 1.3's top and the ECO's top, and checks them, and
+``make handoff`` then collects the views below in ``build/handoff``. The
+layouts are those of runs slice-20 and top-21-eco-3, an ECO of top-21 (run
+record ECO of release 1.4). Earlier releases build from checkouts of their
+own commits: release 1.3 is commit 9dc41e2, release 1.2 commit 2b50343,
+release 1.1 commit 9092a69 and release 1.0 commit 4e08332.
 
-What changed since release 1.2
+What changed since release 1.3
 ------------------------------
 
-- The RTL holds the fixes that release 1.2 made by ECO (design review,
-  section Review of the control block's crossings), so both levels were
-  synthesized, placed and routed again. The function is release 1.2's.
-- Bits [7:0] of ``ID`` are the revision field. Each bit comes from a tie
-  cell of its own with a tie of the other polarity beside it, so a metal
-  ECO can move the field. ``ID`` still reads 0x52435001.
-- Both levels carry groups of spare cells for a metal ECO.
-- Every view below was written again. The outline, the pin placement
-  and the constraints are release 1.2's.
+- A write of 1 to ``BIST_CTRL.START`` is taken whatever the APB side's
+  lagging copy of the controller's busy flag says (design review, row F1).
+  In the top's layout one input pin of the start's accept gate moved onto
+  the tie-low net of the nearest spare group.
+- ``ID`` reads 0x52435002: revision bits 0 and 1 moved to their
+  alternate ties.
+- Only the top changed, and only in metal: its masks M1, V1, M2, V2 and
+  M3 are re-cut, M4 to M9 and V3 to V8 are release 1.3's, and every cell,
+  fill included, is in its place. The slice, its views and its GDS are
+  release 1.3's.
+- The top's netlist, parasitics, constraints, timing views and GDS were
+  written again from the ECO. Its LEF abstract is release 1.3's, since the
+  outline and pins are frozen.
+- A second START written within about 110 ns of an accepted one, with a
+  core reset that stops the first run in between, is still dropped
+  (design review, row F2, open). Software should not write ``START``
+  twice within 200 ns.
 
 Spare cells
 -----------
@@ -59,16 +70,26 @@ ECO disconnects the inputs it needs from the tie net and wires the output,
 in metal alone. A flop that becomes a register takes its clock from a
 leaf of the clock tree near it, of the gate that its register needs.
 
+Release 1.4 uses one tie of the top's spares: ``spare_6_4_tie`` drives
+``_23639_/B`` (the OR4 of the start's accept term) besides its group's
+inputs, on net ``spare_6_4_zero``. Every spare gate and flop of both
+levels is left, 451 at the top and 253 in each slice, and group
+``spare_6_4``'s gates stay usable on the same tie net. ``eco/spares_used.txt``
+lists what an ECO uses, and ``make check-spares`` holds the layout to it.
+
 Revision ties
 -------------
 
-``ID.REVISION`` reads 0x01. The ties stand under
-``u_ctrl.u_apb.u_revision``, and their load pins are those of run top-21,
-the release's routed netlist. To change a bit, an ECO moves the load pins
-that its tie drives onto the output of its alternate tie, and changes
-``ID_REVISION`` in ``rcp_ctrl_apb`` to match (Japonica-RCP control,
-section Revision field). The ties, their loads and the alternates are
-dont_touch, and ``make check-spares`` lists them.
+``ID.REVISION`` reads 0x02. The ties stand under
+``u_ctrl.u_apb.u_revision``, and their load pins are those of run
+top-21-eco-3, the release's routed netlist. To change a bit, an ECO moves
+the load pins that its tie drives onto the output of its alternate tie,
+and changes ``ID_REVISION`` in ``rcp_ctrl_apb`` to match (Japonica-RCP
+control, section Revision field). Release 1.4 did so for bits 0 and 1,
+whose nets kept their names and loads and took the alternates as drivers.
+The ties that they left have open outputs and are now those bits'
+alternates. ``make check-spares`` lists every bit's driver, loads and
+alternate.
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +99,13 @@ dont_touch, and ``make check-spares`` lists them.
      - load pins
      - alternate (distance)
    * - 0
-     - ``g_bit[0]`` (TIEHIx1)
+     - ``revision_alt_0`` (TIELOx1), since release 1.4
      - ``_23283_/A3``, ``_23283_/A2``
-     - ``revision_alt_0`` (1.03 um)
+     - ``g_bit[0]`` (TIEHIx1, 1.03 um)
    * - 1
-     - ``g_bit[1]`` (TIELOx1)
+     - ``revision_alt_1`` (TIEHIx1), since release 1.4
      - ``_23319_/A3``, ``_23319_/A2``
-     - ``revision_alt_1`` (0.81 um)
+     - ``g_bit[1]`` (TIELOx1, 0.81 um)
    * - 2
      - ``g_bit[2]`` (TIELOx1)
      - ``_23324_/C2``
@@ -113,20 +134,26 @@ dont_touch, and ``make check-spares`` lists them.
 Frozen keys for a metal ECO
 ---------------------------
 
-A metal ECO on this base signs off with a ``[frozen]`` table whose start
-is the release's final DEF of the level, and keeps at least:
+The ECO of release 1.4 signs off with this ``[frozen]`` table, and a
+later metal ECO on this base keeps at least the same keys:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/rcp_top/results/asap7/rcp_top/base/6_final.def"
    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+   layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 ``placement`` and ``base_layers`` hold every cell, fill included, in its
-place, so only metal and vias change. ``clock_tree`` holds the tree's
-cells, places and sinks. A spare flop that the ECO clocks adds a sink to a leaf,
-so such an ECO lists the flop under ``except``, with its reason. ``logic`` and ``netlist`` are not kept,
-because the ECO changes the function.
+place, so only metal and vias change. ``layers`` holds the masks that the
+ECO does not re-cut. ``clock_tree`` holds the tree's cells, places and
+sinks. A spare flop that an ECO clocks adds a sink to a leaf, so such an
+ECO lists the flop under ``except``, with its reason. ``logic`` and
+``netlist`` are not kept, because the ECO changes the function. Sign-off
+counts a cell by its connections, so a tie that gains its first load
+counts as added and one left open as removed, while ``placement`` and
+``base_layers`` show that no cell moved; release 1.4's goals allow two of
+each for the two revision bits.
 
 Views
 -----
@@ -143,7 +170,7 @@ layout of its level, and ``make check-handoff`` reads each one back.
    * - ``rcp_top.gds``
      - the top with the four slices merged; the register-file macros
        are empty cells, because the kit gives them no layout
-     - the flow's GDS step, from the final DEF
+     - the flow's GDS step, from the ECO's final DEF
    * - ``rcp_slice.gds``
      - the slice
      - the same
@@ -151,14 +178,15 @@ layout of its level, and ``make check-handoff`` reads each one back.
      - the top's abstract: the L on the OVERLAP layer, pins as placed,
        M1 to M8 obstructed, the M9 straps as supply pins; the second file
        defines the OVERLAP layer, which ASAP7's technology LEF leaves out
-     - ``make top-views``
+     - ``make top-views``, from top-21; ``make eco-views`` copies it
+       unchanged
    * - ``rcp_slice.lef``
      - the slice's abstract, as the top reads it
      - ``make slice-views``
    * - ``rcp_top_slow.lib``, ``_typ``, ``_fast``
-     - the top's timing model at SS, TT and FF, from the routed top with
-       the slices' views, one corner a session
-     - ``make top-views``
+     - the top's timing model at SS, TT and FF, from the ECO's routed top
+       with the slices' views, one corner a session
+     - ``make eco-views``
    * - ``rcp_slice_slow.lib``, ``_typ``, ``_fast``
      - the slice's timing model at each corner
      - ``make slice-views``
@@ -195,10 +223,13 @@ What was run
 At each level:
 
 - the sign-off command with the release bars, every check, ending in
-  SIGNOFF PASS. Its bench and netlist runs include the BIST runs with a
-  stuck bit in every macro and a bridge in one, on the RTL and on the
-  synthesized and routed netlists from random and all-ones starts, and
-  its faults check planted all 15 serious findings of the design review;
+  SIGNOFF PASS, on the slice, on release 1.3's top and on the ECO's top.
+  Its bench and netlist runs include the BIST runs with a stuck bit in
+  every macro and a bridge in one, and the starts of design review row
+  F1, on the RTL and on the synthesized and routed netlists from random
+  and all-ones starts. Its faults check planted all 15 serious findings
+  of the design review at the two levels, and at the ECO the top's five
+  and F1 again;
 - the project's own checks: scan shift of every chain, the four-state
   power-up run, the invariant assertions, the SLVT share, the BIST
   collars, the spare cells and revision ties, the floorplan targets, the
@@ -220,6 +251,11 @@ What was not run
   cell pin, and no device was extracted.
 - Scan capture was not simulated, only shift, and no ATPG was run.
 - Dynamic IR drop and electromigration were not analysed.
+- Release 1.4 leaves design review row F2 open, and its test
+  ``+test=restart_in_core_reset`` fails (ECO record of release 1.4).
+- The ECO's DRC covers the three windows that it changed, with the rest
+  of the sample; the other windows are release 1.3's layout as checked
+  then.
 
 Estimates
 ---------

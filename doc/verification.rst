@@ -919,6 +919,46 @@ on the clean copy (1,130 s), one after the other, which makes up the rest
 of the slice's time. Its entry could carry ``release = true``. Every
 other entry is short enough for each whole run.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal ECO of release 1.3's top, so its testbench is the
+locked one with ``eco/bench.patch`` applied to a copy by ``make eco-src``.
+The patch adds three tasks and sets the expected ``ID`` to 0x52435002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - runs in
+   * - ``start_after_done``
+     - a run, then START written 0 to 5 ``pclk`` cycles after
+       ``mbist_done`` rises (ending 18 to 68 ns after it, across the poll
+       round): ``mbist_done`` falls, ``BUSY``, then ``DONE`` with
+       ``BIST_CYCLES`` 2,577 within 2 to 40 cycles of the measured run,
+       ``BIST_FAIL`` and the pins as planted
+     - ``+test=bist`` and its two fault runs, and alone
+   * - ``start_in_core_reset``
+     - a run cut by ``rst_n`` 500 cycles in, and START written 0 to 5
+       ``pclk`` cycles into the reset (17 to 67 ns): ``BUSY`` and both
+       pins low in the reset, then a whole run after it with the same end
+       checks
+     - ``+test=bist`` and its two fault runs, and alone
+   * - ``restart_in_core_reset``
+     - START, ``rst_n`` low at once, and START again in the reset 30 to
+       150 ns after the first: a whole run must follow the reset
+     - alone; fails on release 1.4 (design review, row F2)
+
+The first two fail on release 1.3's RTL and on its routed netlists (8 and
+16 errors alone; 34 and 42 errors in the three ``bist`` runs) and pass on
+release 1.4's RTL and, in sign-off's ``gatesim``, on the ECO's routed
+netlist (ECO record of release 1.4). Fault F1 of the ECO's sign-off
+configuration puts ``copy_busy`` back into ``accept`` in the patched
+copy, and ``+test=bist`` catches it. The ECO's faults check planted R1,
+R2, R7, S4, S5 and F1 again, and all six were caught. Coverage and the
+mutants of the top now run on the patched copy.
+
 Known misses
 ------------
 
@@ -968,6 +1008,13 @@ Known misses
   not in sign-off's bench or in netlist runs. The branch that
   loads one credit for ``LINK_CREDITS`` of 0 cannot be reached from the
   ports either.
+- ``restart_in_core_reset`` fails on release 1.4: a second START written
+  within about 110 ns of the first, with a core reset between them, is
+  dropped (design review, row F2). It runs outside sign-off's twelve runs,
+  so sign-off's bench passes with it failing.
+- The start tests move the write in whole ``pclk`` cycles and do not
+  control the phase of the poll round, so the exact end of each window is
+  not measured.
 - ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and
   ``scan_out`` is not checked. Scan has its own shift simulation.
 - The lost-credit check of the far lanes can only see a loss that drops a

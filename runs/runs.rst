@@ -576,6 +576,42 @@ from its placed database, so they are estimates.
      - 53.0% of the core, slices and macros included
      - 7.8%
      - `release 1.3 <release_1_3.rst>`_
+   * - top-21-eco-1
+     - top
+     - metal ECO of top-21, F1 and revision 0x02, signal layers M2 to M7; 4 nets with other wires, M4 and M5 among the changed layers
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.4 <eco_1_4.rst>`_
+   * - top-21-eco-2
+     - top
+     - as top-21-eco-1, signal layers M2 to M4; M1 to M4 changed
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.4 <eco_1_4.rst>`_
+   * - top-21-eco-3
+     - top
+     - GDS and sign-off, SIGNOFF PASS; release 1.4: as top-21-eco-1, signal layers M2 and M3; M1 to M3 changed, 3 DRC windows
+     - +9.6 / +54.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - not recorded
+     - 0 router markers; sign-off drc passed
+     - 4,480
+     - 53.0% of the core, slices and macros included
+     - 7.8%
+     - `ECO of 1.4 <eco_1_4.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
@@ -618,3 +654,8 @@ in the release record (`release 1.3 <release_1_3.rst>`_). Release 1.3,
 commit 9dc41e2, rebuilt them from a clean checkout with ``make signoff
 SIGNOFF_FLAGS=--release``: every step passed in 113 min 4 s, with the same
 final DEFs.
+
+Runs top-21-eco-1 to 3 are metal ECOs of release 1.3's routed top, the
+last of which is release 1.4 (`ECO of 1.4 <eco_1_4.rst>`_). They differ only in
+the signal layers of the incremental route, and each changed the wires of
+the same four nets and no cell.
