@@ -1,7 +1,7 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.4 of Japonica-RCP (tag v1.4) is the first metal
+Release 1.4 of Japonica-RCP is commit 492d262 (tag v1.4), the first metal
 revision of release 1.3 (commit 9dc41e2, tag v1.3), the base that goes to
 tape-out. ``make signoff`` builds both levels of release 1.3 from ``rtl/``
 to GDS, applies the metal ECO of release 1.4 to the routed top, signs off

@@ -658,4 +658,8 @@ final DEFs.
 Runs top-21-eco-1 to 3 are metal ECOs of release 1.3's routed top, the
 last of which is release 1.4 (`ECO of 1.4 <eco_1_4.rst>`_). They differ only in
 the signal layers of the incremental route, and each changed the wires of
-the same four nets and no cell.
+the same four nets and no cell. Release 1.4, commit 492d262, rebuilt slice-20 and top-21
+from a clean checkout, applied the ECO and signed off all three with
+``make signoff SIGNOFF_FLAGS=--release``: every step passed in 126 min
+31 s, with the final DEFs of slice-20, top-21 and top-21-eco-3
+(`release 1.4 <release_1_4.rst>`_).
