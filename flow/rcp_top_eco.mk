@@ -18,32 +18,36 @@ ECO_START_SHA256 = 36957cfb0922c6b94b91969562f9d90a15c9c99724f7cbf5b0b711c159ab5
 ECO_FLOW      = $(TOP_FLOW) FLOW_VARIANT=eco $(top_eco_vars)
 ECO_VIEWS     = $(TOP_BUILD)/views_eco
 
-# The top that sign-off, the project's checks and the hand-off read.
-TOP_SIGNOFF_NAME  = rcp_top_eco
-TOP_FINAL_RESULTS = $(ECO_RESULTS)
-TOP_FINAL_VIEWS   = $(ECO_VIEWS)
-TOP_FINAL_SIGNOFF = $(BUILD_DIR)/signoff/$(TOP_SIGNOFF_NAME)
-
 .PHONY: eco-src eco-synth eco-top eco-views eco-changes
 
 # PATCHED SOURCES
 # The copy is made anew on every call, so that a fault planted in rtl/ reaches it too.
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb models tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+# $(call eco_sources,DIR,PATCHES)
+define eco_sources
+	rm -rf $1
+	mkdir -p $1
+	cp -r rtl tb models tests $1/
+	for patch in $2; do \
+	  patch -d $1 -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
+endef
+
+eco-src:
+	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 # SYNTHESIS
 # The patched RTL, synthesized as the top of release 1.3 was. Sign-off proves the ECO's netlist
 # equal to it.
+# $(call eco_synthesis,SOURCES_TARGET,SYNTH_DIR,SOURCES)
+define eco_synthesis
+	$(MAKE) --no-print-directory $1
+	mkdir -p $2
+	$(call synthesize_top,$(abspath $2),$(abspath $(TOP_SDC)),$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib),$(abspath $3))
+	$(call synthesis_figures,$2)
+endef
+
 $(ECO_NETLIST): $(TOP_SOURCES) $(ECO_PATCHES) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib tools/top_synth.tcl
-	$(MAKE) --no-print-directory eco-src
-	mkdir -p $(ECO_SYNTH)
-	$(call synthesize_top,$(abspath $(ECO_SYNTH)),$(abspath $(TOP_SDC)),$(abspath $(TOP_SLICE_VIEWS)/rcp_slice_slow.lib),$(abspath $(ECO_SOURCES)))
-	$(call synthesis_figures,$(ECO_SYNTH))
+	$(call eco_synthesis,eco-src,$(ECO_SYNTH),$(ECO_SOURCES))
 
 eco-synth: $(ECO_NETLIST)
 
@@ -66,18 +70,25 @@ eco-top:
 # VIEWS
 # The top's timing views are written again from the ECO's database, as make top-views writes
 # release 1.3's. Pins and outline are frozen, so the abstracts stay release 1.3's.
-eco_views = $(ECO_FLOW) $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/$1.tcl) LOG_DIR=$(abspath $(ECO_VIEWS)) \
-  VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_SDC=$(abspath $(ECO_VIEWS))/rcp_top_views.sdc \
-  VIEW_TECH_LEF=$(abspath $(ECO_VIEWS))/rcp_top_overlap.lef
+# $(call eco_view_session,FLOW,DIR,SCRIPT)
+eco_view_session = $1 $(TOP_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scripts/$3.tcl) LOG_DIR=$(abspath $2) \
+  VIEW_DIR=$(abspath $2) VIEW_SDC=$(abspath $2)/rcp_top_views.sdc VIEW_TECH_LEF=$(abspath $2)/rcp_top_overlap.lef
+
+# $(call eco_views,RESULTS,DIR,SESSION)
+define eco_views
+	test -f $1/6_final.odb
+	test -f $(TOP_VIEWS)/rcp_top.lef
+	rm -rf $2
+	mkdir -p $2
+	cp $(TOP_VIEWS)/rcp_top.lef $(TOP_VIEWS)/rcp_top_overlap.lef $2/
+	grep -v set_driving_cell $(TOP_SDC) > $2/rcp_top_views.sdc
+	$(call top_timing_views,$3,$2)
+endef
+
+eco_views_session = $(call eco_view_session,$(ECO_FLOW),$(ECO_VIEWS),$1)
 
 eco-views:
-	test -f $(ECO_RESULTS)/6_final.odb
-	test -f $(TOP_VIEWS)/rcp_top.lef
-	rm -rf $(ECO_VIEWS)
-	mkdir -p $(ECO_VIEWS)
-	cp $(TOP_VIEWS)/rcp_top.lef $(TOP_VIEWS)/rcp_top_overlap.lef $(ECO_VIEWS)/
-	grep -v set_driving_cell $(TOP_SDC) > $(ECO_VIEWS)/rcp_top_views.sdc
-	$(call top_timing_views,eco_views,$(ECO_VIEWS))
+	$(call eco_views,$(ECO_RESULTS),$(ECO_VIEWS),eco_views_session)
 
 # CHANGED AREA
 # Every new cell, wire and via of the ECO against release 1.3's routed top, for the DRC windows

@@ -1,6 +1,7 @@
 # SIGN-OFF RUN
-# Both levels of release 1.3 from the sources to GDS, the ECO of release 1.4 on its routed top, the
-# sign-off command on the slice, on release 1.3's top and on the ECO's, then the project's own checks.
+# Both levels of release 1.3 from the sources to GDS, the ECO of release 1.4 on its routed top and
+# that of release 1.5 on release 1.4's, the sign-off command on the slice and on release 1.5's top,
+# then the project's own checks. The ECO of release 1.5 checks the hash of release 1.4's DEF first.
 # A build step that fails stops the run. Every check runs, and the run fails at the end if any did.
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff_run
 
@@ -47,13 +48,13 @@ signoff:
 	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
 	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
 	@$(call signoff_build,top-views,$(SIGNOFF_MAKE) top-views)
-	@$(call signoff_build,eco-synth,$(SIGNOFF_MAKE) eco-synth)
 	@$(call signoff_build,eco-top,$(SIGNOFF_MAKE) eco-top)
-	@$(call signoff_build,eco-views,$(SIGNOFF_MAKE) eco-views)
+	@$(call signoff_build,eco15-synth,$(SIGNOFF_MAKE) eco15-synth)
+	@$(call signoff_build,eco15-top,$(SIGNOFF_MAKE) eco15-top)
+	@$(call signoff_build,eco15-views,$(SIGNOFF_MAKE) eco15-views)
 
 	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
-	@$(call signoff_verdict,signoff-top,signoff/rcp_top.toml)
-	@$(call signoff_verdict,signoff-top-eco,signoff/$(TOP_SIGNOFF_NAME).toml)
+	@$(call signoff_verdict,signoff-top-eco15,signoff/$(TOP_SIGNOFF_NAME).toml)
 
 	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
 	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
@@ -155,14 +156,14 @@ drc-seeds:
 	done
 
 # $(call drc_top_windows,SEEDS)
-drc_top_windows = $(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5 --changed $(ECO_CHANGES),$1)
+drc_top_windows = $(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5 --changed $(TOP_FINAL_CHANGES),$1)
 
-drc-coverage: eco-changes
+drc-coverage: $(top_final_changes)
 	mkdir -p $(DRC_SEED_DIR)
 	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
 	$(call drc_top_windows,$(DRC_TOP_SEEDS))
 
 # The ECO's changed windows against the sign-off run's own sample alone, which needs no other run.
-drc-changed: eco-changes
+drc-changed: $(top_final_changes)
 	mkdir -p $(DRC_SEED_DIR)
 	$(call drc_top_windows,)

@@ -96,6 +96,15 @@ def check_used(layout, used, faults):
                 faults.append(f"{name}/{pin} is on {plain(found) if found else 'no net'}, not on {net} as listed")
             else:
                 nets.add(found)
+        # A used flop is clocked from a leaf of a clock tree, never from a tie or a data net.
+        clocks = [pin for pin, data in pins.items() if data.get("use") == "CLOCK" or pin in ("CLK", "CK")]
+        for pin in clocks:
+            net = layout.net_of.get((instance, pin))
+            driver = layout.driver.get(net) if net else None
+            if pin not in entry["pins"]:
+                faults.append(f"{name} is a flop, and its clock pin {pin} is not in the list")
+            elif driver is None or not plain(driver[0]).startswith("clkbuf_"):
+                faults.append(f"{name}/{pin} is on {plain(net) if net else 'no net'}, which no clock tree buffer drives")
         for cell, pin in entry["loads"]:
             load = named.get(cell)
             found = layout.net_of.get((load, pin)) if load else None

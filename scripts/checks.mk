@@ -26,7 +26,7 @@ check_copy = test -f "$1" || { echo "missing input: $1"; exit 1; }; cp "$1" $2/
 check_chains = list=$1/$2$(if $(wildcard $1/6_final.def),,_placed).txt; \
   test -f "$$list" || { echo "missing input: $$list"; exit 1; }; cp "$$list" $3/$2.txt
 
-.PHONY: check-scan-slice check-scan-top check-four-state check-four-state-rtl check-four-state-netlist \
+.PHONY: check-scan-slice check-scan-top check-four-state check-four-state-rtl check-four-state-netlist check-four-state-routed \
   check-slvt check-slvt-slice check-slvt-top check-ir-split check-collar
 
 # CELL MODELS
@@ -127,7 +127,7 @@ scan-chain-list: $(CHECK_CELLS)
 # FOUR-STATE POWER-UP
 # The synthesized top holds each slice as a cell, so the slice's synthesized netlist is read with it.
 CHECK_FOUR_STATE = $(CHECKS_DIR)/four_state
-CHECK_RTL = $(addprefix $(ECO_SRC)/,rtl/common/rcp_pkg.sv $(filter-out rtl/common/rcp_pkg.sv,$(wildcard rtl/common/*.sv)) \
+CHECK_RTL = $(addprefix $(TOP_FINAL_SRC)/,rtl/common/rcp_pkg.sv $(filter-out rtl/common/rcp_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv))
 
 # $(call four_state,FILES,LOG)
@@ -135,19 +135,31 @@ four_state = $(call check_simulation,$1 scripts/four_state/rcp_top_reset_tb.sv,r
   grep -E '^(read|unknown|ports|FOUR|ERROR)|output unknown' $2 || tail -5 $2; \
   test $$status -eq 0 && grep -q '^FOUR STATE PASS' $2
 
-check-four-state: check-four-state-rtl check-four-state-netlist
+check-four-state: check-four-state-rtl check-four-state-netlist check-four-state-routed
 
-check-four-state-rtl: eco-src
+check-four-state-rtl: $(top_final_src)
 	mkdir -p $(CHECK_FOUR_STATE)
 	$(call four_state,$(CHECK_RTL) $(CHECK_MODELS),$(CHECK_FOUR_STATE)/rtl.log)
 
-check-four-state-netlist: $(CHECK_CELLS) $(ECO_NETLIST)
+check-four-state-netlist: $(CHECK_CELLS) $(TOP_FINAL_NETLIST)
 	rm -rf $(CHECK_FOUR_STATE)/netlist
 	mkdir -p $(CHECK_FOUR_STATE)/netlist
-	$(call check_copy,$(ECO_NETLIST),$(CHECK_FOUR_STATE)/netlist)
+	$(call check_copy,$(TOP_FINAL_NETLIST),$(CHECK_FOUR_STATE)/netlist)
 	$(call check_copy,$(BUILD_DIR)/rcp_slice/synth/rcp_slice.v,$(CHECK_FOUR_STATE)/netlist)
 	$(call four_state,$(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_FOUR_STATE)/netlist/rcp_top.v \
 	  $(CHECK_FOUR_STATE)/netlist/rcp_slice.v,$(CHECK_FOUR_STATE)/netlist.log)
+
+# The routed netlists that sign-off judged, with the metal revisions' spare flops, which have no
+# reset of their own.
+check-four-state-routed: $(CHECK_CELLS)
+	rm -rf $(CHECK_FOUR_STATE)/routed
+	mkdir -p $(CHECK_FOUR_STATE)/routed
+	$(call check_copy,$(TOP_FINAL_SIGNOFF)/layout/final.v,$(CHECK_FOUR_STATE)/routed)
+	mv $(CHECK_FOUR_STATE)/routed/final.v $(CHECK_FOUR_STATE)/routed/rcp_top.v
+	$(call check_copy,$(BUILD_DIR)/signoff/rcp_slice/layout/final.v,$(CHECK_FOUR_STATE)/routed)
+	mv $(CHECK_FOUR_STATE)/routed/final.v $(CHECK_FOUR_STATE)/routed/rcp_slice.v
+	$(call four_state,$(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_FOUR_STATE)/routed/rcp_top.v \
+	  $(CHECK_FOUR_STATE)/routed/rcp_slice.v,$(CHECK_FOUR_STATE)/routed.log)
 
 # SLVT SHARE
 # Each level is held to the limit on its own cells. The top's slices are blocks and stay out of its count.
@@ -356,15 +368,15 @@ worst-paths: $(WORST_LEVEL_REPORTS) $(WORST_FLAT_REPORTS)
 # on the invariants that the surviving mutants rest on. Sign-off's bench may not reach into the
 # design, so these runs stay outside it.
 CHECK_INVARIANTS = $(CHECKS_DIR)/invariants
-INVARIANT_FILES  = $(CHECK_MODELS) $(CHECK_RTL) $(addprefix $(ECO_SRC)/,tb/rcp_model.sv tb/rcp_tb.sv tb/rcp_invariants.sv)
-INVARIANT_RUNS   = $(shell python3 -c "import json; print('\n'.join(json.load(open('designs/rcp_top_eco.json'))['bench']['plusargs']))" | tr ' ' ',')
+INVARIANT_FILES  = $(CHECK_MODELS) $(CHECK_RTL) $(addprefix $(TOP_FINAL_SRC)/,tb/rcp_model.sv tb/rcp_tb.sv tb/rcp_invariants.sv)
+INVARIANT_RUNS   = $(shell python3 -c "import json; print('\n'.join(json.load(open('$(TOP_FINAL_DESIGN)'))['bench']['plusargs']))" | tr ' ' ',')
 
 .PHONY: check-invariants
 
-check-invariants: eco-src
+check-invariants: $(top_final_src)
 	rm -rf $(CHECK_INVARIANTS)
 	mkdir -p $(CHECK_INVARIANTS)
-	@test -n "$(INVARIANT_RUNS)" || { echo "INVARIANTS FAIL: no bench runs in designs/rcp_top_eco.json"; exit 1; }
+	@test -n "$(INVARIANT_RUNS)" || { echo "INVARIANTS FAIL: no bench runs in $(TOP_FINAL_DESIGN)"; exit 1; }
 	@status=0; number=0; \
 	for run in $(INVARIANT_RUNS); do \
 	  number=$$((number + 1)); log=$(CHECK_INVARIANTS)/run$$number.log; \
@@ -387,11 +399,11 @@ CHECK_SPARE_TOP_DISTANCE   ?= 35
 CHECK_SPARE_SLICE_GROUPS   ?= 23
 CHECK_SPARE_TOP_GROUPS     ?= 41
 
-# The ECO's top connects the spares and ties in its list and reads ID 0x52435002. Release 1.3's top
-# connects none and reads 0x52435001.
-check_spares_eco  = $(and $(ECO_RESULTS),$(filter $(ECO_RESULTS)/%,$(CHECK_TOP_DEF)))
-CHECK_SPARES_USED ?= $(if $(check_spares_eco),eco/spares_used.txt)
-CHECK_SPARES_ID   ?= $(if $(check_spares_eco),0x52435002,0x52435001)
+# Each metal revision's top connects the spares and ties in its list: release 1.5 reads ID
+# 0x52435003 and release 1.4 0x52435002. Release 1.3's top connects none and reads 0x52435001.
+check_spares_in    = $(filter $1/%,$(CHECK_TOP_DEF))
+CHECK_SPARES_USED ?= $(if $(call check_spares_in,$(ECO15_RESULTS)),eco/spares_used_1_5.txt,$(if $(call check_spares_in,$(ECO_RESULTS)),eco/spares_used.txt))
+CHECK_SPARES_ID   ?= $(if $(call check_spares_in,$(ECO15_RESULTS)),0x52435003,$(if $(call check_spares_in,$(ECO_RESULTS)),0x52435002,0x52435001))
 
 # $(call spare_setting,LEVEL,NAME): an exported setting of flow/LEVEL/config.mk, continuation lines joined
 spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e '}' flow/$1/config.mk \
