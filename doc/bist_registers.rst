@@ -61,9 +61,9 @@ read as 0 and writes to them are ignored. The reset values are those after
      - RO
      - [31:0]
      - ``BLOCK`` [31:8], ``REVISION`` [7:0]
-     - 0x52435002
-     - block identifier and revision; 0x52435001 in releases 1.0 to
-       1.3
+     - 0x52435003
+     - block identifier and revision; 0x52435002 in release 1.4 and
+       0x52435001 in releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -113,7 +113,8 @@ read as 0 and writes to them are ignored. The reset values are those after
      - [0]
      - ``BUSY``
      - 0
-     - a run is in flight, set at once by an accepted start
+     - a run is in flight, set at once by a start that is taken, held or
+       pending
    * -
      -
      -
@@ -163,7 +164,9 @@ are lost.
 #. Assert ``rst_n``, raise ``mbist_mode`` and release ``rst_n``. Wait until
    ``STATUS`` reads 0x3.
 #. Write 1 to ``BIST_CTRL``. From the next read on, ``BIST_STATUS`` reads
-   0x1 (``BUSY``), and ``mbist_done`` falls.
+   0x1 (``BUSY``). ``mbist_done`` falls within one handshake of the write
+   (see below), three ``clk`` edges after it when no other start is in
+   flight.
 #. Poll ``BIST_STATUS`` until ``DONE`` is set. It then reads 0x2 for a
    pass and 0x6 for a fail. ``mbist_done`` rises a little earlier (see the
    table below), so a program that waits for the pin must still see
@@ -172,24 +175,31 @@ are lost.
 #. Assert ``rst_n``, lower ``mbist_mode`` and release ``rst_n`` before
    traffic is sent. The core reset clears the results and the pins.
 
-A write of 1 to ``START`` always completes without ``pslverr``. From
-release 1.4 the APB side takes the start whatever its polled copy of the
-controller's busy flag says, and the start is treated as follows:
+A write of 1 to ``START`` always completes without ``pslverr``. The APB
+side takes the start whatever its polled copy of the controller's busy
+flag says, and passes it to the core through a four-phase handshake that
+ends when the APB side sees the core's acknowledge fall again. In release
+1.5 the start is treated as follows:
 
-- With ``mbist_mode`` low, as seen through its ``pclk`` synchronizer, the
-  start is ignored.
-- During a core reset the start is held, with ``BUSY`` set, and the run
-  begins at the first ``clk`` edge out of reset if ``mbist_mode`` is still
-  high.
+- With ``mbist_mode`` low at the write, as seen through its ``pclk``
+  synchronizer, the start is ignored. The mode is not looked at again on
+  the APB side, and the controller drops a start that reaches it outside
+  BIST mode, after which ``BUSY`` clears.
+- A start written while the handshake of an earlier start is in progress
+  (up to about 110 ns after that start was taken) is held as pending, with
+  ``BUSY`` set, and passed on when that handshake ends.
+- A start written while another start is pending merges with it.
+- During a core reset the start is held, with ``BUSY`` set, and passed to
+  the controller after the reset.
+- ``mbist_done`` falls and the run begins up to one handshake after the
+  write or after the release of the core reset, whichever is later. One
+  handshake takes up to about 120 ns in the testbench.
 - A start that reaches the controller during a run is acknowledged and
-  dropped, and the run goes on. The start reaches the controller three
-  ``clk`` edges after its write, so a start written as a run ends may be
-  dropped or may start a new run. Once ``mbist_done`` has risen, a start
-  always begins a new run.
-- A start written within about 110 ns of an accepted one is dropped if a
-  core reset stops the first run in between, and no run follows (design
-  review, row F2, open in release 1.4). Software should not write
-  ``START`` twice within 200 ns.
+  dropped, and the run goes on. A start written as a run ends may
+  therefore be dropped or may start a new run. Once ``mbist_done`` has
+  risen, a start always begins a new run.
+- An APB reset drops a start that is held or pending, and no run
+  follows. Software writes ``START`` again after an APB reset.
 
 A core reset stops a run at once.
 
@@ -222,17 +232,22 @@ took 2.72 us from the end of the ``START`` write to the read of
 Start in earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Earlier releases drop a start in more cases. Releases 1.0 to 1.3
-refuse a start while the APB side's copy of the core's busy flag is high.
-That copy lags the controller by up to one poll round (the step from
-``mbist_done`` to ``DONE`` above), so a start written within that time
-after ``mbist_done`` rises, or after a core reset that cut a run short,
-is lost (design review, row F1). A start lost after ``mbist_done`` leaves
-``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` showing the previous run
-as if it were the new one. One lost after a core reset leaves ``DONE``
-clear, so a program that polls for it waits forever. Releases 1.0 and 1.1
-also drop a start in the first transfer after an APB reset and one written
-during a core reset (rows C1 and C3).
+Earlier releases drop a start in more cases. Releases 1.0 to 1.4 have no
+pending start, and drop a start written while an earlier start's handshake
+is in progress. Where a core reset stopped the first run in between, no
+run follows and ``DONE`` is never set (design review, row F2, fixed in
+release 1.5). On release 1.4, software should not write ``START`` twice
+within 200 ns. Releases 1.0 to 1.3 also refuse a start while the APB
+side's copy of the core's busy flag is high. That copy lags the controller
+by up to one poll round (the step from ``mbist_done`` to ``DONE`` above),
+so a start written within that time after ``mbist_done`` rises, or after a
+core reset that cut a run short, is lost (design review, row F1). A start
+lost after ``mbist_done`` leaves ``BIST_STATUS``, ``BIST_FAIL`` and
+``BIST_CYCLES`` showing the previous run as if it were the new one. One
+lost after a core reset leaves ``DONE`` clear, so a program that polls for
+it waits forever. Releases 1.0 and 1.1 also drop a start in the first
+transfer after an APB reset and one written during a core reset (rows C1
+and C3).
 
 .. list-table::
    :header-rows: 1
@@ -241,12 +256,15 @@ during a core reset (rows C1 and C3).
      - releases 1.0, 1.1
      - releases 1.2, 1.3
      - release 1.4
+     - release 1.5
    * - in the first transfer after an APB reset
      - dropped
      - taken
      - taken
+     - taken
    * - during a core reset
      - dropped
+     - held
      - held
      - held
    * - within one poll round of ``mbist_done`` rising, or of a core
@@ -254,7 +272,14 @@ during a core reset (rows C1 and C3).
      - dropped
      - dropped
      - taken, and held while the core is in reset
+     - taken, and held while the core is in reset
+   * - while an earlier start's handshake is in progress
+     - dropped
+     - dropped
+     - dropped
+     - pending, passed on when the handshake ends
    * - reaching the controller during a run
+     - dropped
      - dropped
      - dropped
      - dropped
@@ -425,9 +450,17 @@ Every other figure was checked as follows.
      - the register block's RTL; testbench ``+test=reset``, which reads
        every register after reset and writes every writable one
    * - start rules by release
-     - the status crossing's RTL of releases 1.0, 1.3 and 1.4 (release
-       1.3's with the ECO's RTL patch), by reading; the directed tests of
-       the design review, rows C1, C3 and F1
+     - the status crossing's RTL of releases 1.0, 1.3, 1.4 and 1.5
+       (release 1.3's with the patches of the two ECOs), by reading; the
+       directed tests of the design review, rows C1, C3, F1 and F2
+   * - pending start, its merging, the one-handshake bound and the APB
+       reset
+     - the status crossing's RTL of release 1.5, by reading; the
+       harness of the review of the pending start, 33,668 cases on the RTL
+       as reviewed before the fix of row M3, with a start reaching the
+       controller up to 112 ns after its write or the release (design
+       review, section Review of the pending start (release 1.5), rows M3
+       to M6)
    * - 2,577 cycles
      - the controller's RTL (1 + 2 x 1,280 + 16); ``FIGURE bist_cycles
        2577`` in testbench ``+test=bist`` on the RTL and on the final

@@ -57,8 +57,9 @@ read of ``BIST_CTRL`` returns 0 without an error.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435002
-     - block identifier and revision; 0x52435001 in releases 1.0 to 1.3
+     - 0x52435003
+     - block identifier and revision; 0x52435002 in release 1.4 and
+       0x52435001 in releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -90,8 +91,8 @@ read of ``BIST_CTRL`` returns 0 without an error.
      - [0] ``START``
      - 0
      - writing 1 starts a BIST run (ignored while ``mbist_mode`` is low,
-       held during a core reset, dropped by the controller during a run);
-       reads as 0
+       held during a core reset or while an earlier start's handshake is
+       in progress, dropped by the controller during a run); reads as 0
    * - 0x024
      - ``BIST_STATUS``
      - RO
@@ -135,8 +136,9 @@ open. No cell is added, moved or resized, and the bits' pins and ties are
 listed by ``make check-spares`` for each build. Releases 1.0 to 1.3 read
 ``REVISION`` 0x01. Release 1.4, the first metal revision, moved bits 0 and
 1 to ``revision_alt_0`` and ``revision_alt_1`` and reads 0x02 (ECO record
-of release 1.4). A bit's net keeps its name and its loads, and only its
-driver changes.
+of release 1.4). Release 1.5 moves bit 0 back onto its own tie, leaves bit
+1 on ``revision_alt_1`` and reads 0x03. A bit's net keeps its name and its
+loads, and only its driver changes.
 
 Clock-domain crossings
 ----------------------
@@ -371,22 +373,34 @@ set. A core reset stops a run at once and clears every result.
 Start and status
 ~~~~~~~~~~~~~~~~
 
-A write of 1 to ``BIST_CTRL.START`` is accepted when ``mbist_mode``
-(synchronized into ``pclk``) is high and no start is in flight: the start
-request is low and the last copy of the core's acknowledge is low. The
-copy of the core's busy flag is not consulted, because it lags the core by
-up to a poll round. Releases 1.0 to 1.3 also required it low, and so
-dropped a start written just after ``mbist_done`` rose or a core reset
-began (design review, row F1). A start written after the request has
-fallen but before the copy of the acknowledge falls is still dropped, even
-where a core reset stopped the first run in between (row F2, open). An
-accepted start raises the start request and, in the
-APB view, sets ``BUSY`` and hides ``DONE`` and ``FAIL`` at once, so the
-previous run's result is never read after a new start. The core starts a
-run on the rising edge of the synchronized request if it is idle, out of
-reset and in ``mbist_mode``. It acknowledges a rising request only out of
-reset, so a start that arrives during a core reset is held until the first
-edge out of reset, and ``BUSY`` stays set meanwhile. A start that meets a
+A write of 1 to ``BIST_CTRL.START`` is taken when ``mbist_mode``
+(synchronized into ``pclk``) is high. The handshake is idle when the start
+request is low and the last copy of the core's acknowledge is low. A start
+taken with the handshake idle is accepted at once and raises the start
+request. A start taken while the handshake is busy sets ``start_pending``
+instead, and the pending bit is accepted at the first edge at which the
+handshake is idle. The bit clears at the same edge at which the request
+rises, so ``BUSY`` has no gap, and a write while the bit is set merges with
+it. The bit does not look at ``mbist_mode`` again, because the controller
+checks the mode when the start reaches it. The APB reset clears the bit
+synchronously, like the crossing's other registers, and so drops a pending
+start.
+
+The copy of the core's busy flag is not consulted, because it lags the
+core by up to a poll round. Releases 1.0 to 1.3 also required it low, and
+so dropped a start written just after ``mbist_done`` rose or a core reset
+began (design review, row F1). Releases 1.0 to 1.4 have no pending bit
+and drop a start written after the request has fallen but before the copy
+of the acknowledge falls, even where a core reset stopped the first run in
+between (row F2, fixed in release 1.5).
+
+An accepted or pending start sets ``BUSY`` in the APB view and hides
+``DONE`` and ``FAIL`` at once, so the previous run's result is never read
+after a new start. The core starts a run on the rising edge of the
+synchronized request if it is idle, out of reset and in ``mbist_mode``. It
+acknowledges a rising request only out of reset, so a start that arrives
+during a core reset is held until the first edge out of reset, and
+``BUSY`` stays set meanwhile. A start that meets a
 busy controller, or a core that has left ``mbist_mode`` in the reset, is
 acknowledged and dropped.
 

@@ -538,7 +538,8 @@ the interface note and the BIST register map found one serious fault and
 two contradictions in the notes. Nothing was simulated for the read.
 Release 1.4 fixes F1 by a metal-only ECO on release 1.3's routed top and
 corrects the notes for M1 and M2. The tests written for F1 found F2, which
-release 1.4 leaves open.
+release 1.4 leaves open and release 1.5 fixes (section Review of the
+pending start (release 1.5)).
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +600,7 @@ release 1.4 leaves open.
        second START is written in a core reset, where the interface note
        holds it, and no run follows: ``DONE`` is never set. Release 1.4
        loses a second START that ends 30 to 110 ns after the first.
-     - serious, open
+     - serious, open in release 1.4
      - None in release 1.4: a fix needs the answering side to take a
        request raised again, or the APB side to raise it again after a
        core reset, which is more than a pin of the present gates. Left to
@@ -608,3 +609,184 @@ release 1.4 leaves open.
      - ``+test=restart_in_core_reset``, which fails on release 1.3 and on
        release 1.4 and runs outside sign-off's list; ECO record of
        release 1.4, section F2, left open
+
+Review of the pending start (release 1.5)
+-----------------------------------------
+
+Release 1.5 fixes F2 by a metal-only ECO on release 1.4's routed top. A
+start that meets a busy handshake is kept in a pending bit of the ``pclk``
+domain and passed on once the handshake is idle (Japonica-RCP control,
+section Start and status). The bit is a spare scan flop, and its logic
+uses spare gates (ECO record of release 1.5).
+
+Before the metal edit, the new handshake was reviewed by a reviewer with
+no part in the fix. The review read the patched status crossing, register
+block, BIST controller and reset synchronizers against the interface note
+and the BIST register map, and worked the cases through a harness of its
+own around the control block. The harness uses the real reset
+synchronizers, ``clk`` at 1 ns and ``pclk`` at 10.03 ns. It sweeps the
+phase of ``pclk`` against ``clk`` in steps of 0.25 to 0.5 ns, the write in
+whole ``pclk`` cycles, and the start and length of the core reset. It
+checks in every run that each START taken in BIST mode is accepted and
+then launches or is dropped at the controller, that with no later core
+reset the run ends with ``BIST_STATUS`` 0x2, ``BIST_CYCLES`` 2,577,
+``BIST_FAIL`` 0 and the pins as expected, and that ``DONE`` never reads 1
+after a START before the controller's ``done`` has risen again. It ran
+33,668 cases on the RTL as reviewed and the same cases on release 1.4,
+where it fails on F2. The review ran neither the testbench nor a netlist.
+
+The RTL as reviewed gated the pending bit with ``mbist_mode``. Release
+1.5 takes the fix of M3 instead, so the mode applies when the write is
+taken. The other rows change only the notes and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F2
+     - Release 1.4 drops a START written after ``start_request`` has
+       cleared but before the polled copy of ``start_seen`` falls. With a
+       core reset that stopped the first run in between, no run follows
+       and ``DONE`` is never set (section Review of the BIST start, the
+       registers and test mode).
+     - serious, fixed in release 1.5
+     - A pending start bit, ``start_pending``, set by a START taken while
+       the handshake is busy. It raises ``start_request`` at the first
+       edge at which the handshake is idle and clears at that edge.
+       ``BUSY`` includes it, and ``DONE`` and ``FAIL`` are masked by it. It
+       has a synchronous APB reset, like the crossing's other registers.
+       In the layout it is one spare ``SDFHx1`` on a leaf of the ``pclk``
+       tree, stitched into the APB scan chain, with spare gates for its
+       logic. ``ID`` reads 0x52435003.
+     - ``+test=bist``, which now contains ``restart_in_core_reset`` and
+       fails on release 1.4's RTL and routed netlists and passes on
+       release 1.5's; fault ``fault_f2_no_pending_start`` (release 1.4's
+       accept on the sources of release 1.5), planted by the faults check
+       of the ECO's sign-off configuration, where ``+test=bist`` must
+       fail; the review's core reset sweeps, 22,803 cases that pass on
+       the RTL as reviewed, 11,314 of which fail on release 1.4
+   * - M3
+     - In the RTL as reviewed, START 1 is accepted and its run starts.
+       ``rst_n`` falls one ``pclk`` later, and START 2, written in the
+       reset while the handshake is busy, is held as pending.
+       ``mbist_mode`` is lowered for 5 ns or more and raised again inside
+       the reset, and ``rst_n`` is released in BIST mode. ``mode_sync``
+       low has cleared the pending bit, so no run follows:
+       ``BIST_STATUS`` and ``BIST_CYCLES`` read 0, ``mbist_done`` stays low
+       and a program that polls ``DONE`` waits forever (27 of 30 runs). A
+       START written in the same reset with the handshake idle is a
+       request, which the mode does not gate, and it runs (15 of 15). The
+       interface note (Memory BIST) runs a start held in a core reset if
+       ``mbist_mode`` is high at the release.
+     - minor
+     - RTL: the mode applies when the write is taken and not to the
+       pending bit, ``start_take = (mode_sync && start_write) ||
+       start_pending``. A pending start then acts like a held request. The
+       controller checks ``mbist_mode`` when the start reaches it, and
+       with the mode low it acknowledges and drops the start, so ``BUSY``
+       clears. Adopted in release 1.5's RTL as proposed.
+     - ``mode_drop_pending`` of the 1.5 testbench patch, inside
+       ``+test=bist`` and alone (fails on release 1.4 and on the RTL as
+       reviewed, 5 errors): a restart with ``mbist_mode`` low for
+       3 ``pclk`` inside the reset after START 2 and the release in BIST
+       mode, which checks that ``mbist_done`` falls, ``BUSY``, then
+       ``DONE`` with 2,577 cycles, ``BIST_FAIL`` and both pins; a
+       companion case released with ``mbist_mode`` low, where no run
+       starts, ``BUSY`` clears within two poll rounds and ``BIST_STATUS``
+       reads 0
+   * - M4
+     - A START that meets a busy handshake reaches the controller only
+       when the earlier handshake ends: up to 93 ns after its write with
+       no reset, 110 ns for the third of three STARTs. A START written in
+       a core reset shorter than about 100 ns launches up to 93 ns after
+       the release (112 ns with three STARTs), not at the first ``clk``
+       edge out of reset. After ``mbist_done`` rises, a START shortly after
+       one that the ending run dropped makes ``mbist_done`` fall up to
+       103 ns after its write. The rule holds in every case, but the notes
+       gave three ``clk`` edges and the first edge out of reset. The
+       testbench waited at most 100 ``clk`` for ``mbist_done`` to fall and
+       40 for a run to begin after the release, so the restart test could
+       fail on correct RTL for some phases (worked out from the harness,
+       not from a testbench run).
+     - minor (notes and testbench)
+     - Notes: the interface note (Registers, Memory BIST) and the BIST
+       register map (Running BIST) state that such a START is held as
+       pending and passed on when the handshake ends, with ``BUSY`` set
+       at once, and that ``mbist_done`` falls and the run begins up to
+       one handshake (about 120 ns) after the write or the release,
+       whichever is later. The rule of release 1.4, with F2 open and no
+       second START within 200 ns, is kept for release 1.4 only.
+       Testbench: both limits widened to one handshake (150 ``clk``).
+     - ``restart_short_reset`` of the 1.5 testbench patch, inside
+       ``+test=bist`` and alone (fails on release 1.4, 31 errors), and
+       the three START tests, which allow one handshake for
+       ``mbist_done`` to fall and for the run to begin after the release,
+       print the measured delay, and sweep restarts with core resets
+       shorter than the handshake (3 ns and 30 ns)
+   * - M5
+     - An APB reset drops a start that has not reached the controller.
+       (a) START written with ``rst_n`` low (``BUSY``), ``presetn`` pulsed
+       for 35 ns inside the core reset, then the release: no run follows,
+       ``BIST_STATUS`` reads 0 and ``DONE`` never sets (18 of 18 runs, the
+       same on release 1.4). (b) START 2 pending behind START 1 when
+       ``presetn`` falls: START 2 is lost. With the core out of reset,
+       release 1.4 loses a start only in the 2 to 3 ns before the core
+       sees the request, and release 1.5 up to about 110 ns after the
+       write. Where the controller holds an earlier run's results,
+       ``BIST_STATUS`` then shows that run's ``DONE`` after the second
+       snapshot (reasoned, not simulated). The interface note (Resets,
+       APB reset alone) said nothing of a start in flight.
+     - minor (notes)
+     - Notes: the interface note (Resets, APB reset alone, and Memory
+       BIST) and the BIST register map state that an APB reset drops a
+       start that is held or pending, and that software writes START
+       again after an APB reset. No RTL change: the pending bit belongs
+       to the APB domain and is reset like the crossing's other
+       registers.
+     - ``apb_reset_pending`` of the 1.5 testbench patch, inside
+       ``+test=bist`` and alone: a pending START, then ``presetn``, with
+       ``BIST_STATUS`` 0 on the first read after the reset and a new START
+       that runs (``mbist_done`` falls, ``DONE``, 2,577 cycles, pins); a
+       START held in a core reset, then ``presetn`` inside that reset,
+       with no run and ``BUSY`` clear, then a new START that runs
+   * - M6
+     - Three STARTs within 200 ns. The second is pending, and a third
+       written while it is still pending, or at the edge at which it is
+       taken, merges with it, so three writes give two start requests. The
+       outcome is that of separate starts, because the third would have
+       met a run in progress and been dropped. No case fails (8,640
+       runs), but the notes did not say so.
+     - note
+     - Notes: the interface note (Memory BIST) and the BIST register map
+       state that a START written while another is pending merges with
+       it.
+     - ``three_starts`` of the 1.5 testbench patch, inside
+       ``+test=bist`` and alone (fails on release 1.4, 8 errors): three
+       STARTs 0, 3 or 6 ``pclk`` apart with no reset, and 0 or 6 apart
+       with a core reset after the first, the end state checked as for
+       any run
+
+The review found nothing in these cases:
+
+- a START in each phase of the handshake with no reset, accepted at once
+  when the handshake is idle and otherwise held as pending and taken at
+  the first idle edge, without a gap in ``BUSY``;
+- a core reset in each phase, with and without a run, lasting 3 to 400 ns;
+- a START as a run ends, including the 7 to 98 ns after ``mbist_done``
+  rises in which ``BUSY`` is stale;
+- a start taken twice, a stale ``DONE`` after a START, or ``BUSY`` held
+  for good, none of which occurred in any run;
+- unknown values after reset, in a four-state simulation that powers up
+  with both resets low for four ``pclk`` cycles and that fails once the
+  pending bit's synchronous reset is removed.
+
+``mbist_mode`` falling with a start pending and staying low, the reset
+domains and the crossings of the new register were reasoned and not
+simulated by the review. The ECO's gate form of the pending bit was not
+run in the review's harness; the testbench's cases ran on it in sign-off's
+gate simulation (ECO record of release 1.5, section Tests).

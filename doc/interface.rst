@@ -427,7 +427,7 @@ Core reset alone (``rst_n`` low, ``presetn`` high):
 - the link credit count is then loaded with ``LINK_CREDITS``, as written
   before ``ing_ready`` rose;
 - a write of 1 to ``BIST_CTRL.START`` in BIST mode is held, and the run
-  starts when the core leaves reset.
+  starts after the core leaves reset (section Memory BIST).
 
 APB reset alone (``presetn`` low, ``rst_n`` high):
 
@@ -435,7 +435,11 @@ APB reset alone (``presetn`` low, ``rst_n`` high):
 - every register returns to its default, and the defaults reach the core
   through the normal configuration transfer;
 - traffic goes on; the core uses the new values once they land, and the
-  link credit count is not reloaded.
+  link credit count is not reloaded;
+- a BIST start that has not yet reached the core is dropped, whether it
+  is pending behind an earlier start or held in a core reset that the APB
+  reset overlaps, and no run follows, so software writes ``START`` again
+  after an APB reset.
 
 Registers
 ---------
@@ -460,10 +464,11 @@ changes nothing.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435002
+     - 0x52435003
      - ``BLOCK``: 0x524350 ("RCP" in ASCII);
-       ``REVISION``: the design revision, 0x02 in release 1.4 and 0x01
-       in releases 1.0 to 1.3 (``ID`` 0x52435001)
+       ``REVISION``: the design revision, 0x03 in release 1.5 (``ID``
+       0x52435003), 0x02 in release 1.4 (``ID`` 0x52435002) and 0x01 in
+       releases 1.0 to 1.3 (``ID`` 0x52435001)
    * - 0x004
      - ``CTRL``
      - RW
@@ -531,18 +536,23 @@ takes at most 40 ``clk`` cycles plus 6 ``pclk`` cycles.
 A write of 1 to ``BIST_CTRL.START`` always completes without ``pslverr``.
 It is taken whatever the APB side's polled copy of the core's busy flag
 says, which lags the core by up to 8 ``clk`` plus 8 ``pclk`` cycles. A
-start is ignored while ``mbist_mode`` is low, and held during a core reset
-(section Memory BIST). The BIST controller acknowledges and drops a start
-that meets a run in progress, so a start written as a run ends may be
-dropped or may start a new run. A start written within about 110 ns of
-an accepted one, with a core reset that stops the first run in between,
-is dropped too, and no run follows (design review, row F2, open), so
-software should not write ``START`` twice within 200 ns. This is the rule
-of release 1.4.
-Releases 1.0 to 1.3 also drop a start written within that lag of
-``mbist_done`` rising or of a core reset that cut a run short (design
-review, row F1). Releases 1.0 and 1.1 also drop every start written during
-a core reset or in the first transfer after an APB reset.
+start written while ``mbist_mode`` is low is ignored. A start is held
+during a core reset, and held as pending while the handshake of an
+earlier start is in progress (section Memory BIST). The BIST controller
+acknowledges and drops a start that meets a run in progress, so a start
+written as a run ends may be dropped or may start a new run. This is the
+rule of release 1.5.
+
+Earlier releases have no pending start and drop a start written while an
+earlier start's handshake is in progress. In release 1.4 this loses a
+start written within about 110 ns of an accepted one when a core reset
+stops the first run in between, and no run follows (design review, row
+F2). On release 1.4, software should not write ``START`` twice within
+200 ns. Releases 1.0 to 1.3 also drop a start written within the lag of
+the busy copy after ``mbist_done`` rises or after a core reset that cut a
+run short (design review, row F1). Releases 1.0 and 1.1 also drop every
+start written during a core reset or in the first transfer after an APB
+reset.
 
 Memory BIST
 -----------
@@ -551,15 +561,38 @@ A March C- test with two data backgrounds (all zeros and a checkerboard)
 runs on all 20 macros at once on ``clk``. It needs ``mbist_mode`` high,
 starts on a write of 1 to ``BIST_CTRL.START``, and takes 2,577 ``clk``
 cycles, against at most 6,000. Any transfer may carry the start, the first
-one after a reset of either domain included. A start written while the
-core is in reset is held, with ``BUSY`` set, and the run begins at the
-first ``clk`` edge out of reset if ``mbist_mode`` is still high. The start
-is held rather than refused because the APB side sees a core reset only as
-a low ``STATUS.CORE_READY``, which after power-up stays low until the first
-configuration has landed, so a refusal would also drop a start in the
-first transfer after power-up. ``mbist_done`` rises when it ends and stays
-high until the next start or a core reset. ``mbist_fail`` is high with it
-when a macro failed. The functional contents of every macro are lost.
+one after a reset of either domain included. ``mbist_done`` rises when the
+run ends and stays high until the next start or a core reset.
+``mbist_fail`` is high with it when a macro failed. The functional
+contents of every macro are lost.
+
+A start passes to the core through a four-phase handshake, which ends once
+the APB side has seen the core's acknowledge fall again. With the
+handshake idle and the core out of reset, the run begins three ``clk``
+edges after the write. A start written while the handshake of an earlier
+start is still in progress (up to about 110 ns after that start was taken)
+is held as pending and passed on when that handshake ends. A start written
+while the core is in reset is held until the core leaves reset. ``BUSY``
+is set at once in every case, and the previous run's ``DONE`` and ``FAIL``
+are no longer shown. ``mbist_done`` falls and the run begins up to one
+handshake after the write or after the release of the core reset,
+whichever is later. One handshake takes up to about 120 ns with ``pclk``
+at 10 ns and ``clk`` at 1 ns.
+
+- ``mbist_mode`` applies when the write is taken. A start taken in BIST
+  mode runs if ``mbist_mode`` is still high when the start reaches the
+  core. Otherwise the controller drops it and ``BUSY`` clears.
+- A start written while another start is pending merges with it, so
+  the two give one run, or one start that the controller drops.
+- A start that reaches the controller during a run is dropped, and the run
+  goes on. Once ``mbist_done`` has risen, every start begins a new run.
+- An APB reset drops a start that is held or pending, and no run follows
+  (section Resets).
+
+The start is held rather than refused because the APB side sees a core
+reset only as a low ``STATUS.CORE_READY``, which after power-up stays low
+until the first configuration has landed, so a refusal would also drop a
+start in the first transfer after power-up.
 
 .. list-table::
    :header-rows: 1
