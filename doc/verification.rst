@@ -959,6 +959,97 @@ copy, and ``+test=bist`` catches it. The ECO's faults check planted R1,
 R2, R7, S4, S5 and F1 again, and all six were caught. Coverage and the
 mutants of the top now run on the patched copy.
 
+Release 1.5
+-----------
+
+Release 1.5 is a metal ECO of release 1.4's top. Its testbench is the
+locked one with ``eco/bench.patch`` and ``eco/bench_1_5.patch`` applied to
+a copy by ``make eco15-src``. The second patch sets the expected ``ID`` to
+0x52435003, moves ``restart_in_core_reset`` into ``+test=bist`` and adds
+the cases of the review of the pending start (design review, section
+Review of the pending start).
+
+The START tests place the write against the core by time, not by
+``pclk`` cycle. The bench stretches one low phase of ``pclk`` by less
+than a period before the write, so that every later ``pclk`` edge, the
+status poll included, moves with it against ``clk``. Each case then lands
+the write at its offset in steps of 1 ns, across more than two poll
+rounds (a round is three ``pclk`` cycles, 30 ns here), and prints the
+offset and the measured delays in a NOTE line. Both ends of each window
+are hit whatever the poll phase. ``start_after_done`` measures the run's
+length once, so it knows when ``mbist_done`` will rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - sweep
+   * - ``start_after_done``
+     - a run ends, then START lands after ``mbist_done`` rises: a new run
+       starts and ends as any other
+     - 0.25 to 62.25 ns after the rise
+   * - ``start_in_core_reset``
+     - a run cut by ``rst_n``, START in the reset: ``BUSY`` and both pins
+       low in the reset, then a whole run after the release
+     - 1 to 63 ns after ``rst_n`` falls
+   * - ``restart_in_core_reset``
+     - START, ``rst_n`` low 6 ns later, START again in the reset: a whole
+       run follows the release (row F2)
+     - second START 21 to 125 ns after the first, past both ends of
+       release 1.4's window
+   * - ``start_in_handshake``
+     - a second START 21, 71 or 121 ns after the first with no reset: it
+       meets the run and is dropped, and no second run follows
+     - three points
+   * - ``three_starts``
+     - three STARTs 0, 3 or 6 ``pclk`` apart, with no reset and with a
+       core reset after the first: exactly one run
+     - five cases
+   * - ``start_as_run_ends``
+     - START landing 5.75 to 0.75 ns before ``mbist_done`` rises: either
+       dropped by the ending run or a whole new run
+     - four points
+   * - ``core_reset_in_handshake``
+     - a core reset 1 to 121 ns after START, then START after the
+       release: exactly one run
+     - four points
+   * - ``restart_short_reset``
+     - resets of 3 and 30 ns, shorter than a handshake, around the second
+       START (row M4)
+     - six cases
+   * - ``apb_reset_pending``
+     - an APB reset drops a pending START and one held in a core reset;
+       a new START then runs (row M5)
+     - two cases
+   * - ``mode_drop_pending``
+     - ``mbist_mode`` low for 3 ``pclk`` in the reset with a START
+       pending: a run follows a release in BIST mode, none one outside it
+       (row M3)
+     - two cases
+
+Every case checks that a run really starts: ``mbist_done`` falls (or
+stays low in a reset), ``BUSY`` reads 1, then ``DONE`` with
+``BIST_CYCLES`` of 2,577, ``BIST_FAIL`` and both pins as planted. A case
+that meets a run in progress checks that the run ends normally and that
+no second run follows for 300 edges. A start held behind a busy handshake
+may begin up to 150 edges after its write or the release (row M4), and
+the NOTE line gives the measured delay. The plain ``+test=bist`` runs
+every sweep and case; its two fault runs run each sweep at every 16th
+point and none of the review's cases. Each test also runs alone.
+
+The START tests of release 1.4, ``start_after_done`` and
+``start_in_core_reset``, pass on release 1.4, which fixed F1. The rest
+fail on release 1.4's RTL and routed netlists and pass on release 1.5's
+(ECO record of release 1.5, section Tests). The faults check of the
+ECO's sign-off plants F1 and F2 in the patched copy, and ``+test=bist``
+catches both.
+
+The bench's runs take about a minute together in Verilator, over the 40 s
+that sign-off advises, because every point of the sweeps is a whole BIST
+run of 2,577 cycles; gate simulation and the mutants take longer in
+proportion.
+
 Known misses
 ------------
 

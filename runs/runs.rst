@@ -612,6 +612,66 @@ from its placed database, so they are estimates.
      - 53.0% of the core, slices and macros included
      - 7.8%
      - `ECO of 1.4 <eco_1_4.rst>`_
+   * - top-21-eco15-1
+     - top
+     - metal ECO of top-21-eco-3, F2 with the pending bit gated by the mode (before review row M3), signal layers M2 to M4; 20 nets, M1 to M4 changed
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.5 <eco_1_5.rst>`_
+   * - top-21-eco15-2
+     - top
+     - as top-21-eco15-1 with the fix of M3, signal layers M2 to M4; the router moved two neighbours, one of them on M5
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.5 <eco_1_5.rst>`_
+   * - top-21-eco15-3
+     - top
+     - as top-21-eco15-2, signal layers M2 and M3; two neighbours moved on M2 and M3
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.5 <eco_1_5.rst>`_
+   * - top-21-eco15-4
+     - top
+     - as top-21-eco15-2, every other net held; 19 nets, M1 to M4 changed
+     - not timed
+     -
+     -
+     - not recorded
+     - 0 router markers
+     - 4,480
+     -
+     - 7.8%
+     - `ECO of 1.5 <eco_1_5.rst>`_
+   * - top-21-eco15-5
+     - top
+     - GDS and sign-off, SIGNOFF PASS; release 1.5: as top-21-eco15-4, signal layers M2 and M3; 19 nets, M1 to M4 changed
+     - +9.6 / +54.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - not recorded
+     - 0 router markers; sign-off drc passed
+     - 4,480
+     - 53.0% of the core, slices and macros included
+     - 7.8%
+     - `ECO of 1.5 <eco_1_5.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
@@ -663,3 +723,9 @@ from a clean checkout, applied the ECO and signed off all three with
 ``make signoff SIGNOFF_FLAGS=--release``: every step passed in 126 min
 31 s, with the final DEFs of slice-20, top-21 and top-21-eco-3
 (`release 1.4 <release_1_4.rst>`_).
+
+Runs top-21-eco15-1 to 5 are metal ECOs of release 1.4's routed top, the
+last of which is release 1.5 (`ECO of 1.5 <eco_1_5.rst>`_). The first has
+the RTL as reviewed; the rest have the fix of review row M3. They differ
+in the signal layers of the incremental route and in whether the nets
+that the ECO does not touch are held during the detailed route.

@@ -58,3 +58,23 @@ rcp_top_eco,setup_slack_ns,0.009623
 rcp_top_eco,synth_cells,19670
 rcp_top_eco,timed_endpoints,41475
 rcp_top_eco,wire_length_um,445967
+rcp_top_eco15,bench_bist_cycles,2577
+rcp_top_eco15,bench_flits_per_cycle,1
+rcp_top_eco15,bench_latency_cycles,9
+rcp_top_eco15,bench_overflow_responses_per_cycle,7.5957
+rcp_top_eco15,bench_random_flits_per_cycle,0.9685
+rcp_top_eco15,bench_random_responses_per_cycle,5.389
+rcp_top_eco15,bench_responses_per_cycle,8
+rcp_top_eco15,cell_area_um2,4480.13
+rcp_top_eco15,core_area_um2,92647.2
+rcp_top_eco15,die_area_um2,92664
+rcp_top_eco15,excepted_endpoints,426
+rcp_top_eco15,exceptions,17
+rcp_top_eco15,hold_slack_ns,0.009347
+rcp_top_eco15,max_delays_ns,16
+rcp_top_eco15,period_ns,1
+rcp_top_eco15,power_mw,223.545
+rcp_top_eco15,setup_slack_ns,0.009623
+rcp_top_eco15,synth_cells,19651
+rcp_top_eco15,timed_endpoints,41481
+rcp_top_eco15,wire_length_um,446040
