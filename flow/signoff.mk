@@ -74,6 +74,7 @@ signoff:
 	@$(call signoff_check,check-handoff,$(SIGNOFF_MAKE) check-handoff)
 	@$(call signoff_check,cell-growth,$(SIGNOFF_MAKE) cell-growth)
 	@$(call signoff_check,worst-paths,$(SIGNOFF_MAKE) worst-paths)
+	@$(call signoff_check,drc-seeds-changed,$(SIGNOFF_MAKE) drc-seeds-changed)
 	@$(call signoff_check,drc-changed,$(SIGNOFF_MAKE) drc-changed)
 
 	@$(signoff_summary)
@@ -163,7 +164,25 @@ drc-coverage: $(top_final_changes)
 	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
 	$(call drc_top_windows,$(DRC_TOP_SEEDS))
 
-# The ECO's changed windows against the sign-off run's own sample alone, which needs no other run.
+# The ECO's changed windows against the sign-off run's own sample and the runs of the top's seeds
+# in DRC_CHANGED_SEEDS. The sign-off run's own sample of release 1.5's top holds three of its four
+# changed windows, and seed 1's holds all four, so the release run checks the top with seed 1 too.
+DRC_CHANGED_SEEDS ?= 1
+DRC_CHANGED_JOBS  ?= 7
+
+.PHONY: drc-seeds-changed
+
+drc-seeds-changed:
+	mkdir -p $(DRC_SEED_DIR)
+	for seed in $(DRC_CHANGED_SEEDS); do \
+	  signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only drc --seed $$seed -j $(DRC_CHANGED_JOBS) \
+	    --out $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed > $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log 2>&1 & \
+	done; wait
+	for seed in $(DRC_CHANGED_SEEDS); do \
+	  tail -1 $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log; \
+	  grep -q 'PASS  drc' $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log || exit 1; \
+	done
+
 drc-changed: $(top_final_changes)
 	mkdir -p $(DRC_SEED_DIR)
-	$(call drc_top_windows,)
+	$(call drc_top_windows,$(DRC_CHANGED_SEEDS))
