@@ -1,7 +1,8 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.5 of Japonica-RCP is the second metal revision of release 1.3
+Release 1.5 of Japonica-RCP, commit fa89075 (tag v1.5), is the second
+metal revision of release 1.3
 (commit 9dc41e2, tag v1.3), the base that goes to tape-out, and is built
 on the first, release 1.4 (commit 492d262, tag v1.4). ``make signoff``
 builds both levels of release 1.3 from ``rtl/`` to GDS, applies the metal

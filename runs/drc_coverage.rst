@@ -276,3 +276,30 @@ marker outside the classes that stock blocks break too.
 The remaining 50 windows of the slice and 448 of the top were not
 checked. The seed runs took 6 to 8 minutes at the slice and 33 to 38 at the
 top, beside the release run.
+
+Release 1.5
+-----------
+
+The ECO of release 1.5 changed 4 of the top's windows: its new wires and
+vias and the pieces of wire it removed lie in column 17 of row 15, column
+18 of rows 14 and 15 and column 19 of row 14 (``make eco15-changes``, 288
+boxes; the spare group ``spare_6_4`` straddles columns 18 and 19). The
+drc check of the sign-off run of top-21-eco15-5 drew 172 windows on the
+die, among them the first three but not 19,14, so ``make drc-changed``
+failed in the first release run (commit 2c487c7). The drc check alone at
+seeds 1 and 2 on the same layout drew all four and passed:
+
+.. code-block:: text
+
+   signoff: 195 windows, 23 of them off the die; 172 on the die not checked before, 172 checked so far
+   seed-1: 195 windows, 14 of them off the die; 71 on the die not checked before, 243 checked so far
+   seed-2: 195 windows, 20 of them off the die; 47 on the die not checked before, 290 checked so far
+   DRC WINDOWS: 290 of the 738 windows on the die checked (39.3%), of 972 in 27 columns of 9.78 um and 36 rows of 9.75 um
+   changed: 4 windows hold a new cell or a rerouted wire: 17,15 18,14 18,15 19,14
+   DRC WINDOWS: every one of the 4 changed windows checked
+
+Every marker of the three runs lay in the classes that stock blocks break
+too. The release run now runs seed 1 itself (step ``drc-seeds-changed``)
+and counts it in ``drc-changed``. The other windows of the top outside
+these samples are release 1.4's layout, unchanged in every layer, and
+the slice is release 1.3's as counted above.

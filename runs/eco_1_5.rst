@@ -285,7 +285,7 @@ and release 1.4's (F2, ``eco/fault_f2_no_pending_start.patch``) in the
 patched copy, and ``+test=bist`` fails on both, with R1, R2, R7, S4 and S5
 caught as before (7 of 7).
 
-The twelve runs take 67 s in sign-off's bench, against 18 s in release
+The twelve runs take 67 s in sign-off's bench in the recorded run and 57 s in the release run, against 18 s in release
 1.4, because every point of the sweeps is a whole BIST run; ``gatesim``
 took 9.6 min and ``mutants`` 30 min in the sign-off run.
 
@@ -358,29 +358,36 @@ Paths of the new flop
 sign-off does, from the top's sign-off folder, and reports the worst
 setup and hold path into the flop's D and SI and into the SI of the next
 chain flop, ``copy_done``, with every sink of the clock leaf; release
-1.4's sign-off folder gives the leaf before the ECO. The figures below
-are from that target on the development build of top-21-eco15-5, hold at
-FF with the 8 ps uncertainty of the limits.
+1.4's sign-off folder gives the leaf before the ECO. The release run does
+not sign off release 1.4's top, so its parasitics were extracted by
+sign-off's ``parasitics`` check alone into its folder of the release
+build, and the target then ran there on top-21-eco15-5. Hold at FF
+includes the 8 ps uncertainty of the limits. The three modes gave the
+same worst paths and slacks:
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - worst setup at SS
-     - worst hold at FF
-     - worst hold at SS
-   * - flop D (from the APB inputs, func)
-     - +5,450 ps
+   * - pin, worst start point
+     - setup at SS
+     - setup at FF
+     - hold at SS
+     - hold at FF
+   * - flop D; setup from ``psel``, hold from ``copy_start_seen``
+     - +5,450.5 ps
+     - +5,699.7 ps
+     - +66.5 ps
      - +27.0 ps
-     - +66.7 ps
-   * - flop SI (from ``bundle[13]``, shift)
-     - not read
-     - +14.0 ps
+   * - flop SI, from ``bundle[13]``
+     - +9,882.7 ps
+     - +9,924.2 ps
      - +40.1 ps
-   * - ``copy_done`` SI (from the flop, shift)
-     - not read
-     - +24.7 ps
-     - +58.0 ps
+     - +14.0 ps
+   * - ``copy_done`` SI, from the flop
+     - +9,851.6 ps
+     - +9,908.8 ps
+     - +59.4 ps
+     - +25.4 ps
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +406,7 @@ FF with the 8 ps uncertainty of the limits.
      - 1.1 ps
      - 9.0 ps
      - 235.8 to 236.8
-     - 1.0 ps
+     - 1.1 ps
      - 13.9 ps
    * - release 1.5 (top-21-eco15-5)
      - 13
@@ -411,7 +418,7 @@ FF with the 8 ps uncertainty of the limits.
      - 14.6 ps
 
 The flop adds one sink at 0.43 um from the leaf's nearest pin; the
-leaf's skew grows by 0.3 ps and its slew by 0.7 ps, well inside the
+leaf's skew grows by 0.3 ps at FF and 0.2 ps at SS and its slew by 0.7 ps, well inside the
 tree's 37.4 ps skew and the 60 ps slew limit, and no other leaf changes.
 
 Frozen figures and goals
@@ -456,16 +463,34 @@ leaf, which the clock-tree key would otherwise count as a change.
 DRC of the changed area
 -----------------------
 
-``make eco15-changes`` lists every new wire and via of the ECO against
-release 1.4's DEF, and ``make drc-changed`` finds them in sign-off's DRC
-windows of 9.78 by 9.75 um and requires each of those windows in the
-sign-off run's own sample. The release run's result is in run record
-Release 1.5.
+``make eco15-changes`` lists every new and removed wire and via of the
+ECO against release 1.4's DEF (288 boxes; no cell added, removed, moved
+or resized, 18 nets with other pins and wires; sign-off counts the
+removed net ``_20092_`` as a nineteenth). They lie in 4 of sign-off's
+DRC windows of 9.78 by 9.75 um: column 17 of row 15, column 18 of rows
+14 and 15, and column 19 of row 14, which the spare group straddles.
+The sign-off run's own sample drew the first three and not 19,14, so
+``make drc-changed`` failed in the first release run. Sign-off's drc
+check alone at seeds 1 and 2 (each with its own ``--out``, 19 and 20 min)
+drew all four, passed, and found no marker outside the classes that
+stock blocks break too:
+
+.. code-block:: text
+
+   signoff: 195 windows, 23 of them off the die; 172 on the die not checked before, 172 checked so far
+   seed-1: 195 windows, 14 of them off the die; 71 on the die not checked before, 243 checked so far
+   seed-2: 195 windows, 20 of them off the die; 47 on the die not checked before, 290 checked so far
+   changed: 4 windows hold a new cell or a rerouted wire: 17,15 18,14 18,15 19,14
+   DRC WINDOWS: every one of the 4 changed windows checked
+
+The release run now runs the drc check at seed 1 as the step
+``drc-seeds-changed``, and ``drc-changed`` counts it with the sign-off
+run's sample (run record Release 1.5).
 
 Project checks on the ECO
 -------------------------
 
-From ``make`` on the development build of top-21-eco15-5:
+From the release run's steps (run record Release 1.5), on top-21-eco15-5:
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +520,17 @@ From ``make`` on the development build of top-21-eco15-5:
    * - floorplan targets, slice and top
      - 13 of 13 each, on the placed DEFs that the ECOs keep
    * - flat timing, 12 results
-     - all met
+     - all met: setup +9.6 ps (func, SS) and +54.1 ps (bist, SS), hold
+       +8.7 ps (FF) and +25.9 ps (SS), as for release 1.4
+   * - endpoints without a check
+     - every one in a class; func and shift 16 without setup and 27
+       without hold, as for release 1.4
+   * - hand-off views read back
+     - every view of both levels; the top's timing model within 22.5 ps
+       of its routed netlist (``paddr`` hold at SS; 21.3 ps in release
+       1.4); the top's LEF abstract byte for byte release 1.3's (sha256
+       cdb4cbb85b96); the APB chain list of 128 stages (126 flops and
+       the two ports), all in the netlist
    * - scan chain list
      - 40 chains, the APB chain's list from the ECO with 126 flops
 
@@ -514,4 +549,4 @@ What was not checked
   sign-off, not by the harness.
 - Scan capture through the new flop was not simulated, only shift, and no
   ATPG was run.
-- The bench's twelve runs take 67 s, over the 40 s that sign-off advises.
+- The bench's twelve runs take 57 to 67 s, over the 40 s that sign-off advises.

@@ -729,3 +729,11 @@ last of which is release 1.5 (`ECO of 1.5 <eco_1_5.rst>`_). The first has
 the RTL as reviewed; the rest have the fix of review row M3. They differ
 in the signal layers of the incremental route and in whether the nets
 that the ECO does not touch are held during the detailed route.
+Release 1.5, commit fa89075, rebuilt slice-20, top-21 and top-21-eco-3
+from a clean checkout, checked top-21-eco-3's DEF hash, applied the ECO
+of release 1.5 and signed off the slice and top-21-eco15-5 with ``make
+signoff SIGNOFF_FLAGS=--release``: every step passed in 133 min 13 s, with the
+final DEFs of slice-20, top-21, top-21-eco-3 and top-21-eco15-5. The
+first release run, of commit 2c487c7, failed only ``drc-changed``, since
+sign-off's DRC sample missed one changed window; the drc check at seed 1
+covers it (`release 1.5 <release_1_5.rst>`_).
