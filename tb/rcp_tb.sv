@@ -103,7 +103,7 @@ module rcp_tb;
   localparam bit [11:0] ADDR_BIST_STATUS  = 12'h024;
   localparam bit [11:0] ADDR_BIST_FAIL    = 12'h028;
   localparam bit [11:0] ADDR_BIST_CYCLES  = 12'h02C;
-  localparam bit [31:0] ID_VALUE          = 32'h5243_5003;   // revision 0x03 from release 1.5
+  localparam bit [31:0] ID_VALUE          = 32'h5243_5004;   // revision 0x04
 
   localparam int  CREDIT_DELAY    = 4;
   localparam int  BIST_LIMIT      = 6000;

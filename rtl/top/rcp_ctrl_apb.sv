@@ -30,10 +30,9 @@ module rcp_ctrl_apb (
   input  logic [15:0] status_cycles
 );
 
-  // The identifier is "RCP" in ASCII above the revision: 0x01 for releases 1.0 to 1.3, 0x02 for the
-  // metal revision of release 1.4, 0x03 for the metal revision of release 1.5.
+  // The identifier is "RCP" in ASCII above the revision of the layout.
   localparam logic [23:0] ID_BLOCK    = 24'h52_4350;
-  localparam logic [7:0]  ID_REVISION = 8'h03;
+  localparam logic [7:0]  ID_REVISION = 8'h04;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
