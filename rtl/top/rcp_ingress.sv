@@ -32,6 +32,9 @@ module rcp_ingress
   logic [7:0]    skid_ready;
   logic [7:0]    skid_empty;
   logic [15:0]   entry_valid;
+  logic [15:0]   entry_stored;
+  logic [15:0]   entry_written;
+  logic [15:0]   entry_oldest;
   logic [47:0]   entry_lane;
   logic [1023:0] entry_data;
   logic [15:0]   entry_grant;
@@ -63,17 +66,30 @@ module rcp_ingress
       .ready       (skid_ready[p]),
       .grant       (entry_grant[2*p +: 2]),
       .entry_valid (entry_valid[2*p +: 2]),
+      .entry_held  (entry_stored[2*p +: 2]),
+      .entry_write (entry_written[2*p +: 2]),
       .entry_lane  (entry_lane[6*p +: 6]),
       .entry_data  (entry_data[128*p +: 128]),
       .empty       (skid_empty[p])
     );
   end
 
+  // ORDER OF ACCEPTANCE
+  // Responses of one ID can arrive on different ports, so each lane takes its oldest entries first.
+  rcp_entry_order u_order (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .stored     (entry_stored),
+    .written    (entry_written),
+    .entry_lane (entry_lane),
+    .oldest     (entry_oldest)
+  );
+
   // REQUESTS PER LANE
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int e = 0; e < 16; e++)
-        lane_request[l][e] = entry_valid[e] & (entry_lane[3*e +: 3] == 3'(l));
+        lane_request[l][e] = entry_valid[e] & entry_oldest[e] & (entry_lane[3*e +: 3] == 3'(l));
     end
   end
 

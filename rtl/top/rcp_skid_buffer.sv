@@ -13,6 +13,8 @@ module rcp_skid_buffer
 
   input  logic [1:0]   grant,
   output logic [1:0]   entry_valid,   // may be offered to its lane
+  output logic [1:0]   entry_held,
+  output logic [1:0]   entry_write,   // written at the last edge
   output logic [5:0]   entry_lane,
   output logic [127:0] entry_data,
   output logic         empty
@@ -51,6 +53,16 @@ module rcp_skid_buffer
 
   assign ready = ready_q;
   assign empty = ~|valid_q;
+  assign entry_held = valid_q;
+
+  // The write strobes come from the ports late in the cycle, so the crossbar's order takes them
+  // from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entry_write <= 2'b00;
+    else
+      entry_write <= write;
+  end
 
   // STORAGE
   for (genvar s = 0; s < 2; s++) begin : slot
