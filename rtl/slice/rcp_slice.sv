@@ -42,14 +42,20 @@ module rcp_slice
   // RESET AND CONFIGURATION
   logic       rst_q;
   logic       timeout_en_q;
+  logic       timeout_en_limit;
+  logic       timeout_en_expired;
   logic [9:0] timeout_q;
   logic [9:0] timeout_limit;
 
+  // The enable passes through as many registers as TIMEOUT and the tracker's expiry flags, so a
+  // change of both at one edge reaches the close pick at one edge.
   always_ff @(posedge clk) begin
-    rst_q         <= rst_n;
-    timeout_en_q  <= cfg_timeout_en;
-    timeout_q     <= cfg_timeout;
-    timeout_limit <= (timeout_q == 10'd0) ? 10'd0 : timeout_q - 10'd1;
+    rst_q              <= rst_n;
+    timeout_en_q       <= cfg_timeout_en;
+    timeout_en_limit   <= timeout_en_q;
+    timeout_en_expired <= timeout_en_limit;
+    timeout_q          <= cfg_timeout;
+    timeout_limit      <= (timeout_q == 10'd0) ? 10'd0 : timeout_q - 10'd1;
   end
 
   // BIST COMMANDS
@@ -113,6 +119,9 @@ module rcp_slice
   logic [1:0]                close_take;
   logic [1:0]                fill_free;
   logic [1:0][SLOT_BITS-1:0] fill_slot;
+  logic [1:0]                merge;
+  logic [1:0][SLOT_BITS-1:0] merge_slot;
+  logic [1:0][HASH_BITS-1:0] merge_hash;
 
   rcp_slice_tracker #(
     .SLOTS     (OPEN_PARTIALS),
@@ -121,7 +130,7 @@ module rcp_slice
     .clk           (clk),
     .rst_n         (rst_q),
     .scan_en       (scan_en),
-    .timeout_en    (timeout_en_q),
+    .timeout_en    (timeout_en_expired),
     .timeout_limit (timeout_limit),
     .lookup_row    (lookup_row),
     .lookup_hash   (lookup_hash),
@@ -138,7 +147,10 @@ module rcp_slice
     .close_row     (close_row),
     .close_take    (close_take),
     .fill_free     (fill_free),
-    .fill_slot     (fill_slot)
+    .fill_slot     (fill_slot),
+    .merge         (merge),
+    .merge_slot    (merge_slot),
+    .merge_hash    (merge_hash)
   );
 
   // BANKS
@@ -172,6 +184,9 @@ module rcp_slice
     .close_take    (close_take[0]),
     .fill_free     (fill_free[0]),
     .fill_slot     (fill_slot[0]),
+    .merge         (merge[0]),
+    .merge_slot    (merge_slot[0]),
+    .merge_hash    (merge_hash[0]),
     .bist_sel      (bist_sel_q),
     .bist_ren      (bist_ren_q),
     .bist_wen      (bist_wen_q),
@@ -213,6 +228,9 @@ module rcp_slice
     .close_take    (close_take[1]),
     .fill_free     (fill_free[1]),
     .fill_slot     (fill_slot[1]),
+    .merge         (merge[1]),
+    .merge_slot    (merge_slot[1]),
+    .merge_hash    (merge_hash[1]),
     .bist_sel      (bist_sel_q),
     .bist_ren      (bist_ren_q),
     .bist_wen      (bist_wen_q),

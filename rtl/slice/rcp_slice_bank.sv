@@ -37,6 +37,9 @@ module rcp_slice_bank
   output logic                 close_take,
   output logic                 fill_free,
   output logic [SLOT_BITS-1:0] fill_slot,
+  output logic                 merge,
+  output logic [SLOT_BITS-1:0] merge_slot,
+  output logic [HASH_BITS-1:0] merge_hash,
 
   // MEMORY BIST
   input  logic                 bist_sel,
@@ -249,6 +252,7 @@ module rcp_slice_bank
   logic [2:0]  s1_state;
   logic [2:0]  s1_expected;
   logic [31:0] s1_payload;
+  logic [HASH_BITS-1:0] s1_hash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,6 +297,7 @@ module rcp_slice_bank
     s1_state     <= head_data[RSP_STATE_LSB +: 3];
     s1_expected  <= head_expected;
     s1_payload   <= head_data[RSP_PAYLOAD_LSB +: 32];
+    s1_hash      <= lookup_hash;
   end
 
   // S1 ENTRY AND BYPASS
@@ -380,9 +385,9 @@ module rcp_slice_bank
       next_parity = merged_parity;
   end
 
-  // A parity error read back is written back with one parity bit inverted,
-  // so the error stays visible until the message closes.
-  assign write_low    = {next_parity ^ {4'b0000, parity_error}, next_low};
+  // A parity error read back is written back with every parity bit inverted, so the error stays
+  // visible until the message closes whatever a faulty bit reads next.
+  assign write_low    = {next_parity ^ {5{parity_error}}, next_low};
   assign write_high   = reads_entry ? entry[127:64] | responder_bit : responder_bit;
   assign write_enable = s1_fill || s1_merge || s1_alloc;
 
@@ -420,6 +425,11 @@ module rcp_slice_bank
   assign exclude_slot = s1_slot;
   assign fill_free    = s1_fill && !duplicate;
   assign fill_slot    = s1_slot;
+
+  // A duplicate's hash is kept as well, which keeps the late duplicate result off the tracker.
+  assign merge        = s1_merge;
+  assign merge_slot   = s1_slot;
+  assign merge_hash   = s1_hash;
 
   // S1 CLOSED MESSAGE
   logic        message_write;

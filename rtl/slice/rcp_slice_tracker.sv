@@ -36,15 +36,22 @@ module rcp_slice_tracker
 
   // FILL
   input  logic [1:0]                fill_free,
-  input  logic [1:0][SLOT_BITS-1:0] fill_slot
+  input  logic [1:0][SLOT_BITS-1:0] fill_slot,
+
+  // MERGE
+  input  logic [1:0]                merge,
+  input  logic [1:0][SLOT_BITS-1:0] merge_slot,
+  input  logic [1:0][HASH_BITS-1:0] merge_hash
 );
 
   logic [SLOTS-1:0] valid_q;
   logic [SLOTS-1:0] pending_q;
   logic [SLOTS-1:0] bank_q;
   logic [SLOTS-1:0] expired_q;
+  logic [SLOTS-1:0] merged_q;
   logic [ROW_BITS-1:0]  row_q  [SLOTS];
   logic [HASH_BITS-1:0] hash_q [SLOTS];
+  logic [HASH_BITS-1:0] merged_hash_q [SLOTS];
 
   logic [SLOTS-1:0]               free_slots;
   logic [SLOTS-1:0]               low_free;
@@ -55,6 +62,10 @@ module rcp_slice_tracker
   logic [SLOTS-1:0]               from_bank1;
   logic [SLOTS-1:0]               freed;
   logic [SLOTS-1:0]               pending_set;
+  logic [SLOTS-1:0]               merged_slots;
+  logic [HASH_BITS-1:0]           snapshot_hash;
+  logic [SLOTS-1:0]               merged_hash_hits;
+  logic [1:0][SLOTS-1:0]          merged_hits;
   logic [1:0][SLOTS-1:0]          close_onehot;
   logic [1:0][SLOTS-1:0]          hash_hits;
   logic [ROW_BITS-1:0][SLOTS-1:0] row_bits;
@@ -120,6 +131,11 @@ module rcp_slice_tracker
     assign hit_slot[b] = encode(row_hits);
 
     assign pending_any[b] = |(pending_q & owned);
+
+    // A merge in S1 writes its hash at the edge that ends a snapshot of the same bank, so the
+    // snapshot compares it directly.
+    assign merged_hits[b] = (merged_hash_hits & owned)
+                          | ({SLOTS{merge[b] && merge_hash[b] == snapshot_hash}} & decode(merge_slot[b]));
 
     // A slot that the bank's S1 is filling is skipped, because the fill may
     // still be cancelled by a duplicate.
@@ -189,7 +205,9 @@ module rcp_slice_tracker
                | ({SLOTS{fill_free[1]}} & decode(fill_slot[1]));
 
   assign pending_set = ({SLOTS{snapshot[0]}} & hash_hits[0])
-                     | ({SLOTS{snapshot[1]}} & hash_hits[1]);
+                     | ({SLOTS{snapshot[1]}} & hash_hits[1])
+                     | ({SLOTS{snapshot[0]}} & merged_hits[0])
+                     | ({SLOTS{snapshot[1]}} & merged_hits[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,6 +217,27 @@ module rcp_slice_tracker
       valid_q   <= (valid_q & ~freed) | alloc_slots;
       pending_q <= (pending_q | pending_set) & ~freed;
     end
+  end
+
+  // MERGED HASHES
+  // A partial can hold the last responses of one use of its ID and the first of the next, whose
+  // addr_hash may differ, so each slot keeps the hash of its latest merge beside that of its first
+  // response. The markers of both banks at one edge belong to the one request in flight, so one
+  // compare a slot serves both.
+  assign merged_slots = ({SLOTS{merge[0]}} & decode(merge_slot[0]))
+                      | ({SLOTS{merge[1]}} & decode(merge_slot[1]));
+
+  assign snapshot_hash = snapshot[0] ? lookup_hash[0] : lookup_hash[1];
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_merged_compare
+    assign merged_hash_hits[k] = merged_q[k] && merged_hash_q[k] == snapshot_hash;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merged_q <= '0;
+    else
+      merged_q <= (merged_q & ~alloc_slots) | merged_slots;
   end
 
   // SLOT FIELDS
@@ -243,6 +282,20 @@ module rcp_slice_tracker
       end
     end
 
+    logic                 merge_clk;
+    logic [HASH_BITS-1:0] merged_hash_field;
+
+    clock_gate u_merge_gate (
+      .clk         (clk),
+      .enable      (merged_slots[k]),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clk)
+    );
+
+    always_ff @(posedge merge_clk)
+      merged_hash_field <= bank_field ? merge_hash[1] : merge_hash[0];
+
+    assign merged_hash_q[k] = merged_hash_field;
     assign bank_q[k]    = bank_field;
     assign row_q[k]     = row_field;
     assign hash_q[k]    = hash_field;
