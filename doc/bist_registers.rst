@@ -142,7 +142,9 @@ read as 0 and writes to them are ignored. The reset values are those after
      - [15:0]
      -
      - 0
-     - ``clk`` cycles of the last run, from start to done
+     - ``clk`` cycles of the last run, from start to done; counts up during
+       a run; until the first snapshot after a start it may still show the
+       previous run's count
 
 ``BIST_STATUS``, ``BIST_FAIL`` and ``BIST_CYCLES`` are copies of one
 snapshot of the controller, which the APB side asks for without a break

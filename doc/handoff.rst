@@ -313,6 +313,8 @@ What was not run
 - Scan capture was not simulated, only shift, and no ATPG was run. The
   new flop's scan path was shifted, not captured through.
 - Dynamic IR drop and electromigration were not analysed.
+- Crosstalk was not analysed: the top was routed without the router's
+  crosstalk repair, and no check computes coupled delay or noise.
 - The ECO's DRC covers the windows that it changed, with the rest of the
   sample; the other windows are release 1.4's layout as checked then.
 - Release 1.3's and release 1.4's tops are rebuilt on the way and their

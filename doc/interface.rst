@@ -315,8 +315,9 @@ response.
 
 An open message closes early when its age reaches ``TIMEOUT`` cycles
 (cause 1, with ``CTRL.TIMEOUT_EN`` set) or when a request with the same
-``addr_hash`` is accepted (cause 2). The age counts from the response that
-opened the message. An early close keeps ``count``, so that the rest of
+``addr_hash`` is accepted (cause 2). The age counts ``clk`` cycles from the
+edge at which the bank opens the message, four edges after the opening
+response transferred when nothing waits ahead of it. An early close keeps ``count``, so that the rest of
 the transaction closes on its last expected response. A message opened by
 a later response of the transaction starts a new age.
 
@@ -517,7 +518,9 @@ changes nothing.
      - RO
      - [15:0]
      - 0
-     - ``clk`` cycles of the last run, from start to done
+     - ``clk`` cycles of the last run, from start to done; counts up during
+       a run; until the first snapshot after a start it may still show the
+       previous run's count
 
 ``ID.REVISION`` tells software the revision of the silicon. Each of its
 eight bits comes from a tie cell of its own, with a tie cell of the other
@@ -531,7 +534,9 @@ never returns a mix of old and new bits.
 
 A write to ``CTRL``, ``TIMEOUT`` or ``LINK_CREDITS`` clears
 ``STATUS.CFG_DONE`` until the new values have landed in the core, which
-takes at most 40 ``clk`` cycles plus 6 ``pclk`` cycles.
+takes at most 40 ``clk`` cycles plus 6 ``pclk`` cycles. Without a reset in
+between, ``CFG_DONE`` reads 1 in every read whose setup phase ends more
+than 8 ``clk`` plus 8 ``pclk`` cycles after the last such write.
 
 A write of 1 to ``BIST_CTRL.START`` always completes without ``pslverr``.
 It is taken whatever the APB side's polled copy of the core's busy flag
