@@ -2,7 +2,7 @@
 module rcp_slice
   import rcp_pkg::*;
 #(
-  parameter int OPEN_PARTIALS = 80
+  parameter int OPEN_PARTIALS = 72
 ) (
   input  logic         clk,
   input  logic         rst_n,
