@@ -5,7 +5,8 @@ export FLOW_HOME
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
-include $(wildcard flow/*.mk)
+# The makefiles of the metal revisions of releases 1.4 and 1.5 stay in flow/ for their own commits.
+include $(filter-out flow/rcp_top_eco%.mk,$(wildcard flow/*.mk))
 include scripts/checks.mk
 
 .PHONY: help model ci test clean

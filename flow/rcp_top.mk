@@ -23,6 +23,15 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_KEEP_SYNTH = -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
+# The top that sign-off, the project's checks and the hand-off read.
+TOP_SIGNOFF_NAME  = rcp_top
+TOP_FINAL_SRC     = .
+TOP_FINAL_RESULTS = $(TOP_RESULTS)
+TOP_FINAL_VIEWS   = $(TOP_VIEWS)
+TOP_FINAL_SIGNOFF = $(BUILD_DIR)/signoff/$(TOP_SIGNOFF_NAME)
+TOP_FINAL_DESIGN  = designs/rcp_top.json
+TOP_FINAL_NETLIST = $(TOP_NETLIST)
+
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top top-power-sources slice-views top-views \
   slice-power-sources picture-top clean-top
 

@@ -1,7 +1,5 @@
 # SIGN-OFF RUN
-# Both levels of release 1.3 from the sources to GDS, the ECO of release 1.4 on its routed top and
-# that of release 1.5 on release 1.4's, the sign-off command on the slice and on release 1.5's top,
-# then the project's own checks. The ECO of release 1.5 checks the hash of release 1.4's DEF first.
+# Both levels from the sources to GDS, the sign-off command on each, then the project's own checks.
 # A build step that fails stops the run. Every check runs, and the run fails at the end if any did.
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff_run
 
@@ -48,13 +46,9 @@ signoff:
 	@$(call signoff_build,route-top,$(SIGNOFF_MAKE) route-top)
 	@$(call signoff_build,finish-top,$(SIGNOFF_MAKE) finish-top)
 	@$(call signoff_build,top-views,$(SIGNOFF_MAKE) top-views)
-	@$(call signoff_build,eco-top,$(SIGNOFF_MAKE) eco-top)
-	@$(call signoff_build,eco15-synth,$(SIGNOFF_MAKE) eco15-synth)
-	@$(call signoff_build,eco15-top,$(SIGNOFF_MAKE) eco15-top)
-	@$(call signoff_build,eco15-views,$(SIGNOFF_MAKE) eco15-views)
 
 	@$(call signoff_verdict,signoff-slice,signoff/rcp_slice.toml)
-	@$(call signoff_verdict,signoff-top-eco15,signoff/$(TOP_SIGNOFF_NAME).toml)
+	@$(call signoff_verdict,signoff-top,signoff/$(TOP_SIGNOFF_NAME).toml)
 
 	@$(call signoff_check,check-scan-slice,$(SIGNOFF_MAKE) check-scan-slice)
 	@$(call signoff_check,check-scan-top,$(SIGNOFF_MAKE) check-scan-top)
@@ -74,8 +68,6 @@ signoff:
 	@$(call signoff_check,check-handoff,$(SIGNOFF_MAKE) check-handoff)
 	@$(call signoff_check,cell-growth,$(SIGNOFF_MAKE) cell-growth)
 	@$(call signoff_check,worst-paths,$(SIGNOFF_MAKE) worst-paths)
-	@$(call signoff_check,drc-seeds-changed,$(SIGNOFF_MAKE) drc-seeds-changed)
-	@$(call signoff_check,drc-changed,$(SIGNOFF_MAKE) drc-changed)
 
 	@$(signoff_summary)
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
@@ -130,8 +122,7 @@ handoff:
 
 # DRC COVERAGE
 # Each sign-off run checks a sample of windows, and another seed draws others. The seeds' runs each
-# get their own folder, and the count of windows checked adds the sign-off run's own. At the top,
-# every window that holds a wire or via that the ECO changed must be among them.
+# get their own folder, and the count of windows checked adds the sign-off run's own.
 DRC_SEEDS     ?= 1 2
 DRC_SLICE_SEEDS ?= $(DRC_SEEDS)
 DRC_TOP_SEEDS   ?= $(DRC_SEEDS)
@@ -143,7 +134,7 @@ drc_windows = $(PYTHON_EXE) scripts/drc_windows.py --width $2 --height $3 $4 sig
   $(foreach seed,$5,seed-$(seed)=$(DRC_SEED_DIR)/$1_seed$(seed)/drc) > $(DRC_SEED_DIR)/$1_windows.txt; \
   status=$$?; cat $(DRC_SEED_DIR)/$1_windows.txt; test $$status -eq 0
 
-.PHONY: drc-seeds drc-coverage drc-changed
+.PHONY: drc-seeds drc-coverage
 
 drc-seeds:
 	mkdir -p $(DRC_SEED_DIR)
@@ -157,32 +148,9 @@ drc-seeds:
 	done
 
 # $(call drc_top_windows,SEEDS)
-drc_top_windows = $(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5 --changed $(TOP_FINAL_CHANGES),$1)
+drc_top_windows = $(call drc_windows,$(TOP_SIGNOFF_NAME),264,351,--notch 132$(comma)175.5,$1)
 
-drc-coverage: $(top_final_changes)
+drc-coverage:
 	mkdir -p $(DRC_SEED_DIR)
 	$(call drc_windows,rcp_slice,80,135.5,,$(DRC_SLICE_SEEDS))
 	$(call drc_top_windows,$(DRC_TOP_SEEDS))
-
-# The ECO's changed windows against the sign-off run's own sample and the runs of the top's seeds
-# in DRC_CHANGED_SEEDS. The sign-off run's own sample of release 1.5's top holds three of its four
-# changed windows, and seed 1's holds all four, so the release run checks the top with seed 1 too.
-DRC_CHANGED_SEEDS ?= 1
-DRC_CHANGED_JOBS  ?= 7
-
-.PHONY: drc-seeds-changed
-
-drc-seeds-changed:
-	mkdir -p $(DRC_SEED_DIR)
-	for seed in $(DRC_CHANGED_SEEDS); do \
-	  signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only drc --seed $$seed -j $(DRC_CHANGED_JOBS) \
-	    --out $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed > $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log 2>&1 & \
-	done; wait
-	for seed in $(DRC_CHANGED_SEEDS); do \
-	  tail -1 $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log; \
-	  grep -q 'PASS  drc' $(DRC_SEED_DIR)/$(TOP_SIGNOFF_NAME)_seed$$seed.log || exit 1; \
-	done
-
-drc-changed: $(top_final_changes)
-	mkdir -p $(DRC_SEED_DIR)
-	$(call drc_top_windows,$(DRC_CHANGED_SEEDS))

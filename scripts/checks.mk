@@ -399,11 +399,9 @@ CHECK_SPARE_TOP_DISTANCE   ?= 35
 CHECK_SPARE_SLICE_GROUPS   ?= 23
 CHECK_SPARE_TOP_GROUPS     ?= 41
 
-# Each metal revision's top connects the spares and ties in its list: release 1.5 reads ID
-# 0x52435003 and release 1.4 0x52435002. Release 1.3's top connects none and reads 0x52435001.
-check_spares_in    = $(filter $1/%,$(CHECK_TOP_DEF))
-CHECK_SPARES_USED ?= $(if $(call check_spares_in,$(ECO15_RESULTS)),eco/spares_used_1_5.txt,$(if $(call check_spares_in,$(ECO_RESULTS)),eco/spares_used.txt))
-CHECK_SPARES_ID   ?= $(if $(call check_spares_in,$(ECO15_RESULTS)),0x52435003,$(if $(call check_spares_in,$(ECO_RESULTS)),0x52435002,0x52435001))
+# The top connects no spare, and its revision ties give the ID of the RTL.
+CHECK_SPARES_USED ?=
+CHECK_SPARES_ID   ?= 0x52435004
 
 # $(call spare_setting,LEVEL,NAME): an exported setting of flow/LEVEL/config.mk, continuation lines joined
 spare_setting = $(strip $(shell sed -e ':join' -e '/\\$$/{N;s/\\\n/ /;b join' -e '}' flow/$1/config.mk \

@@ -26,12 +26,8 @@ step() {
 }
 
 # FUNCTION
-# The slice is tested where it stands, by the top's testbench. Release 1.5's top is release 1.3's
-# with the patches of both metal revisions, whose copy takes the coverage and the mutants; release
-# 1.3's own sources keep their testbench.
-step function-top signoff run signoff/rcp_top.toml --only lock,design,bench --out "$out/signoff-top-function"
-step eco-sources make eco15-src
-step function-eco signoff run signoff/rcp_top_eco15.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-eco-function"
+# The slice is tested where it stands, by the top's testbench.
+step function-top signoff run signoff/rcp_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-top-function"
 step function-slice signoff run signoff/rcp_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-slice-function"
 step invariants make check-invariants
 
@@ -48,8 +44,6 @@ step targets-slice env CHECK_STAGE=global CHECK_DEF=build/rcp_slice/results/3_3_
 step slice-views make slice-views TOP_SLICE_STAGE=3_3_place_gp
 step synth-top make synth-top
 step early-top signoff run signoff/rcp_top.toml --early build/rcp_top/synth/rcp_top.v --out "$out/signoff-top-early"
-step synth-eco make eco15-synth
-step early-eco signoff run signoff/rcp_top_eco15.toml --early build/eco15/synth/rcp_top.v --out "$out/signoff-eco-early"
 
 echo
 if [ "$failed" -gt 0 ]; then
