@@ -203,11 +203,15 @@ is the reach of an ingress port, so they take the ingress budget. They
 change once at the end of a run and are then held. The test inputs are
 constant in every sign-off mode, and their budget serves only the flow,
 which leaves them free. They are timed from ``apb_clk``. ``test_mode``
-drives no logic and has no load in the routed netlist. ``scan_en`` and
-``mbist_mode`` reach registers of both clocks, and their paths into the
-core fall under the crossing bounds, which leave 900 ps for the buffer
-trees of ``scan_en`` and ``mbist_mode``. Chain 39 holds the APB flops and
-shifts on ``pclk``, so its ports are timed against ``apb_clk``.
+drives no logic and has no load in the routed netlist. ``mbist_mode``
+reaches registers of both clocks, and its paths into the core fall under
+the crossing bounds, which leave 900 ps for its buffer tree. The scan
+enable tree is not timed in any mode. Sign-off holds ``scan_en`` by case
+analysis in all three modes, and the flow sets every path from
+``scan_en`` false, so the tree gets slew and load repair only and its
+delay is reported nowhere. Scan capture is not a required mode. Chain 39
+holds the APB flops and shifts on ``pclk``, so its ports are timed
+against ``apb_clk``.
 
 Timing exceptions
 -----------------
@@ -362,10 +366,9 @@ timer's endpoints and lack both checks; they are counted apart.
 The slice has ``scan_en`` only, so its three modes give the same counts:
 its four macros' ``wclk`` pins (4 without setup, 4 without hold), and held
 pins of ``scan_en`` (6,327), tie cells (256, the macros' write masks) and
-the spare flops' ties (69). ``scan_en`` is held in all three modes, so the
-scan enable tree is timed in none of them; the flow's SDC leaves it free,
-where the crossing bound of one core period limits it (section Top
-ports).
+the spare flops' ties (69). ``scan_en`` is held in all three modes, and the
+flow sets its paths false, so the scan enable tree is not timed in any
+mode at either level (section Top ports).
 
 Release 1.2's hand-off SDCs left 7 endpoints without setup and 18 without
 hold in func, and 2,989 and 3,000 in bist. The revision ties add 7 of each

@@ -313,6 +313,9 @@ What was not run
 - Scan capture was not simulated, only shift, and no ATPG was run. The
   new flop's scan path was shifted, not captured through.
 - Dynamic IR drop and electromigration were not analysed.
+- The scan enable tree is not timed in any mode: sign-off holds
+  ``scan_en`` by case analysis, and the flow sets its paths false, so its
+  delay is reported nowhere.
 - Crosstalk was not analysed: the top was routed without the router's
   crosstalk repair, and no check computes coupled delay or noise.
 - The ECO's DRC covers the windows that it changed, with the rest of the

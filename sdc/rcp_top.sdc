@@ -77,8 +77,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # APB CLOCK: TEST INPUTS
 # Sign-off holds these by case analysis in every mode, so the budget serves only the flow, which leaves them free.
-# test_mode has no load. scan_en and mbist_mode reach registers of both clocks, and their paths into the core fall
-# under the crossing bounds below.
+# test_mode has no load. mbist_mode reaches registers of both clocks, and its paths into the core fall under the
+# crossing bounds below. The scan enable tree is not timed in any mode, since the flow sets the paths from scan_en
+# false.
 set strap_delay [expr {0.1 * $core_period_ps}]
 set straps [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$apb_outside -max $strap_delay $straps
