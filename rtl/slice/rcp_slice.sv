@@ -2,7 +2,7 @@
 module rcp_slice
   import rcp_pkg::*;
 #(
-  parameter int OPEN_PARTIALS = 72
+  parameter int OPEN_PARTIALS = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -103,7 +103,6 @@ module rcp_slice
   assign bist_expect = bist_pattern(bist_read_bg, bist_read_data, {6'd0, bist_read_row0});
 
   // TRACKER
-  logic [1:0]                arrival;
   logic [1:0][ROW_BITS-1:0]  lookup_row;
   logic [1:0][HASH_BITS-1:0] lookup_hash;
   logic [1:0]                hit;
@@ -120,6 +119,9 @@ module rcp_slice
   logic [1:0]                close_take;
   logic [1:0]                fill_free;
   logic [1:0][SLOT_BITS-1:0] fill_slot;
+  logic [1:0]                merge;
+  logic [1:0][SLOT_BITS-1:0] merge_slot;
+  logic [1:0][HASH_BITS-1:0] merge_hash;
 
   rcp_slice_tracker #(
     .SLOTS     (OPEN_PARTIALS),
@@ -130,7 +132,6 @@ module rcp_slice
     .scan_en       (scan_en),
     .timeout_en    (timeout_en_expired),
     .timeout_limit (timeout_limit),
-    .arrival       (arrival),
     .lookup_row    (lookup_row),
     .lookup_hash   (lookup_hash),
     .hit           (hit),
@@ -146,7 +147,10 @@ module rcp_slice
     .close_row     (close_row),
     .close_take    (close_take),
     .fill_free     (fill_free),
-    .fill_slot     (fill_slot)
+    .fill_slot     (fill_slot),
+    .merge         (merge),
+    .merge_slot    (merge_slot),
+    .merge_hash    (merge_hash)
   );
 
   // BANKS
@@ -164,7 +168,6 @@ module rcp_slice
     .msg_marker    (msg_marker[0]),
     .msg_data      (msg_data[63:0]),
     .msg_credit    (msg_credit[0]),
-    .arrival       (arrival[0]),
     .lookup_row    (lookup_row[0]),
     .lookup_hash   (lookup_hash[0]),
     .hit           (hit[0]),
@@ -181,6 +184,9 @@ module rcp_slice
     .close_take    (close_take[0]),
     .fill_free     (fill_free[0]),
     .fill_slot     (fill_slot[0]),
+    .merge         (merge[0]),
+    .merge_slot    (merge_slot[0]),
+    .merge_hash    (merge_hash[0]),
     .bist_sel      (bist_sel_q),
     .bist_ren      (bist_ren_q),
     .bist_wen      (bist_wen_q),
@@ -206,7 +212,6 @@ module rcp_slice
     .msg_marker    (msg_marker[1]),
     .msg_data      (msg_data[127:64]),
     .msg_credit    (msg_credit[1]),
-    .arrival       (arrival[1]),
     .lookup_row    (lookup_row[1]),
     .lookup_hash   (lookup_hash[1]),
     .hit           (hit[1]),
@@ -223,6 +228,9 @@ module rcp_slice
     .close_take    (close_take[1]),
     .fill_free     (fill_free[1]),
     .fill_slot     (fill_slot[1]),
+    .merge         (merge[1]),
+    .merge_slot    (merge_slot[1]),
+    .merge_hash    (merge_hash[1]),
     .bist_sel      (bist_sel_q),
     .bist_ren      (bist_ren_q),
     .bist_wen      (bist_wen_q),

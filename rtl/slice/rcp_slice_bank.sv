@@ -21,7 +21,6 @@ module rcp_slice_bank
   input  logic                 msg_credit,
 
   // TRACKER
-  output logic                 arrival,
   output logic [ROW_BITS-1:0]  lookup_row,
   output logic [HASH_BITS-1:0] lookup_hash,
   input  logic                 hit,
@@ -38,6 +37,9 @@ module rcp_slice_bank
   output logic                 close_take,
   output logic                 fill_free,
   output logic [SLOT_BITS-1:0] fill_slot,
+  output logic                 merge,
+  output logic [SLOT_BITS-1:0] merge_slot,
+  output logic [HASH_BITS-1:0] merge_hash,
 
   // MEMORY BIST
   input  logic                 bist_sel,
@@ -250,6 +252,7 @@ module rcp_slice_bank
   logic [2:0]  s1_state;
   logic [2:0]  s1_expected;
   logic [31:0] s1_payload;
+  logic [HASH_BITS-1:0] s1_hash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,6 +297,7 @@ module rcp_slice_bank
     s1_state     <= head_data[RSP_STATE_LSB +: 3];
     s1_expected  <= head_expected;
     s1_payload   <= head_data[RSP_PAYLOAD_LSB +: 32];
+    s1_hash      <= lookup_hash;
   end
 
   // S1 ENTRY AND BYPASS
@@ -421,7 +425,9 @@ module rcp_slice_bank
   assign exclude_slot = s1_slot;
   assign fill_free    = s1_fill && !duplicate;
   assign fill_slot    = s1_slot;
-  assign arrival      = arrival_go;
+  assign merge        = s1_merge && !duplicate;
+  assign merge_slot   = s1_slot;
+  assign merge_hash   = s1_hash;
 
   // S1 CLOSED MESSAGE
   logic        message_write;

@@ -13,7 +13,6 @@ module rcp_slice_tracker
   input  logic [TIMEOUT_BITS-1:0]   timeout_limit,   // TIMEOUT minus one, at least 0
 
   // LOOKUP
-  input  logic [1:0]                arrival,         // the bank takes its head response
   input  logic [1:0][ROW_BITS-1:0]  lookup_row,
   input  logic [1:0][HASH_BITS-1:0] lookup_hash,
   output logic [1:0]                hit,
@@ -37,13 +36,19 @@ module rcp_slice_tracker
 
   // FILL
   input  logic [1:0]                fill_free,
-  input  logic [1:0][SLOT_BITS-1:0] fill_slot
+  input  logic [1:0][SLOT_BITS-1:0] fill_slot,
+
+  // MERGE
+  input  logic [1:0]                merge,           // S1 merged a response that was no duplicate
+  input  logic [1:0][SLOT_BITS-1:0] merge_slot,
+  input  logic [1:0][HASH_BITS-1:0] merge_hash
 );
 
   logic [SLOTS-1:0] valid_q;
   logic [SLOTS-1:0] pending_q;
   logic [SLOTS-1:0] bank_q;
   logic [SLOTS-1:0] expired_q;
+  logic [SLOTS-1:0] merged_q;
   logic [ROW_BITS-1:0]  row_q  [SLOTS];
   logic [HASH_BITS-1:0] hash_q [SLOTS];
   logic [HASH_BITS-1:0] latest_hash_q [SLOTS];
@@ -59,7 +64,7 @@ module rcp_slice_tracker
   logic [SLOTS-1:0]               pending_set;
   logic [1:0][SLOTS-1:0]          close_onehot;
   logic [1:0][SLOTS-1:0]          hash_hits;
-  logic [1:0][SLOTS-1:0]          lookup_hits;
+  logic [1:0][SLOTS-1:0]          merge_hits;
   logic [SLOTS-1:0]               latest_write;
   logic [HASH_BITS-1:0]           snapshot_hash;
   logic [SLOTS-1:0]               hash_match;
@@ -122,12 +127,14 @@ module rcp_slice_tracker
       assign hash_hits[b][k] = owned[k] && hash_match[k];
     end
 
-    assign lookup_hits[b] = row_hits;
-
     assign hit[b]      = |row_hits;
     assign hit_slot[b] = encode(row_hits);
 
     assign pending_any[b] = |(pending_q & owned);
+
+    // A merge in S1 writes its hash at the edge that ends a snapshot of the same bank, so the
+    // snapshot compares it on the way in.
+    assign merge_hits[b] = {SLOTS{merge[b] && merge_hash[b] == snapshot_hash}} & decode(merge_slot[b]);
 
     // A slot that the bank's S1 is filling is skipped, because the fill may
     // still be cancelled by a duplicate.
@@ -173,17 +180,23 @@ module rcp_slice_tracker
   // SNAPSHOT COMPARE
   // A partial can hold the last responses of one use of its ID and the first of the next, whose
   // addr_hash may differ, so a slot matches a request on the hash of its first response or on that
-  // of its latest. The markers of both banks at one edge belong to the one request in flight, so
-  // one compare of each hash serves both banks.
+  // of its latest merged one. The markers of both banks at one edge belong to the one request in
+  // flight, so one compare of each hash serves both banks.
   assign snapshot_hash = snapshot[0] ? lookup_hash[0] : lookup_hash[1];
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_hash_compare
-    assign hash_match[k] = hash_q[k] == snapshot_hash || latest_hash_q[k] == snapshot_hash;
+    assign hash_match[k] = hash_q[k] == snapshot_hash || (merged_q[k] && latest_hash_q[k] == snapshot_hash);
   end
 
-  // A response that finds its slot writes the latest hash, a duplicate's as well.
-  assign latest_write = ({SLOTS{arrival[0]}} & lookup_hits[0])
-                      | ({SLOTS{arrival[1]}} & lookup_hits[1]);
+  assign latest_write = ({SLOTS{merge[0]}} & decode(merge_slot[0]))
+                      | ({SLOTS{merge[1]}} & decode(merge_slot[1]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merged_q <= '0;
+    else
+      merged_q <= (merged_q & ~alloc_slots) | latest_write;
+  end
 
   // FREE SLOT PICK
   // Bank 0 takes the lowest free slot and bank 1 the highest. With one slot
@@ -212,7 +225,9 @@ module rcp_slice_tracker
                | ({SLOTS{fill_free[1]}} & decode(fill_slot[1]));
 
   assign pending_set = ({SLOTS{snapshot[0]}} & hash_hits[0])
-                     | ({SLOTS{snapshot[1]}} & hash_hits[1]);
+                     | ({SLOTS{snapshot[1]}} & hash_hits[1])
+                     | ({SLOTS{snapshot[0]}} & merge_hits[0])
+                     | ({SLOTS{snapshot[1]}} & merge_hits[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,8 +247,6 @@ module rcp_slice_tracker
     logic [ROW_BITS-1:0]     row_field;
     logic [HASH_BITS-1:0]    hash_field;
     logic                    latest_clk;
-    logic                    from_second;
-    logic [HASH_BITS-1:0]    arriving_hash;
     logic [HASH_BITS-1:0]    latest_hash_field;
     logic [TIMEOUT_BITS-1:0] age;
     logic                    expired;
@@ -245,25 +258,21 @@ module rcp_slice_tracker
       .gated_clk   (field_clk)
     );
 
-    // The bank of a free slot is the one that may open it, that of a held slot its owner.
-    assign from_second   = valid_q[k] ? bank_field : from_bank1[k];
-    assign arriving_hash = from_second ? lookup_hash[1] : lookup_hash[0];
-
     always_ff @(posedge field_clk) begin
       bank_field <= from_bank1[k];
       row_field  <= from_bank1[k] ? lookup_row[1] : lookup_row[0];
-      hash_field <= arriving_hash;
+      hash_field <= from_bank1[k] ? lookup_hash[1] : lookup_hash[0];
     end
 
     clock_gate u_latest_gate (
       .clk         (clk),
-      .enable      (alloc_slots[k] || latest_write[k]),
+      .enable      (latest_write[k]),
       .test_enable (scan_en),
       .gated_clk   (latest_clk)
     );
 
     always_ff @(posedge latest_clk)
-      latest_hash_field <= arriving_hash;
+      latest_hash_field <= bank_field ? merge_hash[1] : merge_hash[0];
 
     // Age saturates at 1023, which is past every legal TIMEOUT.
     clock_gate u_age_gate (
