@@ -132,28 +132,38 @@ proc reorder_scan_chains { placed_list list_file pools } {
   remove_unloaded_buffers $block
 }
 
-# The pin that the last stage's QN net feeds towards a scan output, through any buffers
+# The pin that the last stage's QN net feeds towards a scan output, through any buffers. Walking back
+# from the port stops at a net that also feeds logic, because a buffer that repair shared between the
+# scan output and functional loads must stay on its flop. Only the scan output's own path moves.
 proc scan_out_sink { block port_name last_net } {
-  set bterm [$block findBTerm $port_name]
-  set net [$bterm getNet]
-  if { $net eq $last_net } {
-    return $bterm
-  }
-  while { 1 } {
+  set sink [$block findBTerm $port_name]
+  set net [$sink getNet]
+  while { $net ne $last_net } {
+    if { [net_loads $net] > 1 } {
+      return $sink
+    }
     set output [$net getFirstOutput]
     if { $output eq "NULL" } {
       error "scan reorder: $port_name is not driven from its chain"
     }
     set driver [$output getInst]
-    set input [$driver findITerm A]
-    if { $input eq "NULL" } {
+    set sink [$driver findITerm A]
+    if { $sink eq "NULL" } {
       error "scan reorder: $port_name is driven by [$driver getName], not by a buffer"
     }
-    if { [$input getNet] eq $last_net } {
-      return $input
-    }
-    set net [$input getNet]
+    set net [$sink getNet]
   }
+  return $sink
+}
+
+proc net_loads { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 # One chain: leaves from the latest clock to the earliest, each leaf's flops by nearest neighbour
