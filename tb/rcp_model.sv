@@ -343,6 +343,7 @@ package rcp_model;
       response_t r;
       string     where;
       bit        doubtful;
+      bit        ambiguous;
       int        chosen[$];
       int        errors_before;
 
@@ -479,13 +480,15 @@ package rcp_model;
           CAUSE_REQUEST: begin
             bit found;
             request_closes_seen++;
+            // A partial may hold responses of a later use with another hash.
             found = 0;
             foreach (requests[i])
-              if (requests[i].data[31:22] == opener.addr_hash && requests[i].edge_number >= opener.edge_number)
-                found = 1;
+              foreach (group[j])
+                if (requests[i].data[31:22] == group[j].addr_hash && requests[i].edge_number >= opener.edge_number)
+                  found = 1;
             if (!found)
-              fail($sformatf("%s: closed by request, but no waiting request has hash %0d since edge %0d",
-                             where, opener.addr_hash, opener.edge_number));
+              fail($sformatf("%s: closed by request, but no waiting request since edge %0d has the hash of one of its %0d responses",
+                             where, opener.edge_number, group.size()));
           end
           CAUSE_UNTRACKED: begin
             untracked_seen++;
@@ -509,7 +512,11 @@ package rcp_model;
       // lane close order and latency
       if (kind == KIND_COMPLETE) begin
         last_latency = int'(edge_number - closer.edge_number);
-        check_lane_order(closer, doubtful, where);
+        ambiguous = 0;
+        for (int i = 0; i < pending[txn_id].size(); i++)
+          if (pending[txn_id][i].serial != closer.serial && pending[txn_id][i].edge_number == closer.edge_number)
+            ambiguous = 1;
+        check_lane_order(closer, doubtful, ambiguous, where);
         if (check_latency)
           note_latency(int'(edge_number - closer.edge_number), where);
       end
@@ -539,16 +546,21 @@ package rcp_model;
         slice_open[home_lane(txn_id) >> 1]--;
     endfunction
 
-    // Where responses of a transaction waited at the ports, the crossbar may
-    // have merged them out of arrival order. If the oldest responses cannot
-    // form the message but a group around its owner can, that group is taken.
-    // This needs distinct responders, so no duplicate can be involved.
+    // Responses of one transaction reach their bank in the order of
+    // acceptance, except that those accepted at one edge belong to one use and
+    // may be merged in either order. Where responses waited at the ports and
+    // the oldest responses cannot form the message, the responses of the edge
+    // at its end may be exchanged for others of that same edge. This needs
+    // distinct responders, so no duplicate can be involved.
     function bit pick_reordered(bit [63:0] slot, ref int chosen[$]);
       bit [9:0]  txn_id;
       bit        doubtful;
       bit [63:0] seen;
       int        owner;
       int        received;
+      int        first;
+      int        last;
+      int        needed;
       bit [2:0]  best;
       txn_id   = slot[56:47];
       received = int'(slot[43:41]);
@@ -574,21 +586,38 @@ package rcp_model;
             best == slot[34:32])
           return 0;
 
+      // responses of the edge at the end of the message
+      first = received - 1;
+      while (first > 0 && pending[txn_id][first - 1].edge_number == pending[txn_id][received - 1].edge_number)
+        first--;
+      last = received - 1;
+      while (last + 1 < pending[txn_id].size() &&
+             pending[txn_id][last + 1].edge_number == pending[txn_id][received - 1].edge_number)
+        last++;
+      if (last == received - 1)
+        return 0;
+
       owner = -1;
-      for (int i = 0; i < pending[txn_id].size() && owner < 0; i++)
+      for (int i = 0; i <= last && owner < 0; i++)
         if (pending[txn_id][i].responder == slot[40:35] && pending[txn_id][i].payload == slot[31:0] &&
             pending[txn_id][i].state == slot[34:32])
           owner = i;
       if (owner < 0)
         return 0;
-      for (int i = 0; i < pending[txn_id].size() && chosen.size() < received - 1; i++)
+
+      // every earlier edge is taken whole
+      needed = (owner >= first) ? received - 1 : received;
+      for (int i = 0; i < first; i++)
+        chosen.push_back(i);
+      for (int i = first; i <= last && chosen.size() < needed; i++)
         if (i != owner && pending[txn_id][i].state <= slot[34:32])
           chosen.push_back(i);
-      if (chosen.size() != received - 1) begin
+      if (chosen.size() != needed) begin
         chosen.delete();
         return 0;
       end
-      chosen.push_back(owner);
+      if (owner >= first)
+        chosen.push_back(owner);
       chosen.sort();
       return 1;
     endfunction
@@ -614,18 +643,21 @@ package rcp_model;
     endfunction
 
     // Responses of one port to one lane keep their order, so complete messages
-    // closed by them leave in that order. Where responses waited at the ports,
-    // the crossbar may merge a transaction's responses out of arrival order, and
-    // then the model does not know which response closed the message.
-    function void check_lane_order(response_t closer, bit doubtful, string where);
+    // closed by them leave in that order. Where another response of the
+    // transaction was accepted at the closer's edge, either may have closed the
+    // message. Where responses waited at the ports, responses of different
+    // transactions and ports may reach the lane in any order.
+    function void check_lane_order(response_t closer, bit doubtful, bit ambiguous, string where);
       bit [2:0] lane;
       lane = home_lane(closer.txn_id);
-      if (doubtful)
+      if (ambiguous)
         return;
       if (closer.serial < last_close_by_port[lane][closer.port])
         fail($sformatf("%s: lane %0d sent it after a message closed later on port %0d", where, lane, closer.port));
       else
         last_close_by_port[lane][closer.port] = closer.serial;
+      if (doubtful)
+        return;
       if (strict_lane_order && closer.serial < last_close_by_lane[lane])
         fail($sformatf("%s: lane %0d sent it after a message closed later", where, lane));
       else
