@@ -26,6 +26,14 @@ package rcp_model;
     int       received;
   } expectation_t;
 
+  // A TIMEOUT_EN and TIMEOUT pair that the APB side has held since the last
+  // landing the bench knows of. Every transfer carries one such pair.
+  typedef struct {
+    bit     enabled;
+    int     floor;
+    longint last_edge;     // last edge at which it may still act, -1 while it may land
+  } timeout_setting_t;
+
   localparam bit [1:0] KIND_EMPTY    = 2'd0;
   localparam bit [1:0] KIND_COMPLETE = 2'd1;
   localparam bit [1:0] KIND_EARLY    = 2'd2;
@@ -38,6 +46,8 @@ package rcp_model;
   localparam int OPEN_PARTIALS = 80;
   localparam int TIMEOUT_SLACK = 16;
   localparam int LATENCY_LIMIT = 12;
+  localparam int SETTLE_EDGES  = 4;    // a read that follows the row's last write by less may take the bypass
+  localparam int CLOSE_EDGES   = 16;   // an early close read this soon after the last merge may take the bypass
 
   // HOME OF A TRANSACTION
   function automatic bit [2:0] home_lane(bit [9:0] txn_id);
@@ -91,12 +101,18 @@ package rcp_model;
     int           timeout_floor;
     int           timeout_ceiling;
     bit           timeout_enabled;
+    timeout_setting_t timeout_written[$];
     bit           strict_lane_order;
     bit           check_timeout_bound;
     bit           timeout_bound_resting;
     bit           check_latency;
     int           timeout_latency[8];   // exact edges from opener to timeout flit, 0 unchecked
     int           last_latency;
+
+    // planted macro faults: row 0 of these lanes reads entry bit 0 as 1
+    bit [7:0]     parity_fault_lanes;
+    longint       parity_errors_due;
+    longint       parity_messages_certain;
 
     // link credits
     int           credits;
@@ -125,6 +141,9 @@ package rcp_model;
       timeout_bound_resting = 0;
       check_latency       = 0;
       last_latency        = 0;
+      parity_fault_lanes  = 8'd0;
+      parity_errors_due   = 0;
+      parity_messages_certain = 0;
       for (int l = 0; l < 8; l++)
         timeout_latency[l] = 0;
       errors              = 0;
@@ -183,6 +202,47 @@ package rcp_model;
       e.cause    = cause;
       e.received = received;
       expectations[txn_id].push_back(e);
+    endfunction
+
+    // TIMEOUT SETTINGS
+    // The three configuration registers cross as one bundle, so the core only
+    // ever holds a pair that the APB side held at some time. Until the bench
+    // has seen the last write land, each pair written since then may be in
+    // force, and a timeout close must be allowed by one of them.
+    function void timeout_setting_written(bit enabled, int timeout);
+      timeout_setting_t setting;
+      setting.enabled = enabled;
+      setting.floor   = (timeout == 0) ? 1 : timeout;
+      setting.last_edge   = -1;
+      timeout_written.push_back(setting);
+    endfunction
+
+    // A close decided just before the landing leaves a few edges later.
+    function void timeout_settings_landed(longint edge_number);
+      foreach (timeout_written[i])
+        if (timeout_written[i].last_edge < 0)
+          timeout_written[i].last_edge = edge_number + longint'(TIMEOUT_SLACK);
+    endfunction
+
+    function bit timeout_allowed(longint age, longint edge_number, output bit any_enabled, output int lowest_floor);
+      bit allowed;
+      any_enabled  = timeout_enabled;
+      lowest_floor = timeout_floor;
+      allowed      = timeout_enabled && age >= longint'(timeout_floor);
+      for (int i = timeout_written.size() - 1; i >= 0; i--) begin
+        if (timeout_written[i].last_edge >= 0 && timeout_written[i].last_edge < edge_number) begin
+          timeout_written.delete(i);
+          continue;
+        end
+        if (!timeout_written[i].enabled)
+          continue;
+        if (!any_enabled || timeout_written[i].floor < lowest_floor)
+          lowest_floor = timeout_written[i].floor;
+        any_enabled = 1;
+        if (age >= longint'(timeout_written[i].floor))
+          allowed = 1;
+      end
+      return allowed;
     endfunction
 
     // STATE QUERIES
@@ -346,6 +406,10 @@ package rcp_model;
       bit        ambiguous;
       int        chosen[$];
       int        errors_before;
+      bit        any_enabled;
+      int        lowest_floor;
+      bit        parity_due;
+      bit        parity_doubtful;
 
       errors_before = errors;
       kind     = slot[63:62];
@@ -363,7 +427,7 @@ package rcp_model;
         fail($sformatf("%s: complete message with a cause", where));
       if (kind == KIND_EARLY && cause == 2'd0)
         fail($sformatf("%s: early close without a cause", where));
-      if (slot[59])
+      if (slot[59] && !parity_fault_row(txn_id))
         fail($sformatf("%s: parity error flagged", where));
       if (pending[txn_id].size() == 0) begin
         fail($sformatf("%s: no accepted response of txn %0d is waiting", where, txn_id));
@@ -457,18 +521,35 @@ package rcp_model;
       foreach (group[i])
         if (group[i].contended)
           doubtful = 1;
-      check_owner(slot, group, best_state, where);
+
+      // parity of the partial entry
+      parity_due      = 0;
+      parity_doubtful = 0;
+      if (parity_fault_row(txn_id)) begin
+        parity_expected(group, kind, cause, duplicate, edge_number, parity_due, parity_doubtful);
+        if (parity_due)
+          parity_errors_due++;
+        if (!parity_doubtful) begin
+          parity_messages_certain++;
+          if (slot[59] != parity_due)
+            fail($sformatf("%s: err_parity %0d, model %0d with the planted fault in row 0 of lane %0d",
+                           where, slot[59], parity_due, home_lane(txn_id)));
+        end
+      end
+      check_owner(slot, group, best_state, (parity_due || parity_doubtful) ? 32'd1 : 32'd0, where);
 
       // close cause
       if (kind == KIND_EARLY) begin
         case (cause)
           CAUSE_TIMEOUT: begin
             timeouts_seen++;
-            if (!timeout_enabled)
-              fail($sformatf("%s: timeout close while CTRL.TIMEOUT_EN is 0", where));
-            if (edge_number - opener.edge_number < longint'(timeout_floor))
-              fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d, opened by %s", where,
-                             edge_number - opener.edge_number, timeout_floor, response_text(opener)));
+            if (!timeout_allowed(edge_number - opener.edge_number, edge_number, any_enabled, lowest_floor)) begin
+              if (!any_enabled)
+                fail($sformatf("%s: timeout close while CTRL.TIMEOUT_EN is 0", where));
+              else
+                fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d, opened by %s", where,
+                               edge_number - opener.edge_number, lowest_floor, response_text(opener)));
+            end
             if (check_timeout_bound && !timeout_bound_resting && edge_number - opener.edge_number > longint'(timeout_ceiling) + longint'(TIMEOUT_SLACK))
               fail($sformatf("%s: timeout close after %0d cycles, TIMEOUT %0d allows %0d", where,
                              edge_number - opener.edge_number, timeout_ceiling, timeout_ceiling + TIMEOUT_SLACK));
@@ -624,7 +705,9 @@ package rcp_model;
 
     // The owner is the lowest responder among the merged responses with the
     // top state, whatever order they were merged in.
-    function void check_owner(bit [63:0] slot, response_t group[$], bit [2:0] best_state, string where);
+    // Payload bits that a read with a parity error may have changed are left out.
+    function void check_owner(bit [63:0] slot, response_t group[$], bit [2:0] best_state, bit [31:0] unreliable,
+                              string where);
       response_t lowest;
       bit        found;
       found = 0;
@@ -636,7 +719,7 @@ package rcp_model;
           found  = 1;
         end
       end
-      if (found && (slot[40:35] != lowest.responder || slot[31:0] != lowest.payload)) begin
+      if (found && (slot[40:35] != lowest.responder || (slot[31:0] & ~unreliable) != (lowest.payload & ~unreliable))) begin
         fail($sformatf("%s: owner %0d payload %08h, model %0d payload %08h", where, slot[40:35], slot[31:0],
                        lowest.responder, lowest.payload));
       end
@@ -662,6 +745,52 @@ package rcp_model;
         fail($sformatf("%s: lane %0d sent it after a message closed later", where, lane));
       else
         last_close_by_lane[lane] = closer.serial;
+    endfunction
+
+    // PLANTED FAULT
+    // With +sram_fault on a bank's u_ram_lo, row 0 of that bank reads entry
+    // bit 0, the payload's bit 0, as 1.
+    function bit parity_fault_row(bit [9:0] txn_id);
+      return parity_fault_lanes[home_lane(txn_id)] && txn_id[9:3] == 7'd0;
+    endfunction
+
+    // Every response after the first of a partial reads its row, and so does a
+    // close by timeout or request. Until the first parity error the row holds
+    // what the model merged, and the error then stays with the message. A read
+    // close behind the row's last write may take the same-row bypass instead.
+    function void parity_expected(response_t group[$], bit [1:0] kind, bit [1:0] cause, bit duplicate,
+                                  longint edge_number, output bit due, output bit doubtful);
+      response_t owner;
+      int        last;
+      due      = 0;
+      doubtful = duplicate;
+      if (group.size() == 0)
+        return;
+
+      // merge reads
+      owner = group[0];
+      for (int i = 1; i < group.size(); i++) begin
+        if (owner.payload[0] == 1'b0) begin
+          if (group[i].contended || group[i - 1].contended ||
+              group[i].edge_number - group[i - 1].edge_number < longint'(SETTLE_EDGES))
+            doubtful = 1;
+          else
+            due = 1;
+        end
+        if (group[i].state > owner.state || (group[i].state == owner.state && group[i].responder < owner.responder))
+          owner = group[i];
+      end
+
+      // close read
+      last = group.size() - 1;
+      if (kind == KIND_EARLY && (cause == CAUSE_TIMEOUT || cause == CAUSE_REQUEST) && owner.payload[0] == 1'b0) begin
+        if (group[last].contended || edge_number - group[last].edge_number < longint'(CLOSE_EDGES))
+          doubtful = 1;
+        else
+          due = 1;
+      end
+      if (due)
+        doubtful = 0;
     endfunction
 
     function void note_latency(int cycles, string where);

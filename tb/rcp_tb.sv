@@ -303,6 +303,10 @@ module rcp_tb;
     end
   end
 
+  // An APB reset sends the register defaults to the core.
+  always @(negedge presetn)
+    model.timeout_setting_written(1'b1, 512);
+
   // A core reset empties the block and the link layer with it.
   always @(negedge rst_n) begin
     model.reset_state();
@@ -557,6 +561,8 @@ module rcp_tb;
         ADDR_LINK_CREDITS: reg_link_credits = int'(data[7:0]);
         default: ;
       endcase
+      if (register_writable(addr) && {addr[11:2], 2'b00} != ADDR_BIST_CTRL)
+        model.timeout_setting_written(reg_ctrl[0], reg_timeout);
     end
   endtask
 
@@ -570,6 +576,8 @@ module rcp_tb;
     apb_read(ADDR_STATUS, status);
     while (status[1:0] != 2'b11 && $realtime - start < 4.0 * limit)
       apb_read(ADDR_STATUS, status);
+    if (status[1:0] == 2'b11)
+      model.timeout_settings_landed(cycle);
     if (status[1:0] != 2'b11)
       model.fail($sformatf("%s: STATUS stays %08h", where, status));
     else if ($realtime - start > limit)
@@ -1338,6 +1346,97 @@ module rcp_tb;
     check_expectations("duplicate");
   endtask
 
+  // Lanes whose bank has the planted fault in its u_ram_lo macro
+  function automatic bit [7:0] planted_parity_lanes();
+    string     fault;
+    bit [31:0] bits;
+    bit [7:0]  lanes;
+    bits  = 32'd0;
+    lanes = 8'd0;
+    if ($value$plusargs("sram_fault=%s", fault))
+      bits = fault_bits(fault);
+    for (int l = 0; l < 8; l++)
+      lanes[l] = bits[2 * l];
+    return lanes;
+  endfunction
+
+  // Responses of one transaction, each accepted once the one before has
+  // settled, and the last one after a gap of its own. An empty where leaves
+  // the transaction open.
+  task automatic parity_sequence(bit [9:0] txn_id, int responses, bit [2:0] states[3], bit [2:0] expected,
+                                 bit [9:0] hash, int first, bit [31:0] payload, int last_gap, string where);
+    for (int k = 0; k < responses; k++) begin
+      if (k == responses - 1 && k != 0)
+        tick(last_gap - 20);
+      send((first + k) % 8, txn_id, 6'(first + k + 1), states[k], expected, hash, payload + 32'h1000 * k);
+      if (k != responses - 1)
+        tick(20);
+    end
+    if (where.len() != 0)
+      drain(100, where);
+  endtask
+
+  // Row 0 of a faulty bank reads payload bit 0 as 1. Every partial below
+  // writes 0 there, and each response is accepted once the one before it has
+  // settled, so every read after the opener meets the fault. The model expects
+  // err_parity on each such message, whatever the merge writes back.
+  task automatic run_parity();
+    bit [9:0] txn_id;
+    longint   due_before;
+
+    int       lane;
+
+    lane = -1;
+    for (int l = 7; l >= 0; l--)
+      if (model.parity_fault_lanes[l])
+        lane = l;
+    if (lane < 0) begin
+      model.fail("parity: no fault is planted in the u_ram_lo macro of a bank, so err_parity cannot be checked");
+      return;
+    end
+    configure(60, 1'b1, 16);
+    model.check_latency = 1'b1;
+    txn_id     = txn_at(3'(lane), 7'd0);
+    due_before = model.parity_errors_due;
+    $display("NOTE parity: planted fault in row 0 of lane %0d, txn %0d", lane, txn_id);
+
+    // the merge replaces owner, state and payload
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 3);
+    parity_sequence(txn_id, 3, '{3'd4, 3'd7, 3'd1}, 3'd3, 10'd40, 0, 32'h0000_1000, 20, "parity, owner replaced");
+
+    // the same merge, and a timeout close reads the entry again
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 2);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    parity_sequence(txn_id, 3, '{3'd4, 3'd7, 3'd1}, 3'd3, 10'd41, 3, 32'h0000_4000, 120, "parity, owner replaced and timeout");
+
+    // the merge keeps the owner
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 3);
+    parity_sequence(txn_id, 3, '{3'd7, 3'd4, 3'd1}, 3'd3, 10'd42, 6, 32'h0000_7000, 20, "parity, owner kept");
+
+    // the fill reads the fault
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    parity_sequence(txn_id, 2, '{3'd4, 3'd1, 3'd0}, 3'd2, 10'd43, 9, 32'h0000_A000, 20, "parity at the fill");
+
+    // a request close reads the fault
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_REQUEST, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 1);
+    parity_sequence(txn_id, 1, '{3'd4, 3'd0, 3'd0}, 3'd2, 10'd44, 11, 32'h0000_C000, 20, "");
+    tick(20);
+    send_request(10'd44, 64'h0000_0000_0000_0044);
+    tick(40);
+    send(4, txn_id, 6'd13, 3'd1, 3'd2, 10'd44, 32'h0000_D000);
+    drain(100, "parity at a request close");
+
+    // where the row holds 1 in that bit, the fault changes nothing
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    parity_sequence(txn_id, 2, '{3'd4, 3'd1, 3'd0}, 3'd2, 10'd45, 14, 32'h0000_E001, 20, "parity, bit 0 written as 1");
+    check_expectations("parity");
+
+    if (model.parity_errors_due - due_before != 5)
+      model.fail($sformatf("parity: the model expected err_parity on %0d messages, the cases make 5",
+                           model.parity_errors_due - due_before));
+  endtask
+
   // More open transactions than trackers, with the input rate kept.
   task automatic run_overflow();
     stream_gap_min      = 58;
@@ -1845,6 +1944,10 @@ module rcp_tb;
       stream_finish(200);
       drain(500, "after BIST");
     end
+
+    // A fault in a partial entry macro is also seen in functional mode.
+    if (model.parity_fault_lanes != 8'd0)
+      run_parity();
   endtask
 
   // The strap changes only while the core is in reset.
@@ -2825,6 +2928,97 @@ module rcp_tb;
 
     apb_reset_wait_states();
     counts_across_reset();
+    timeout_enable_landing();
+    timeout_enable_apb_reset();
+  endtask
+
+  // TIMEOUT_EN and a larger TIMEOUT that land at one edge must not close a
+  // partial by the old TIMEOUT. With timeouts off and TIMEOUT 2, eight
+  // transactions get one response each over about 100 cycles. Then
+  // LINK_CREDITS, TIMEOUT 1000 and CTRL 1 are written back to back, so the
+  // last two wait behind the first transfer and land together. A response
+  // every cycle meanwhile leaves partials of every age at the landing, the
+  // ages 2 to 11 among them, at which a slice alone closes them too.
+  task automatic timeout_enable_landing();
+    bit [9:0] txn_id;
+    bit       landed;
+    int       row;
+
+    configure(2, 1'b0, 16);
+    for (int l = 0; l < 8; l++) begin
+      txn_id = txn_at(3'(l), 7'd64);
+      model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+      send(l, txn_id, 6'd1, 3'd1, 3'd3, 10'(300 + l), 32'hF100_0000 + l);
+      tick(12);
+    end
+
+    landed = 1'b0;
+    row    = 65;
+    fork
+      while (!landed && row < 128) begin
+        for (int l = 0; l < 8 && !landed; l++) begin
+          txn_id = txn_at(3'(l), 7'(row));
+          model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+          send(l, txn_id, 6'd2, 3'd2, 3'd3, 10'(400 + l), 32'hF200_0000 + row);
+          tick();
+        end
+        row++;
+      end
+    join_none
+    apb_writes_back_to_back(16, 1000, 1'b1);
+    wait_config("TIMEOUT_EN and TIMEOUT landing together");
+    landed = 1'b1;
+    model.timeout_enabled = 1'b1;
+    model.timeout_floor   = 1000;
+    model.timeout_ceiling = 1000;
+    if (row < 66)
+      model.fail("TIMEOUT_EN landing: no partial was opened while the registers crossed");
+
+    drain(1500, "TIMEOUT_EN and TIMEOUT landing together");
+    check_expectations("TIMEOUT_EN and TIMEOUT landing together");
+    core_reset(8);
+  endtask
+
+  // LINK_CREDITS, TIMEOUT and CTRL in three transfers with no idle cycle between them
+  task automatic apb_writes_back_to_back(int link_credits, int timeout, bit timeout_enable);
+    bit [31:0] ignored;
+    bit        error[3];
+
+    apb_access(1'b1, ADDR_LINK_CREDITS, link_credits, ignored, error[0]);
+    apb_access_now(1'b1, ADDR_TIMEOUT, timeout, ignored, error[1]);
+    apb_access_now(1'b1, ADDR_CTRL, {31'd0, timeout_enable}, ignored, error[2]);
+    if (error[0] || error[1] || error[2])
+      model.fail($sformatf("back-to-back writes: pslverr %b %b %b", error[0], error[1], error[2]));
+    reg_link_credits = link_credits;
+    reg_timeout      = timeout;
+    reg_ctrl         = timeout_enable;
+    model.timeout_setting_written(1'b0, reg_timeout);
+    model.timeout_setting_written(reg_ctrl[0], reg_timeout);
+  endtask
+
+  // An APB reset alone with CTRL 0 and TIMEOUT 17 lands the defaults, 1 and
+  // 512, at one edge. A partial opened 76 cycles before must wait for 512.
+  task automatic timeout_enable_apb_reset();
+    bit [9:0] txn_id;
+
+    configure(17, 1'b0, 16);
+    txn_id = 10'd854;
+    model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+    model.expect_message(txn_id, KIND_COMPLETE, 2'd0, 2);
+    send(0, txn_id, 6'd1, 3'd2, 3'd3, 10'd9, 32'hF300_0001);
+    tick(76);
+    apb_reset_pulse();
+    wait_config("APB reset with TIMEOUT_EN 0");
+    model.timeout_enabled = 1'b1;
+    model.timeout_floor   = 512;
+    model.timeout_ceiling = 512;
+    drain(700, "APB reset with TIMEOUT_EN 0");
+
+    send(1, txn_id, 6'd2, 3'd1, 3'd3, 10'd9, 32'hF300_0002);
+    tick(20);
+    send(2, txn_id, 6'd3, 3'd1, 3'd3, 10'd9, 32'hF300_0003);
+    drain(100, "APB reset with TIMEOUT_EN 0");
+    check_expectations("APB reset with TIMEOUT_EN 0");
   endtask
 
   // Every ID is left at a count of 1 to 6 and the core is reset. Then every
@@ -3058,6 +3252,7 @@ module rcp_tb;
 
   initial begin
     bench_init();
+    model.parity_fault_lanes = planted_parity_lanes();
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
     full_reset();
@@ -3067,6 +3262,7 @@ module rcp_tb;
       "order":     run_order();
       "split":     run_split();
       "duplicate": run_duplicate();
+      "parity":    run_parity();
       "overflow": begin
         run_overflow();
         run_random();
