@@ -143,6 +143,8 @@ module rcp_tb;
   longint    apb_done_edge = 0;
   realtime   apb_done_time = 0.0;
   longint    contention_until = -1;
+  bit        landing_open = 1'b0;    // partials are opened while the configuration crosses
+  int        landing_opened = 0;
   int        apb_waits = 0;
 
   // BIST results the block may show
@@ -2941,8 +2943,6 @@ module rcp_tb;
   // ages 2 to 11 among them, at which a slice alone closes them too.
   task automatic timeout_enable_landing();
     bit [9:0] txn_id;
-    bit       landed;
-    int       row;
 
     configure(2, 1'b0, 16);
     for (int l = 0; l < 8; l++) begin
@@ -2952,31 +2952,38 @@ module rcp_tb;
       tick(12);
     end
 
-    landed = 1'b0;
-    row    = 65;
+    landing_open   = 1'b1;
+    landing_opened = 0;
     fork
-      while (!landed && row < 128) begin
-        for (int l = 0; l < 8 && !landed; l++) begin
-          txn_id = txn_at(3'(l), 7'(row));
-          model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
-          send(l, txn_id, 6'd2, 3'd2, 3'd3, 10'(400 + l), 32'hF200_0000 + row);
-          tick();
-        end
-        row++;
-      end
+      open_while_landing();
     join_none
     apb_writes_back_to_back(16, 1000, 1'b1);
     wait_config("TIMEOUT_EN and TIMEOUT landing together");
-    landed = 1'b1;
+    landing_open = 1'b0;
     model.timeout_enabled = 1'b1;
     model.timeout_floor   = 1000;
     model.timeout_ceiling = 1000;
-    if (row < 66)
+    $display("NOTE TIMEOUT_EN landing: %0d partials opened while the registers crossed", landing_opened);
+    if (landing_opened == 0)
       model.fail("TIMEOUT_EN landing: no partial was opened while the registers crossed");
 
     drain(1500, "TIMEOUT_EN and TIMEOUT landing together");
     check_expectations("TIMEOUT_EN and TIMEOUT landing together");
     core_reset(8);
+  endtask
+
+  // One partial a cycle on rows 65 to 99 of every lane, which leaves a free
+  // tracker in every slice
+  task automatic open_while_landing();
+    bit [9:0] txn_id;
+    for (int row = 65; row < 100 && landing_open; row++)
+      for (int l = 0; l < 8 && landing_open; l++) begin
+        txn_id = txn_at(3'(l), 7'(row));
+        model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
+        send(l, txn_id, 6'd2, 3'd2, 3'd3, 10'(400 + l), 32'hF200_0000 + row);
+        landing_opened++;
+        tick();
+      end
   endtask
 
   // LINK_CREDITS, TIMEOUT and CTRL in three transfers with no idle cycle between them
