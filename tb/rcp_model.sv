@@ -43,7 +43,7 @@ package rcp_model;
   localparam bit [1:0] CAUSE_REQUEST   = 2'd2;
   localparam bit [1:0] CAUSE_UNTRACKED = 2'd3;
 
-  localparam int OPEN_PARTIALS = 80;
+  localparam int OPEN_PARTIALS = 64;
   localparam int TIMEOUT_SLACK = 16;
   localparam int LATENCY_LIMIT = 12;
   localparam int SETTLE_EDGES  = 4;    // a read that follows the row's last write by less may take the bypass

@@ -2972,11 +2972,11 @@ module rcp_tb;
     core_reset(8);
   endtask
 
-  // One partial a cycle on rows 65 to 99 of every lane, which leaves a free
-  // tracker in every slice
+  // One partial a cycle on rows from 65 of every lane, up to a number that
+  // leaves a free tracker in every slice
   task automatic open_while_landing();
     bit [9:0] txn_id;
-    for (int row = 65; row < 100 && landing_open; row++)
+    for (int row = 65; row < 65 + (OPEN_PARTIALS - 8) / 2 && landing_open; row++)
       for (int l = 0; l < 8 && landing_open; l++) begin
         txn_id = txn_at(3'(l), 7'(row));
         model.expect_message(txn_id, KIND_EARLY, CAUSE_TIMEOUT, 1);
