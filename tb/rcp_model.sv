@@ -370,10 +370,17 @@ package rcp_model;
         fail($sformatf("edge %0d: request flit carries %016h, expected %016h (accepted at edge %0d)",
                        edge_number, slot[1], q.data, q.edge_number));
 
-      // every earlier response on the hash must already have left
+      // Every earlier response on the hash must already have left, except a
+      // copy of a responder still waiting in the same transaction, which the
+      // block drops as a duplicate.
       for (int t = 0; t < 1024; t++) begin
         for (int i = 0; i < pending[t].size(); i++) begin
-          if (pending[t][i].addr_hash == q.data[31:22] && pending[t][i].edge_number <= q.edge_number)
+          bit copy;
+          copy = 0;
+          for (int j = 0; j < i; j++)
+            if (pending[t][j].responder == pending[t][i].responder)
+              copy = 1;
+          if (pending[t][i].addr_hash == q.data[31:22] && pending[t][i].edge_number <= q.edge_number && !copy)
             fail($sformatf("edge %0d: request %016h of edge %0d left ahead of %s",
                            edge_number, q.data, q.edge_number, response_text(pending[t][i])));
         end
