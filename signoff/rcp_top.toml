@@ -27,3 +27,15 @@ fails = "bench:run/test=order"
 [[fault]]
 patch = "tests/cases/fault_s5_credits_kept.patch"   # S5
 fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/fault_p1_lane_round_robin.patch"   # P1
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/cases/fault_f1_accept_waits_for_busy.patch"   # F1
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/cases/fault_f2_no_pending_start.patch"   # F2
+fails = "bench:run/test=bist"
