@@ -790,3 +790,123 @@ domains and the crossings of the new register were reasoned and not
 simulated by the review. The ECO's gate form of the pending bit was not
 run in the review's harness; the testbench's cases ran on it in sign-off's
 gate simulation (ECO record of release 1.5, section Tests).
+
+Review of the port rules (release 1.6)
+--------------------------------------
+
+A read of release 1.5 against the interface note's rules on legal input
+found four faults at the ports and one constraint claim that held nowhere.
+Release 1.6 fixes them in the RTL of both levels and in one new layout of
+each, runs slice-22 and top-22 (run record Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Eight responses of other IDs fill the skid entries of one lane.
+       Then txn 132 gets responders 11 and 12 on ports 3 and 7 at edges
+       100 and 101 (``expected`` 2), and its next use responder 13 on
+       port 5 at edge 102. The lane's round robin takes 11, 13, 12, so one
+       message holds 11 and 13 of two uses, and 12 opens a partial that
+       times out. The count of the ID stays one ahead from then on.
+     - serious
+     - Each lane takes its skid entries in the order of acceptance
+       (``rcp_entry_order``, one bit for each pair of entries). Entries
+       accepted at one edge are left to the round robin, since their
+       order is free. Throughput and latency are unchanged (8 in, 1 out,
+       9 edges).
+     - cases ``reuse_across_ports``, ``reuse_single_responses`` and
+       ``reuse_contended`` in ``+test=cases``, which fail on release 1.5;
+       the model accepts a changed order only among responses of one edge.
+       Planted fault ``fault_p1_lane_round_robin`` must fail ``cases``.
+   * - P2
+     - TIMEOUT 20 closes the first response of txn 889 (hash 381), a
+       resend of it completes alone, and the use's last response opens a
+       partial on hash 381 with ``count`` one ahead. The next use (hash
+       468) merges into it, and a request on hash 468 leaves ahead of it,
+       since the tracker compared the request with the first response's
+       hash only.
+     - serious
+     - Each tracker slot also keeps the hash of the latest response that
+       S1 merged into it, and a request closes a slot on either hash.
+       Under the interface note's rules a partial holds at most two uses,
+       so these are all its hashes. The second hash costs about eleven
+       flops a slot. With 80 slots the slice filled 58.1% of its core
+       (run slice-21), outside the 54% target, so ``OPEN_PARTIALS``
+       returns to the plan's 64, within the 32 to 96 that the
+       requirements accept (53.7% placed, run slice-23).
+     - case ``request_later_hash`` in ``+test=cases``, which fails on
+       release 1.5; the model's cause 2 check takes any hash of the
+       message. Planted fault ``fault_p2_first_hash_only`` must fail
+       ``cases``.
+   * - P3
+     - With bit 0 of row 0 of a bank's low macro stuck at 1, a merge that
+       reads the parity error and takes owner, state and payload from the
+       arrival writes a payload bit of 0 with one parity bit inverted. The
+       stuck bit and the inverted bit cancel at the next read, and the
+       message leaves with payload bit 0 at 1 and ``err_parity`` 0.
+     - minor
+     - A parity error read back is written back with all five parity
+       bits inverted, so the next read fails whatever the faulty bit
+       reads.
+     - ``+test=parity`` and the macro fault run of ``+test=bist``, with
+       the model's parity flag due where a planted macro fault makes it
+       so. Planted fault ``fault_p3_one_parity_bit`` must fail the fault
+       run.
+   * - P4
+     - With ``CTRL`` 0 and ``TIMEOUT`` 2, ``TIMEOUT`` 1000 and ``CTRL`` 1
+       land at one edge, and partials of about 100 cycles close by
+       timeout within 25 cycles. An APB reset with ``CTRL`` 0 and
+       ``TIMEOUT`` 17 does the same, as its defaults land together. The
+       enable passed one register and ``TIMEOUT`` three before the close
+       pick.
+     - minor
+     - ``cfg_timeout_en`` passes three registers, as ``cfg_timeout`` and
+       the expiry flags do (Japonica-RCP slice, section Tracker).
+     - ``timeout_enable_landing`` and ``timeout_enable_apb_reset`` in
+       ``+test=reset``, which fail on release 1.5. Planted fault
+       ``fault_p4_enable_ahead`` must fail ``reset``.
+   * - V1
+     - Found by the review of the fix. A first form of P2 wrote the latest
+       hash at every lookup that found the slot, a duplicate's included.
+       Txn 889 opens a partial with responder 2 on hash 381 behind a
+       counted resend, and the only response of its next use, responder
+       2 on hash 468, is dropped as a duplicate. A request on hash 468
+       then closed the partial (cause 2), which holds no response of that
+       hash.
+     - minor
+     - The latest hash is written in S1, only by a merge that is no
+       duplicate, and a snapshot in that S1 cycle compares the merge's
+       hash on its way into the slot.
+     - case ``request_dropped_duplicate`` in ``+test=cases``, which fails
+       on the first form
+   * - P6
+     - Found by sign-off's equivalence check on the first layouts of the
+       fix (runs top-22 and top-23). Repair had buffered the output of
+       the last flop of scan chain 32 with one buffer that fed both the
+       scan output and functional logic. The scan order after the clock
+       tree moved that buffer's input to the chain's new last flop, so
+       ``request_copy_q[60]`` took a skid entry's data bit instead of the
+       request's (``request_copy_q[21]`` in top-22).
+     - serious
+     - The scan order stops its walk back from a scan output at the first
+       net that also feeds logic, and moves only the scan output's own
+       path.
+     - sign-off's ``equiv`` of the top, which failed on top-22 and top-23
+       with one register of 6,754 and passes on top-24
+   * - P5
+     - The timing budgets note and the top's constraints said that the
+       paths of ``scan_en`` fall under the crossing bound of one core
+       period. The flow sets them false, and sign-off holds ``scan_en``
+       by case analysis, so no mode times the tree.
+     - note
+     - The note, the constraints' comment and the hand-off note say that
+       the scan enable tree is not timed in any mode. Scan capture is not
+       a required mode. No constraint command changed.
+     - a read of the flow's scan enable script and of the mode constraints

@@ -288,14 +288,17 @@ Each transaction ID has one home, a row of one bank of one slice:
 - ``slice = lane[2:1]`` and ``bank = lane[0]``
 
 The map is a bijection between the 1,024 IDs and (slice, bank, row).
-Messages of one lane leave in the order in which they closed.
+Responses of one ID reach their bank in the order in which they were
+accepted, whichever ports they came on. Responses of one ID accepted at
+one edge belong to one use of the ID, and their order is free. Messages of
+one lane leave in the order in which they closed.
 
 Coalescing
 ----------
 
 Responses of a transaction are merged into one message while the
 transaction is open. A slice tracks up to ``OPEN_PARTIALS`` open
-transactions (80) with a timer each. The decision for each response uses
+transactions (64) with a timer each. The decision for each response uses
 ``count``, the number of responses of its transaction that the block has
 taken since the transaction's last complete message. Duplicates that the
 block detected are not counted. The fill test is
@@ -314,8 +317,8 @@ response.
   then, and is sent alone as untracked otherwise.
 
 An open message closes early when its age reaches ``TIMEOUT`` cycles
-(cause 1, with ``CTRL.TIMEOUT_EN`` set) or when a request with the same
-``addr_hash`` is accepted (cause 2). The age counts ``clk`` cycles from the
+(cause 1, with ``CTRL.TIMEOUT_EN`` set) or when a request is accepted whose
+``addr_hash`` equals that of a response in the message (cause 2). The age counts ``clk`` cycles from the
 edge at which the bank opens the message, four edges after the opening
 response transferred when nothing waits ahead of it. An early close keeps ``count``, so that the rest of
 the transaction closes on its last expected response. A message opened by
@@ -346,6 +349,14 @@ A transaction ID must not be reused until its last expected response has
 been accepted, and every transaction's responses carry the same
 ``expected`` and the same ``addr_hash``. The block's behaviour when a mesh agent breaks either rule
 is that of the counting rule above.
+
+Where a copy of a response that had left was counted, ``count`` runs ahead
+of the transaction's own responses. A message can then close one response
+early and the next message hold the last responses of one use of the ID
+and the first of the next, with two values of ``addr_hash``. A request on either closes it. Under the
+two rules above no message holds responses of more than two uses. Where
+they are broken, a request closes a message on the hash of its first
+response and on that of its latest response.
 
 Requests and order
 ------------------

@@ -365,7 +365,14 @@ models take the choice shown.
 
 - A response accepted at the request's edge counts as before it, as the
   interface note says, and the top's barrier gives that order.
-- The partial's hash is that of its first response (see Findings).
+- The partial's hash is that of its first response (see Findings). The
+  design goes further: each tracker slot keeps the hash of its first
+  response and that of its latest, and a request closes a partial on
+  either, so a partial that holds the end of one use of an ID and the
+  start of the next is closed by a request on the hash of either use
+  (Japonica-RCP slice, section Tracker). No model holds a resent
+  response and the reuse of an ID together, so neither covers a partial
+  of two uses.
 - A timeout may fall in any cycle after the cycle in which the slot was
   allocated, which covers every value of ``TIMEOUT`` including 1. Runs
   with timeouts disabled are among these runs.

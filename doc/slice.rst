@@ -5,7 +5,7 @@ Japonica-RCP slice
 banks takes one lane of responses from the top, merges the responses of a
 transaction into a 128-bit partial entry held in two 1R1W 128x64 macros,
 and sends closed messages back on its own message lane. The two banks
-share one tracker of ``OPEN_PARTIALS`` open partials (80 by default, 32 to
+share one tracker of ``OPEN_PARTIALS`` open partials (64 by default, 32 to
 96 allowed). The behaviour at the ports is fixed by the interface note
 (Japonica-RCP interface, sections Coalescing, Requests and order, Latency
 and throughput) and by the specification (Japonica-RCP specification,
@@ -165,9 +165,11 @@ of each candidate (fresh, merged, flagged duplicate) in parallel and let
 the duplicate result select one, so the XOR trees do not follow the
 duplicate check. For the merged entry, payload, state and owner come all
 from the arrival or all from the entry, so their parity is selected in the
-same way. When the read failed parity, bit 59 is written inverted, so the
-error is seen again by the next read and ends up in ``err_parity`` of the
-message. A fill writes its merged entry back as well. The row is dead
+same way. When the read failed parity, all five parity bits are written
+inverted. The next read then fails parity whatever a faulty bit reads,
+since a bit that reads other than written can flip only its own group back,
+so the error ends up in ``err_parity`` of the message even where the
+merge took payload, state and owner from the arrival. A fill writes its merged entry back as well. The row is dead
 once the slot is freed, and writing it keeps the write enable free of the
 duplicate result.
 
@@ -197,6 +199,12 @@ Tracker
    * - ``addr_hash``
      - 10
      - on allocation
+   * - latest ``addr_hash``
+     - 10
+     - by every merge that S1 finds no duplicate
+   * - ``merged``
+     - 1
+     - cleared on allocation, set with the latest ``addr_hash``
    * - ``age``
      - 10
      - cleared on allocation, then counts every cycle up to 1023
@@ -232,7 +240,18 @@ meets a release of the same slot.
 increment against ``max(TIMEOUT, 1) - 1``, so it is set in the same cycle
 as the age reaches ``TIMEOUT``. Timeout closes apply only while
 ``cfg_timeout_en`` is set. ``cfg_timeout`` passes two registers before it
-reaches the compare.
+reaches the compare, and the compare's result a third. ``cfg_timeout_en``
+passes three registers before it reaches the close pick, so a new
+``TIMEOUT`` and a new enable that land at one edge take effect at one edge,
+and no partial closes under the new enable by the old ``TIMEOUT``.
+
+A partial can hold the last responses of one use of its ID and the first
+responses of the next, whose ``addr_hash`` may differ (interface note,
+section Coalescing). Each slot therefore keeps a second hash, that of the
+latest response that S1 merged into it. A duplicate writes none, because
+it is not part of the message. Under the interface note's rules a partial
+holds responses of at most two uses, so the first and the latest hash are
+all the hashes that it holds.
 
 Close scheduler
 ---------------
@@ -308,10 +327,14 @@ Request markers
 
 A marker travels in the input FIFO behind every response that the top
 sent before it. When it reaches the head register, the bank takes a
-snapshot. Every valid slot of the bank whose ``addr_hash`` equals the
-marker's gets its ``pending`` bit. This includes a slot that S1 writes in
-that cycle, because the slot was made valid when the response issued. A
-slot that S1 releases by a fill at the same edge is left out.
+snapshot. Every valid slot of the bank whose first or latest ``addr_hash``
+equals the marker's gets its ``pending`` bit. This includes a slot that S1
+writes in that cycle, because the slot was made valid when the response
+issued, and S1's merge is compared with the marker's hash on its way into
+the slot. The markers of both banks that snapshot at one edge belong to
+the one request in flight and carry its hash, so one pair of compares for
+each slot serves both banks. A slot that S1 releases by a fill at the same
+edge is left out.
 
 The close scheduler then closes the pending slots one per cycle with cause
 2, lowest slot first, the first one three cycles after the snapshot. When
@@ -514,7 +537,7 @@ Two paths set the cycle.
   responder bit select and the merge to the write data and the message
   register. The duplicate result leaves S1 for the late select of S0.
 
-The priority picks use a prefix OR, so a pick over 80 slots takes seven levels.
+The priority picks use a prefix OR, so a pick over 64 slots takes six levels.
 
 Size and timing estimate
 ------------------------

@@ -114,13 +114,22 @@ Arbitration
 ~~~~~~~~~~~
 
 Each of the eight lanes has a round-robin arbiter over the sixteen skid
-entries. An entry requests its own lane only. Because each entry belongs
-to exactly one lane, two lanes never grant the same entry, and both entries
-of one port can leave in one cycle when they go to different lanes. When
-both entries of a port hold the same lane, only the older one requests,
-so responses of one port to one lane keep their order. The arbiter keeps a
-mask of the entries above its last grant and grants the lowest requesting
-entry inside the mask, or the lowest outside it when none is inside.
+entries. An entry requests its own lane only, and only when no entry of
+the same lane that was accepted at an earlier edge is still held, so every
+lane takes its entries in the order of acceptance. Responses of one ID
+therefore reach their bank in that order, whichever ports they came on,
+and entries accepted at one edge, whose order is free, are left to the
+arbiter. The order (``rcp_entry_order``) keeps one bit for each pair of
+entries, which tells whether the lower-numbered entry was accepted first.
+It takes the write strobes of the skid buffers from a register, because
+they follow the ports' ``ing_valid`` late in the cycle, and an entry
+written at the last edge counts as younger than every entry held before.
+Because each entry belongs to exactly one lane, two lanes never grant the
+same entry, and both entries of one port can leave in one cycle when they
+go to different lanes. When both entries of a port hold the same lane,
+only the older one requests. The arbiter keeps a mask of the entries above
+its last grant and grants the lowest requesting entry inside the mask, or
+the lowest outside it when none is inside.
 
 A lane grants only while it holds a credit. One beat per lane and cycle
 enters the lane register, so the crossbar delivers up to eight beats a
