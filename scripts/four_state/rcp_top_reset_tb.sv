@@ -128,7 +128,7 @@ module rcp_top_reset_tb;
     presetn = 1'b1;
     checking = 1'b1;
 
-    expect_read(12'h000, 32'h52435003, 1'b0);
+    expect_read(12'h000, 32'h52435004, 1'b0);
     expect_read(12'h008, 32'd512, 1'b0);
     expect_read(12'h00c, 32'd16, 1'b0);
     expect_read(12'h024, 32'd0, 1'b0);
