@@ -61,9 +61,9 @@ read as 0 and writes to them are ignored. The reset values are those after
      - RO
      - [31:0]
      - ``BLOCK`` [31:8], ``REVISION`` [7:0]
-     - 0x52435003
-     - block identifier and revision; 0x52435002 in release 1.4 and
-       0x52435001 in releases 1.0 to 1.3
+     - 0x52435004
+     - block identifier and revision; 0x52435003 in release 1.5,
+       0x52435002 in release 1.4 and 0x52435001 in releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -258,7 +258,7 @@ and C3).
      - releases 1.0, 1.1
      - releases 1.2, 1.3
      - release 1.4
-     - release 1.5
+     - releases 1.5, 1.6
    * - in the first transfer after an APB reset
      - dropped
      - taken

@@ -57,9 +57,9 @@ read of ``BIST_CTRL`` returns 0 without an error.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435003
-     - block identifier and revision; 0x52435002 in release 1.4 and
-       0x52435001 in releases 1.0 to 1.3
+     - 0x52435004
+     - block identifier and revision; 0x52435003 in release 1.5,
+       0x52435002 in release 1.4 and 0x52435001 in releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -138,7 +138,8 @@ listed by ``make check-spares`` for each build. Releases 1.0 to 1.3 read
 1 to ``revision_alt_0`` and ``revision_alt_1`` and reads 0x02 (ECO record
 of release 1.4). Release 1.5 moves bit 0 back onto its own tie, leaves bit
 1 on ``revision_alt_1`` and reads 0x03. A bit's net keeps its name and its
-loads, and only its driver changes.
+loads, and only its driver changes. Release 1.6 is a new layout with
+``ID_REVISION`` 0x04 in the RTL, so every bit is on its own tie again.
 
 Clock-domain crossings
 ----------------------

@@ -57,7 +57,11 @@ the placed core is 77.81 x 133.11 um and utilization is 54.1% after global
 and after detailed placement. The same netlist filled 56.9% of the earlier
 80 x 129 um outline (run slice-10). The target allows 2 points either way,
 about 210 um2 of cells, so a netlist that grows by more than that needs a
-new outline. In a first clock tree trial on an earlier RTL, hold repair
+new outline. The outline is at the die limit of 10,850 um2, so release
+1.6 keeps the tracker's second hash inside it by returning
+``OPEN_PARTIALS`` to the plan's 64: its slice fills 53.7% of the core
+after placement (run slice-24), where 80 slots filled 58.1% (run
+slice-21). In a first clock tree trial on an earlier RTL, hold repair
 added about two points, mostly buffers on the scan chains (run record
 slice-06).
 

@@ -1,63 +1,47 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.5 of Japonica-RCP, commit fa89075 (tag v1.5), is the second
-metal revision of release 1.3
-(commit 9dc41e2, tag v1.3), the base that goes to tape-out, and is built
-on the first, release 1.4 (commit 492d262, tag v1.4). ``make signoff``
-builds both levels of release 1.3 from ``rtl/`` to GDS, applies the metal
-ECO of release 1.4 to the routed top and checks its DEF's hash, applies
-the metal ECO of release 1.5 to that, signs off the slice and release
-1.5's top, and checks them, and ``make handoff`` then collects the views
-below in ``build/handoff``. The layouts are those of runs slice-20 and
-top-21-eco15-5, an ECO of top-21-eco-3 (run record ECO of release 1.5).
-Earlier releases build from checkouts of their own commits: release 1.4
-is commit 492d262, release 1.3 commit 9dc41e2, release 1.2 commit 2b50343,
-release 1.1 commit 9092a69 and release 1.0 commit 4e08332.
+Release 1.6 of Japonica-RCP is a new layout of both levels, and every
+mask of it is new. Its RTL is that of release 1.5 with the fixes of
+design review rows P1 to P4, P6 and V1 (Japonica-RCP design review,
+section Review of the port rules). ``make signoff`` builds both levels
+from ``rtl/`` to GDS, signs off the slice and the top, and runs the
+project's checks, and ``make handoff`` then collects the views below in
+``build/handoff``. The layouts are those of runs slice-24 and top-24 (run
+record Release 1.6). Earlier releases build from checkouts of their own
+commits: release 1.5 is commit fa89075, release 1.4 commit 492d262,
+release 1.3 commit 9dc41e2, release 1.2 commit 2b50343, release 1.1
+commit 9092a69 and release 1.0 commit 4e08332.
 
-What changed since release 1.4
+What changed since release 1.5
 ------------------------------
 
-- A write of 1 to ``BIST_CTRL.START`` that meets a start handshake still
-  in progress is held as a pending start and passed on when the handshake
-  ends (design review, row F2, closed). Release 1.4 dropped it, and a
-  core reset between the two STARTs then left no run. The software rule
-  of release 1.4 (no second START within 200 ns) does not apply to
-  release 1.5.
-- ``ID`` reads 0x52435003: revision bit 0 is back on its own tie, and bit
-  1 stays on its alternate.
-- Only the top changed, and only in metal. The pending start uses six
-  spare gates and the spare flop of group ``spare_6_4``; the flop is one
-  more sink of the ``pclk`` leaf ``clknet_leaf_9_pclk`` and stage 110 of
-  the APB scan chain (chain 39, now 126 flops). Every cell, fill
-  included, is in its place. The slice, its views and its GDS are release
-  1.3's.
-- The top's netlist, parasitics, constraints, timing views, GDS and APB
-  chain list were written again from the ECO. Its LEF abstract is release
-  1.3's, since the outline and pins are frozen.
+- Every lane takes its skid entries in the order of acceptance, so the
+  responses of one transaction ID reach their bank in that order,
+  whichever ports they came on (row P1).
+- A request closes every open partial that holds a response of its
+  ``addr_hash``, including one that holds the end of one use of an ID and
+  the start of the next on another hash (rows P2 and V1).
+- A parity error read back from a partial entry stays in the message,
+  whatever the faulty bit reads next (row P3).
+- ``TIMEOUT`` and ``CTRL.TIMEOUT_EN`` that land at one edge take effect
+  at one edge, so no partial closes by the old ``TIMEOUT`` under the new
+  enable (row P4).
+- ``OPEN_PARTIALS`` is 64, the plan's figure, in place of 80, so that the
+  slice keeps its 54% utilization with the second hash of every slot.
+- The pending start of release 1.5 and the accept rule of release 1.4 are
+  part of the RTL now. ``ID`` reads 0x52435004.
+- The scan chains' order after the clock tree no longer moves a buffer
+  that feeds functional logic (row P6).
+- The scan enable tree is not timed in any mode, as before; the notes now
+  say so (row P5).
 
 Masks
 -----
 
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - re-cut against release 1.4
-     - re-cut against release 1.3
-     - kept from release 1.3
-   * - 1.4
-     - none
-     - M1, V1, M2, V2, M3
-     - M4 to M9, V3 to V8, base layers
-   * - 1.5
-     - M1, V1, M2, V2, M3, V3, M4
-     - M1, V1, M2, V2, M3, V3, M4
-     - M5 to M9, V4 to V8, base layers
-
-Release 1.5's new wires keep to M1 to M3. M4 and V3 change only where
-four of the nets routed again lose a piece of their release 1.4 wire
-(ECO record of release 1.5, section The change in metal).
+Every mask, base layers included, is new against release 1.5, because
+both levels were placed and routed again. The slice's outline, pins and
+macro places and the top's outline and pins are those of release 1.5.
 
 Spare cells
 -----------
@@ -70,6 +54,7 @@ floorplan, section Spare cells). A group's cells are named
 the group's ``spare_<column>_<row>_tie`` on net
 ``spare_<column>_<row>_zero``. The outputs are open. The flop's clock
 pin, D, SI and SE are tied low with the rest, and it is on no scan chain.
+No spare is in use.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +67,7 @@ pin, D, SI and SE are tied low with the rest, and it is on no scan chain.
    * - ``rcp_slice``
      - 23
      - 253
-     - 27 um
+     - 23 um
      - ``rcp_slice_spares.txt``
    * - ``rcp_top``
      - 41
@@ -96,51 +81,16 @@ ECO disconnects the inputs it needs from the tie net and wires the output,
 in metal alone. A flop that becomes a register takes its clock from a
 leaf of the clock tree near it, of the gate that its register needs.
 
-Release 1.5 uses these spares of the top, all in group ``spare_6_4``, and
-release 1.4's tie:
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - use
-   * - ``spare_6_4_tie``
-     - drives ``_23639_/A``, ``/B`` and ``/C`` (the OR4 of the start's
-       accept terms) besides its group's inputs, on ``spare_6_4_zero``
-   * - ``spare_6_4_OAI22x1_ASAP7_75t_L_0``
-     - ``start_take`` = (mode and START written) or pending
-   * - ``spare_6_4_NAND2x1_ASAP7_75t_L_0``
-     - ``start_take`` with the APB reset
-   * - ``spare_6_4_AOI21x1_ASAP7_75t_L_0``
-     - the pending bit's next state
-   * - ``spare_6_4_SDFHx1_ASAP7_75t_L_0``
-     - the pending bit (QN), clocked from ``clknet_leaf_9_pclk``, on chain
-       39 between ``u_ctrl.u_cfg_cdc.bundle[13]`` and
-       ``u_ctrl.u_status_cdc.copy_done``, scan enable ``net4678``
-   * - ``spare_6_4_INVx2_ASAP7_75t_L_0``
-     - the pending bit, true polarity
-   * - ``spare_6_4_NOR2x1_ASAP7_75t_L_0``
-     - BUSY's idle term
-   * - ``spare_6_4_AOI22x1_ASAP7_75t_L_0``
-     - the mask of DONE and FAIL
-
-Left unused: 444 of the top's 451 spare cells (40 flops and 404 gates,
-with group ``spare_6_4``'s second inverter, ``OA21x2``, ``AO22x1`` and
-``BUFx4`` on their tie), and all 253 in each slice. ``eco/spares_used_1_5.txt``
-lists what the ECOs use, and ``make check-spares`` holds the layout to it.
-
 Revision ties
 -------------
 
-``ID.REVISION`` reads 0x03. The ties stand under
-``u_ctrl.u_apb.u_revision``, and their load pins are those of run
-top-21-eco15-5, the release's routed netlist. To change a bit, an ECO moves
-the load pins that its tie drives onto the output of its alternate tie,
-and changes ``ID_REVISION`` in ``rcp_ctrl_apb`` to match (Japonica-RCP
-control, section Revision field). Release 1.4 did so for bits 0 and 1,
-whose nets kept their names and loads and took the alternates as drivers.
-Release 1.5 gave bit 0 back to its own tie and left ``revision_alt_0``
-open again. ``make check-spares`` lists every bit's driver, loads and
+``ID.REVISION`` reads 0x04. The ties stand under
+``u_ctrl.u_apb.u_revision``, each drives one load pin in the routed
+netlist of run top-24, and each has an alternate tie of the other
+polarity beside it. To change a bit, an ECO moves the load pin that its
+tie drives onto the output of the alternate and changes ``ID_REVISION``
+in ``rcp_ctrl_apb`` to match (Japonica-RCP control, section Revision
+field). ``make check-spares`` lists every bit's driver, load and
 alternate.
 
 .. list-table::
@@ -148,67 +98,63 @@ alternate.
 
    * - bit
      - tie
-     - load pins
+     - load pin
      - alternate (distance)
    * - 0
-     - ``g_bit[0]`` (TIEHIx1), again since release 1.5
-     - ``_23283_/A3``, ``_23283_/A2``
-     - ``revision_alt_0`` (TIELOx1, 1.03 um)
+     - ``g_bit[0]`` (TIELOx1)
+     - ``_26655_/A``
+     - ``revision_alt_0`` (0.49 um)
    * - 1
-     - ``revision_alt_1`` (TIEHIx1), since release 1.4
-     - ``_23319_/A3``, ``_23319_/A2``
-     - ``g_bit[1]`` (TIELOx1, 0.81 um)
+     - ``g_bit[1]`` (TIELOx1)
+     - ``_26660_/A``
+     - ``revision_alt_6`` (1.08 um)
    * - 2
-     - ``g_bit[2]`` (TIELOx1)
-     - ``_23324_/C2``
-     - ``revision_alt_2`` (0.54 um)
+     - ``g_bit[2]`` (TIEHIx1)
+     - ``_26667_/A``
+     - ``revision_alt_2`` (1.08 um)
    * - 3
      - ``g_bit[3]`` (TIELOx1)
-     - ``_23332_/B3``, ``_23332_/B2``
-     - ``revision_alt_3`` (0.81 um)
+     - ``_26670_/A``
+     - ``revision_alt_3`` (0.59 um)
    * - 4
      - ``g_bit[4]`` (TIELOx1)
-     - ``_23338_/C2``
-     - ``revision_alt_4`` (0.54 um)
+     - ``_26674_/A``
+     - ``revision_alt_4`` (0.86 um)
    * - 5
      - ``g_bit[5]`` (TIELOx1)
-     - ``_23344_/C2``
-     - ``revision_alt_5`` (0.65 um)
+     - ``_26702_/A``
+     - ``revision_alt_5`` (1.03 um)
    * - 6
      - ``g_bit[6]`` (TIELOx1)
-     - ``_23350_/C2``
-     - ``revision_alt_6`` (0.49 um)
+     - ``_26645_/A``
+     - ``revision_alt_1`` (0.32 um)
    * - 7
      - ``g_bit[7]`` (TIELOx1)
-     - ``_23356_/B3``, ``_23356_/B2``
-     - ``revision_alt_7`` (1.03 um)
+     - ``_26001_/A``
+     - ``revision_alt_7`` (1.40 um)
 
 Frozen keys for a metal ECO
 ---------------------------
 
-The ECO of release 1.5 signs off with this ``[frozen]`` table, and a
-later metal ECO on this base keeps at least the same keys:
+A metal ECO on this layout starts from the routed top of run top-24
+and signs off with a ``[frozen]`` table that keeps at least these keys:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/rcp_top/results/asap7/rcp_top/eco/6_final.def"
+   start = "build/rcp_top/results/asap7/rcp_top/base/6_final.def"
    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-   except = ["spare_6_4_SDFHx1_ASAP7_75t_L_0"]
-   layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 ``placement`` and ``base_layers`` hold every cell, fill included, in its
-place, so only metal and vias change. ``layers`` holds the masks that the
-ECO does not re-cut. ``clock_tree`` holds the tree's cells, places and
-sinks; the spare flop that the ECO clocks adds a sink to a leaf, so it is
-listed under ``except`` with that reason. ``logic`` and ``netlist`` are
-not kept, because the ECO changes the function. Sign-off counts a cell by
-its connections: a tie that gains its first load counts as added and one
-left open as removed, while a spare whose inputs move off its group's tie
-counts as rewired. Release 1.5's goals allow one added (bit 0's own tie)
-and one removed (``revision_alt_0``), no cell resized or moved, and 19
-nets routed again. Release 1.4's table had ``start`` at top-21's DEF and
-``layers`` from M4 and V3 up.
+place, so only metal and vias change, and a ``layers`` key names the masks
+that the ECO does not re-cut. ``clock_tree`` holds the tree's cells, places and
+sinks, so a spare flop that the ECO clocks goes under ``except`` with its
+reason. ``logic`` and ``netlist`` are not kept, because the ECO changes
+the function. Sign-off counts a cell by its connections: a tie that gains
+its first load counts as added and one left open as removed, while a
+spare whose inputs move off its group's tie counts as rewired. The ECOs
+of releases 1.4 and 1.5 show both kinds of table (their sign-off
+configurations, at commit fa89075).
 
 Views
 -----
@@ -225,7 +171,7 @@ layout of its level, and ``make check-handoff`` reads each one back.
    * - ``rcp_top.gds``
      - the top with the four slices merged; the register-file macros
        are empty cells, because the kit gives them no layout
-     - the flow's GDS step, from the ECO's final DEF
+     - the flow's GDS step, from the final DEF
    * - ``rcp_slice.gds``
      - the slice
      - the same
@@ -233,15 +179,14 @@ layout of its level, and ``make check-handoff`` reads each one back.
      - the top's abstract: the L on the OVERLAP layer, pins as placed,
        M1 to M8 obstructed, the M9 straps as supply pins; the second file
        defines the OVERLAP layer, which ASAP7's technology LEF leaves out
-     - ``make top-views``, from top-21; ``make eco15-views`` copies it
-       unchanged
+     - ``make top-views``
    * - ``rcp_slice.lef``
      - the slice's abstract, as the top reads it
      - ``make slice-views``
    * - ``rcp_top_slow.lib``, ``_typ``, ``_fast``
-     - the top's timing model at SS, TT and FF, from the ECO's routed top
-       with the slices' views, one corner a session
-     - ``make eco15-views``
+     - the top's timing model at SS, TT and FF, from the routed top with
+       the slices' views, one corner a session
+     - ``make top-views``
    * - ``rcp_slice_slow.lib``, ``_typ``, ``_fast``
      - the slice's timing model at each corner
      - ``make slice-views``
@@ -277,51 +222,44 @@ What was run
 
 At each level:
 
-- the sign-off command with the release bars, every check, ending in
-  SIGNOFF PASS, on the slice and on release 1.5's top. Its bench and
-  netlist runs include the BIST runs with a stuck bit in every macro and a
-  bridge in one, and the START tests of design review rows F1 and F2
-  swept against the poll round in steps of 1 ns, on the RTL and on the
-  synthesized and routed netlists from random and all-ones starts. Its
-  faults check planted all 15 serious findings of the design review at
-  the two levels, and at the top its five with F1 and F2 again;
+- the sign-off command, every check, ending in SIGNOFF PASS, on the slice
+  and on the top, in one run of ``make signoff`` on a clean checkout that
+  recorded the new figures (run record Release 1.6). Its bench and netlist
+  runs include the BIST runs with a stuck bit in every macro and a bridge
+  in one, the START tests of design review rows F1 and F2, and the tests
+  of rows P1 to P4 and V1, on the RTL and on the synthesized and routed
+  netlists. Its faults check planted the serious findings of the design
+  review at the two levels, P1 to P4, F1 and F2 among them;
 - the project's own checks: scan shift of every chain, the four-state
   power-up run on the RTL and on the synthesized and routed netlists, the
   invariant assertions, the SLVT share, the BIST collars, the spare cells
   and revision ties, the floorplan targets, the scan chain list, the
   resolved constraints, the endpoints that they leave without a check
-  (Japonica-RCP timing budgets, section Endpoints without a check), the
-  DRC of the windows that the ECO changed, and the hand-off views.
+  (Japonica-RCP timing budgets, section Endpoints without a check), and
+  the hand-off views.
 
 Across the levels: flat timing of both netlists with their parasitics,
 setup and hold at SS and at FF in all three modes, and the sum of both
 levels' IR drop on each rail.
 
-The new flop's worst paths and its clock leaf against release 1.4's come
-from ``make eco15-paths``, which reads release 1.4's top in its own
-sign-off folder too, so it is not a step of the release run (ECO record
-of release 1.5, section Paths of the new flop).
-
 What was not run
 ----------------
 
-- DRC ran on sampled windows of each die. The run record DRC coverage
-  lists the windows that the release run and the further seeds checked;
-  the rest of each die was not checked.
+- DRC ran on the sampled windows of each die that the sign-off run drew.
+  No further seed was run on these layouts, and the rest of each die was
+  not checked.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to every
   cell pin, and no device was extracted.
-- Scan capture was not simulated, only shift, and no ATPG was run. The
-  new flop's scan path was shifted, not captured through.
+- Scan capture was not simulated, only shift, and no ATPG was run.
 - Dynamic IR drop and electromigration were not analysed.
 - The scan enable tree is not timed in any mode: sign-off holds
   ``scan_en`` by case analysis, and the flow sets its paths false, so its
   delay is reported nowhere.
 - Crosstalk was not analysed: the top was routed without the router's
   crosstalk repair, and no check computes coupled delay or noise.
-- The ECO's DRC covers the windows that it changed, with the rest of the
-  sample; the other windows are release 1.4's layout as checked then.
-- Release 1.3's and release 1.4's tops are rebuilt on the way and their
-  DEF hashes checked, but not signed off again in this release.
+- The release bars of the sign-off command were not applied. The one run
+  recorded the new figures, so it compared none with earlier ones, and it
+  ran beside no lock, so its lock check had nothing to compare.
 
 Estimates
 ---------

@@ -476,11 +476,11 @@ changes nothing.
      - ``ID``
      - RO
      - [31:8] ``BLOCK``, [7:0] ``REVISION``
-     - 0x52435003
+     - 0x52435004
      - ``BLOCK``: 0x524350 ("RCP" in ASCII);
-       ``REVISION``: the design revision, 0x03 in release 1.5 (``ID``
-       0x52435003), 0x02 in release 1.4 (``ID`` 0x52435002) and 0x01 in
-       releases 1.0 to 1.3 (``ID`` 0x52435001)
+       ``REVISION``: the design revision, 0x04 in release 1.6 (``ID``
+       0x52435004), 0x03 in release 1.5, 0x02 in release 1.4 and 0x01 in
+       releases 1.0 to 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -557,7 +557,7 @@ during a core reset, and held as pending while the handshake of an
 earlier start is in progress (section Memory BIST). The BIST controller
 acknowledges and drops a start that meets a run in progress, so a start
 written as a run ends may be dropped or may start a new run. This is the
-rule of release 1.5.
+rule of releases 1.5 and 1.6.
 
 Earlier releases have no pending start and drop a start written while an
 earlier start's handshake is in progress. In release 1.4 this loses a

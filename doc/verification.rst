@@ -53,15 +53,28 @@ next messages of an ID) where the grouping is fixed by the stimulus.
 
 Two rules cover what the ports cannot show.
 
-- Where the ports stalled, the crossbar may merge a transaction's
-  responses out of arrival order. When the oldest responses cannot form a
-  message but a group around its owner can, the model takes that group,
-  accepts any response of the top state as owner, and skips the lane order
-  checks for that message.
+- Responses of one ID reach their bank in the order of acceptance, and
+  only responses of one ID accepted at one edge may be merged in another
+  order. Where the ports stalled and the oldest responses cannot form a
+  message, the model takes a group around the owner only among responses
+  of one edge, and skips the lane order check across ports for that
+  message.
+- A request closes a message by cause 2 only if the message holds a
+  response of the request's hash, whichever response opened it. A
+  request flit must leave behind every earlier response of its hash,
+  except a copy of a responder that still waits in the same transaction,
+  which the block drops aside.
+- Where ``+sram_fault`` plants a stuck bit in a partial macro, the model
+  expects ``err_parity`` on every message whose entry was read with a 0
+  in that bit, and leaves that bit out of the owner check. Elsewhere
+  ``err_parity`` must be 0.
+- A timeout close must be allowed by the ``TIMEOUT`` and ``TIMEOUT_EN`` in
+  force or by a pair written since the last landing that the bench saw,
+  an APB reset's defaults included.
 - An untracked message is legal only if its slice may have been out of
   trackers. The model counts, for each slice, the transactions that have
   an accepted response or a nonzero count, and allows an untracked message
-  only if that count reached ``OPEN_PARTIALS`` (80) at or after the
+  only if that count reached ``OPEN_PARTIALS`` (64) at or after the
   response was accepted.
 
 .. list-table::
@@ -1050,20 +1063,81 @@ that sign-off advises, because every point of the sweeps is a whole BIST
 run of 2,577 cycles; gate simulation and the mutants take longer in
 proportion.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both levels, built from ``rtl/`` with the
+fixes of design review rows P1 to P6 and V1. The patches of releases 1.4
+and 1.5 are part of ``rtl/`` and ``tb/`` now. Each new test fails on the
+RTL of commit 2901b27, which is release 1.5's, and passes on release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - test
+     - runs in
+     - on release 1.5
+   * - P1
+     - ``reuse_across_ports``, ``reuse_single_responses``,
+       ``reuse_contended``: two uses of txn 132 on three ports behind
+       eight responses that fill lane 6, with and without contention
+     - ``cases``
+     - the uses merge into one message, one part times out, and the
+       second use leaves ahead of the first
+   * - P2
+     - ``request_later_hash``: the issue's trace, the next use on another
+       hash merged into a partial and a request on that hash
+     - ``cases``
+     - the request flit at edge 3,982 leaves ahead of response 7 of
+       edge 3,950
+   * - V1
+     - ``request_dropped_duplicate``: the only response of the next use
+       is a dropped duplicate, and a request on its hash must leave the
+       partial open
+     - ``cases``
+     - passes; fails on the first form of the P2 fix
+   * - P3
+     - ``run_parity``: six partials in row 0 of lane 0 with the stuck bit
+       (a merge that takes owner, state and payload from the arrival, the
+       same closed by timeout, a merge that keeps the owner, a fill that
+       reads the fault, a request close, and a partial that writes 1 to
+       the faulty bit)
+     - ``bist`` with ``+sram_fault=u_macro``, after BIST mode ends, and
+       alone as ``+test=parity``
+     - ``err_parity`` 0 on two messages where it is due
+   * - P4
+     - ``timeout_enable_landing`` and ``timeout_enable_apb_reset``: the
+       issue's two top-level cases, with a partial opened every cycle
+       across the landing
+     - ``reset``
+     - timeout closes after 20 to 157 cycles under ``TIMEOUT`` 512 or
+       1000
+
+The twelve runs of sign-off's bench stay as they were, because sign-off
+takes at most twelve, so the parity cases join the macro fault run. The
+faults check of each level plants P1 (top), P2, P3 and P4 (slice), and
+F1 and F2 (top) in ``rtl/``, and each is caught by the run named in the
+level's configuration.
+
 Known misses
 ------------
 
 - The bench sees only the ports. A fault that changes no port value in
   these runs (a parity flag that never sets, a BIST collar that is never
   used) goes unseen.
-- ``err_parity`` is only checked to stay 0. No run corrupts a macro during
-  traffic, and the fault runs send no traffic after BIST.
-- Where the ports stall, or two ports send to one lane in one cycle, the
-  crossbar may merge a transaction's responses out of arrival order. The
-  model then accepts either response as owner, may regroup the
-  responses around the owner, and skips the lane order checks for that
-  message. A fault that reorders responses only under stalls can hide
-  there.
+- ``err_parity`` is checked with a stuck bit in row 0 of one lane's low
+  macro only, in six directed partials after BIST. A bridge fault and
+  faults in other rows are not run in traffic. Where a read may take the
+  same-row bypass the model accepts either value of the flag.
+- Responses of one ID accepted at one edge may be merged in any order,
+  and under stalls the model skips the lane order check across ports for
+  such a message. A fault that reorders only responses of one edge can
+  hide there.
+- The slice's own case of the ``TIMEOUT_EN`` landing (both fields at its
+  ports at one edge) is driven only through the top, whose bench cannot
+  drive the slice's configuration ports. A partial opened every cycle
+  across the landing covers the ages 2 to 11 of that case.
 - The untracked rule counts transactions, not trackers, so a block that
   runs out of trackers a little early passes.
 - These checks were never seen to fail: unknown outputs, ``pready`` during

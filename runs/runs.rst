@@ -672,6 +672,90 @@ from its placed database, so they are estimates.
      - 53.0% of the core, slices and macros included
      - 7.8%
      - `ECO of 1.5 <eco_1_5.rst>`_
+   * - slice-21
+     - slice
+     - GDS; fixes P1 to P4 with the latest hash written at the lookup, 80 slots; placed at 58.1%, outside the target
+     - +64.9 (router)
+     - 0
+     - +10.4 (router)
+     - not recorded
+     - not recorded
+     - 6,019 (placed)
+     - 58.1% placed
+     - not recorded
+     - `release 1.6 <release_1_6.rst>`_
+   * - slice-22
+     - slice
+     - GDS and sign-off, every check but record passed; as slice-21 with 72 slots
+     - +77.0 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - not recorded
+     - sign-off drc passed
+     - 4,710
+     - 55.3% placed
+     - not recorded
+     - `release 1.6 <release_1_6.rst>`_
+   * - top-22
+     - top
+     - GDS; slack and electrical passed in sign-off, equiv failed on ``request_copy_q[21]`` (row P6)
+     - met (sign-off, figure not kept)
+     - 0
+     - met (sign-off)
+     - 6 tracks
+     - 0 router markers
+     - not recorded
+     -
+     - not recorded
+     - `release 1.6 <release_1_6.rst>`_
+   * - slice-23
+     - slice
+     - GDS; latest hash written in S1 by merges alone (row V1), 64 slots
+     - +86.8 (router)
+     - 0
+     - +10.6 (router)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 53.7% placed
+     - not recorded
+     - `release 1.6 <release_1_6.rst>`_
+   * - top-23
+     - top
+     - GDS; equiv failed on ``request_copy_q[60]`` (row P6)
+     - +0.8 (router, global route)
+     - 0
+     - +9.7 (router, global route)
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     - not recorded
+     - `release 1.6 <release_1_6.rst>`_
+   * - slice-24
+     - slice
+     - GDS and sign-off, SIGNOFF PASS; release 1.6: as slice-23 with the scan order of row P6
+     - +98.3 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 7 tracks
+     - 0 router markers; sign-off drc passed
+     - 4,520
+     - 55.1%
+     - 1.3%
+     - `release 1.6 <release_1_6.rst>`_
+   * - top-24
+     - top
+     - GDS and sign-off, SIGNOFF PASS; release 1.6: the scan order of row P6
+     - +25.2 / +37.1 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 7 tracks
+     - 0 router markers; sign-off drc passed
+     - 4,715
+     - 53.3% of the core, slices and macros included
+     - 7.6%
+     - `release 1.6 <release_1_6.rst>`_
 
 Runs top-place-1 to 8 read a stand-in abstract of the slice. Runs
 top-place-10 to 12 have the top's RTL with lane FIFOs of six entries and
@@ -737,3 +821,9 @@ final DEFs of slice-20, top-21, top-21-eco-3 and top-21-eco15-5. The
 first release run, of commit 2c487c7, failed only ``drc-changed``, since
 sign-off's DRC sample missed one changed window; the drc check at seed 1
 covers it (`release 1.5 <release_1_5.rst>`_).
+
+Runs slice-21 to 24 and top-22 to 24 are release 1.6, a new layout of both
+levels with the fixes of design review rows P1 to P6 and V1. The first
+two slices differ in ``OPEN_PARTIALS`` and the third in where the latest
+hash is written; top-22 and top-23 failed sign-off's equivalence on a
+scan order fault, which top-24 fixes (`release 1.6 <release_1_6.rst>`_).
