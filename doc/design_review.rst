@@ -797,7 +797,19 @@ Review of the port rules (release 1.6)
 A read of release 1.5 against the interface note's rules on legal input
 found four faults at the ports and one constraint claim that held nowhere.
 Release 1.6 fixes them in the RTL of both levels and in one new layout of
-each, runs slice-22 and top-22 (run record Release 1.6).
+each, runs slice-24 and top-24 (run record Release 1.6).
+
+The fixes were reviewed by a reviewer with no part in them, on the RTL
+with the latest hash written at the lookup and 72 slots. The review
+worked the cases of the four rows through the RTL by reading, ran the
+testbench once, and ran harnesses of its own: random traffic with
+throttled credits, BIST mode and core resets through the ingress alone
+(9 seeds of 100,000 to 200,000 cycles, no entry taken out of acceptance
+order, and 13,646 violations in 100,000 cycles with fault P1), legal
+random traffic with resends and requests on four hashes through the top
+(80 seeds), and the enable and ``TIMEOUT`` changes at one slice's ports.
+It found row V1. It did not cover timing, scan, netlists, the APB forms
+of row P4 and the bridge fault of row P3.
 
 .. list-table::
    :header-rows: 1
