@@ -1,7 +1,7 @@
 Japonica-RCP hand-off
 =====================
 
-Release 1.6 of Japonica-RCP is a new layout of both levels, and every
+Release 1.6 of Japonica-RCP, commit e8fae2a (tag v1.6), is a new layout of both levels, and every
 mask of it is new. Its RTL is that of release 1.5 with the fixes of
 design review rows P1 to P4, P6 and V1 (Japonica-RCP design review,
 section Review of the port rules). ``make signoff`` builds both levels
@@ -222,9 +222,9 @@ What was run
 
 At each level:
 
-- the sign-off command, every check, ending in SIGNOFF PASS, on the slice
-  and on the top, in one run of ``make signoff`` on a clean checkout that
-  recorded the new figures (run record Release 1.6). Its bench and netlist
+- the sign-off command with the release bars, every check, ending in
+  SIGNOFF PASS, on the slice and on the top, on a clean checkout of
+  commit e8fae2a beside the lock (run record Release 1.6). Its bench and netlist
   runs include the BIST runs with a stuck bit in every macro and a bridge
   in one, the START tests of design review rows F1 and F2, and the tests
   of rows P1 to P4 and V1, on the RTL and on the synthesized and routed
@@ -257,9 +257,6 @@ What was not run
   delay is reported nowhere.
 - Crosstalk was not analysed: the top was routed without the router's
   crosstalk repair, and no check computes coupled delay or noise.
-- The release bars of the sign-off command were not applied. The one run
-  recorded the new figures, so it compared none with earlier ones, and it
-  ran beside no lock, so its lock check had nothing to compare.
 
 Estimates
 ---------

@@ -1115,7 +1115,20 @@ RTL of commit 2901b27, which is release 1.5's, and passes on release 1.6.
        1000
 
 The twelve runs of sign-off's bench stay as they were, because sign-off
-takes at most twelve, so the parity cases join the macro fault run. The
+takes at most twelve, so the parity cases join the macro fault run.
+
+The sign-off runs of slice-24 and top-24 drew one mutant of the latest
+hash at each level that survived: bit 6 of the snapshot hash inverted in
+the compare with the latest hash (slice draw), and bit 4 of one slot's
+latest hash inverted (top draw). Both had a test only on lane 2, where
+``request_later_hash`` runs. The case ``request_mixed_every_slot``,
+written by ``gen_mixed_every_slot.py``, puts a partial of two uses on two
+hashes into all 64 slots of every slice and closes each by a request on
+its second hash. Each mutant, planted by hand, fails it (31 and 9
+errors), as does fault P2. With the case, the slice's draw in the release
+run caught 28 of 30 mutants over all modules and 19 of 20 in control
+logic, and its two survivors are the two that cannot be seen at the ports
+(section Mutants and coverage). The
 faults check of each level plants P1 (top), P2, P3 and P4 (slice), and
 F1 and F2 (top) in ``rtl/``, and each is caught by the run named in the
 level's configuration.
