@@ -183,7 +183,7 @@ Steps
      - recording checkout of ccc10bb, same DEFs
 
 Sign-off, ``rcp_top``
---------------------
+---------------------
 
 .. code-block:: text
 
