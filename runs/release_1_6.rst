@@ -173,12 +173,12 @@ Steps
      - all passed: 8 and 40 chains shift as listed; SLVT 1.27% and 7.56%; 23 and 41 spare groups,
        none in use, ID 0x52435004 from the ties; utilization 53.7%, channels 11.6 um
      - release checkout
-   * - ``check-four-state``, ``check-collar``, ``flat-timing``, ``check-ir-split``,
-       ``scan-chain-list``
-     - all passed: the four-state power-up on the RTL and both netlists, ID 0x52435004 and no unknown output; one gate on every input of all 20 macros; IR sum 1.573% (VDD) and 1.874% (VSS); 40 chains listed; flat timing as below
+   * - ``check-four-state``, ``check-collar``, ``check-ir-split``, ``scan-chain-list``
+     - all passed: the four-state power-up on the RTL and both netlists, ID 0x52435004 and no unknown output; one gate on every input of all 20 macros; IR sum 1.573% (VDD) and 1.874% (VSS); 40 chains listed
      - release checkout
-   * - ``handoff-sdc``, ``unchecked-endpoints``, ``handoff``, ``check-handoff``, ``worst-paths``
-     - all passed: 18 resolved SDCs, every endpoint without a check in a class, every view present
+   * - ``flat-timing``, ``handoff-sdc``, ``unchecked-endpoints``, ``handoff``, ``check-handoff``,
+       ``worst-paths``
+     - all passed: flat timing as below, 18 resolved SDCs, every endpoint without a check in a class, every view present
        and read back; the worst paths, from which the run record Worst paths was generated
      - recording checkout of ccc10bb, same DEFs
 
@@ -268,7 +268,9 @@ The recording run of ccc10bb passed the same builds, both sign-offs
 (without the release bars), ``flat-timing`` (worst setup +24.9 ps, worst
 hold +9.1 ps at FF and +27.7 ps at SS), ``check-ir-split`` (1.573% VDD,
 1.874% VSS) and ``handoff-sdc``; its later steps were stopped when the
-release run started and were run again on its build afterwards.
+release run started and were run again on its build afterwards. The
+release checkout's own ``flat-timing`` was still resolving its SDCs when
+this record was written, so it is not counted.
 
 
 What was not run or not met
